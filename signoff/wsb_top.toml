@@ -53,321 +53,446 @@ name = "fakeram7_256x32"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 sources.VDD = [
-  ["M9", 29.480, 69.440],
-  ["M9", 29.480, 75.440],
-  ["M9", 29.480, 81.440],
-  ["M9", 29.480, 149.440],
-  ["M9", 29.480, 155.440],
-  ["M9", 29.480, 161.440],
-  ["M9", 29.480, 229.440],
-  ["M9", 29.480, 235.440],
-  ["M9", 29.480, 241.440],
-  ["M9", 29.480, 309.440],
-  ["M9", 29.480, 315.440],
-  ["M9", 29.480, 321.440],
-  ["M9", 29.480, 389.440],
-  ["M9", 29.480, 395.440],
-  ["M9", 29.480, 401.440],
-  ["M9", 73.480, 29.440],
-  ["M9", 64.680, 29.440],
-  ["M9", 73.480, 35.440],
-  ["M9", 64.680, 35.440],
-  ["M9", 73.480, 41.440],
-  ["M9", 64.680, 41.440],
-  ["M9", 73.480, 109.440],
-  ["M9", 64.680, 109.440],
-  ["M9", 73.480, 115.440],
-  ["M9", 64.680, 115.440],
-  ["M9", 73.480, 121.440],
-  ["M9", 64.680, 121.440],
-  ["M9", 73.480, 189.440],
-  ["M9", 64.680, 189.440],
-  ["M9", 73.480, 195.440],
-  ["M9", 64.680, 195.440],
-  ["M9", 73.480, 201.440],
-  ["M9", 64.680, 201.440],
-  ["M9", 73.480, 269.440],
-  ["M9", 64.680, 269.440],
-  ["M9", 73.480, 275.440],
-  ["M9", 64.680, 275.440],
-  ["M9", 73.480, 281.440],
-  ["M9", 64.680, 281.440],
-  ["M9", 73.480, 349.440],
-  ["M9", 64.680, 349.440],
-  ["M9", 73.480, 355.440],
-  ["M9", 64.680, 355.440],
-  ["M9", 73.480, 361.440],
-  ["M9", 64.680, 361.440],
-  ["M9", 73.480, 429.440],
-  ["M9", 64.680, 429.440],
-  ["M9", 73.480, 435.440],
-  ["M9", 64.680, 435.440],
-  ["M9", 73.480, 441.440],
-  ["M9", 64.680, 441.440],
-  ["M9", 117.480, 69.440],
-  ["M9", 108.680, 69.440],
-  ["M9", 117.480, 75.440],
-  ["M9", 108.680, 75.440],
-  ["M9", 117.480, 81.440],
-  ["M9", 108.680, 81.440],
-  ["M9", 117.480, 149.440],
-  ["M9", 108.680, 149.440],
-  ["M9", 117.480, 155.440],
-  ["M9", 108.680, 155.440],
-  ["M9", 117.480, 161.440],
-  ["M9", 108.680, 161.440],
-  ["M9", 117.480, 309.440],
-  ["M9", 108.680, 309.440],
-  ["M9", 117.480, 315.440],
-  ["M9", 108.680, 315.440],
-  ["M9", 117.480, 321.440],
-  ["M9", 108.680, 321.440],
-  ["M9", 117.480, 389.440],
-  ["M9", 108.680, 389.440],
-  ["M9", 117.480, 395.440],
-  ["M9", 108.680, 395.440],
-  ["M9", 117.480, 401.440],
-  ["M9", 108.680, 401.440],
-  ["M9", 152.680, 29.440],
-  ["M9", 143.880, 29.440],
-  ["M9", 152.680, 35.440],
-  ["M9", 143.880, 35.440],
-  ["M9", 152.680, 41.440],
-  ["M9", 143.880, 41.440],
-  ["M9", 152.680, 109.440],
-  ["M9", 143.880, 109.440],
-  ["M9", 152.680, 115.440],
-  ["M9", 143.880, 115.440],
-  ["M9", 152.680, 121.440],
-  ["M9", 143.880, 121.440],
-  ["M9", 152.680, 189.440],
-  ["M9", 143.880, 189.440],
-  ["M9", 152.680, 195.440],
-  ["M9", 143.880, 195.440],
-  ["M9", 152.680, 201.440],
-  ["M9", 143.880, 201.440],
-  ["M9", 152.680, 269.440],
-  ["M9", 143.880, 269.440],
-  ["M9", 152.680, 275.440],
-  ["M9", 143.880, 275.440],
-  ["M9", 152.680, 281.440],
-  ["M9", 143.880, 281.440],
-  ["M9", 152.680, 349.440],
-  ["M9", 143.880, 349.440],
-  ["M9", 152.680, 355.440],
-  ["M9", 143.880, 355.440],
-  ["M9", 152.680, 361.440],
-  ["M9", 143.880, 361.440],
-  ["M9", 152.680, 429.440],
-  ["M9", 143.880, 429.440],
-  ["M9", 152.680, 435.440],
-  ["M9", 143.880, 435.440],
-  ["M9", 152.680, 441.440],
-  ["M9", 143.880, 441.440],
-  ["M9", 196.680, 69.440],
-  ["M9", 187.880, 69.440],
-  ["M9", 196.680, 75.440],
-  ["M9", 187.880, 75.440],
-  ["M9", 196.680, 81.440],
-  ["M9", 187.880, 81.440],
-  ["M9", 196.680, 149.440],
-  ["M9", 187.880, 149.440],
-  ["M9", 196.680, 155.440],
-  ["M9", 187.880, 155.440],
-  ["M9", 196.680, 161.440],
-  ["M9", 187.880, 161.440],
-  ["M9", 196.680, 229.440],
-  ["M9", 187.880, 229.440],
-  ["M9", 196.680, 235.440],
-  ["M9", 187.880, 235.440],
-  ["M9", 196.680, 241.440],
-  ["M9", 187.880, 241.440],
-  ["M9", 196.680, 309.440],
-  ["M9", 187.880, 309.440],
-  ["M9", 196.680, 315.440],
-  ["M9", 187.880, 315.440],
-  ["M9", 196.680, 321.440],
-  ["M9", 187.880, 321.440],
-  ["M9", 196.680, 389.440],
-  ["M9", 187.880, 389.440],
-  ["M9", 196.680, 395.440],
-  ["M9", 187.880, 395.440],
-  ["M9", 196.680, 401.440],
-  ["M9", 187.880, 401.440],
+  ["M9", 33.080, 69.440],
+  ["M9", 27.080, 69.440],
+  ["M9", 33.080, 75.440],
+  ["M9", 27.080, 75.440],
+  ["M9", 33.080, 81.440],
+  ["M9", 27.080, 81.440],
+  ["M9", 33.080, 149.440],
+  ["M9", 27.080, 149.440],
+  ["M9", 33.080, 155.440],
+  ["M9", 27.080, 155.440],
+  ["M9", 33.080, 161.440],
+  ["M9", 27.080, 161.440],
+  ["M9", 33.080, 229.440],
+  ["M9", 27.080, 229.440],
+  ["M9", 33.080, 235.440],
+  ["M9", 27.080, 235.440],
+  ["M9", 33.080, 241.440],
+  ["M9", 27.080, 241.440],
+  ["M9", 33.080, 309.440],
+  ["M9", 27.080, 309.440],
+  ["M9", 33.080, 315.440],
+  ["M9", 27.080, 315.440],
+  ["M9", 33.080, 321.440],
+  ["M9", 27.080, 321.440],
+  ["M9", 33.080, 389.440],
+  ["M9", 27.080, 389.440],
+  ["M9", 33.080, 395.440],
+  ["M9", 27.080, 395.440],
+  ["M9", 33.080, 401.440],
+  ["M9", 27.080, 401.440],
+  ["M9", 75.080, 29.440],
+  ["M9", 69.080, 29.440],
+  ["M9", 63.080, 29.440],
+  ["M9", 75.080, 35.440],
+  ["M9", 69.080, 35.440],
+  ["M9", 63.080, 35.440],
+  ["M9", 75.080, 41.440],
+  ["M9", 69.080, 41.440],
+  ["M9", 63.080, 41.440],
+  ["M9", 75.080, 109.440],
+  ["M9", 69.080, 109.440],
+  ["M9", 63.080, 109.440],
+  ["M9", 75.080, 115.440],
+  ["M9", 69.080, 115.440],
+  ["M9", 63.080, 115.440],
+  ["M9", 75.080, 121.440],
+  ["M9", 69.080, 121.440],
+  ["M9", 63.080, 121.440],
+  ["M9", 75.080, 189.440],
+  ["M9", 69.080, 189.440],
+  ["M9", 63.080, 189.440],
+  ["M9", 75.080, 195.440],
+  ["M9", 69.080, 195.440],
+  ["M9", 63.080, 195.440],
+  ["M9", 75.080, 201.440],
+  ["M9", 69.080, 201.440],
+  ["M9", 63.080, 201.440],
+  ["M9", 75.080, 269.440],
+  ["M9", 69.080, 269.440],
+  ["M9", 63.080, 269.440],
+  ["M9", 75.080, 275.440],
+  ["M9", 69.080, 275.440],
+  ["M9", 63.080, 275.440],
+  ["M9", 75.080, 281.440],
+  ["M9", 69.080, 281.440],
+  ["M9", 63.080, 281.440],
+  ["M9", 75.080, 349.440],
+  ["M9", 69.080, 349.440],
+  ["M9", 63.080, 349.440],
+  ["M9", 75.080, 355.440],
+  ["M9", 69.080, 355.440],
+  ["M9", 63.080, 355.440],
+  ["M9", 75.080, 361.440],
+  ["M9", 69.080, 361.440],
+  ["M9", 63.080, 361.440],
+  ["M9", 75.080, 429.440],
+  ["M9", 69.080, 429.440],
+  ["M9", 63.080, 429.440],
+  ["M9", 75.080, 435.440],
+  ["M9", 69.080, 435.440],
+  ["M9", 63.080, 435.440],
+  ["M9", 75.080, 441.440],
+  ["M9", 69.080, 441.440],
+  ["M9", 63.080, 441.440],
+  ["M9", 117.080, 69.440],
+  ["M9", 111.080, 69.440],
+  ["M9", 105.080, 69.440],
+  ["M9", 117.080, 75.440],
+  ["M9", 111.080, 75.440],
+  ["M9", 105.080, 75.440],
+  ["M9", 117.080, 81.440],
+  ["M9", 111.080, 81.440],
+  ["M9", 105.080, 81.440],
+  ["M9", 117.080, 149.440],
+  ["M9", 111.080, 149.440],
+  ["M9", 105.080, 149.440],
+  ["M9", 117.080, 155.440],
+  ["M9", 111.080, 155.440],
+  ["M9", 105.080, 155.440],
+  ["M9", 117.080, 161.440],
+  ["M9", 111.080, 161.440],
+  ["M9", 105.080, 161.440],
+  ["M9", 117.080, 309.440],
+  ["M9", 111.080, 309.440],
+  ["M9", 105.080, 309.440],
+  ["M9", 117.080, 315.440],
+  ["M9", 111.080, 315.440],
+  ["M9", 105.080, 315.440],
+  ["M9", 117.080, 321.440],
+  ["M9", 111.080, 321.440],
+  ["M9", 105.080, 321.440],
+  ["M9", 117.080, 389.440],
+  ["M9", 111.080, 389.440],
+  ["M9", 105.080, 389.440],
+  ["M9", 117.080, 395.440],
+  ["M9", 111.080, 395.440],
+  ["M9", 105.080, 395.440],
+  ["M9", 117.080, 401.440],
+  ["M9", 111.080, 401.440],
+  ["M9", 105.080, 401.440],
+  ["M9", 153.080, 29.440],
+  ["M9", 147.080, 29.440],
+  ["M9", 153.080, 35.440],
+  ["M9", 147.080, 35.440],
+  ["M9", 153.080, 41.440],
+  ["M9", 147.080, 41.440],
+  ["M9", 153.080, 109.440],
+  ["M9", 147.080, 109.440],
+  ["M9", 153.080, 115.440],
+  ["M9", 147.080, 115.440],
+  ["M9", 153.080, 121.440],
+  ["M9", 147.080, 121.440],
+  ["M9", 153.080, 189.440],
+  ["M9", 147.080, 189.440],
+  ["M9", 153.080, 195.440],
+  ["M9", 147.080, 195.440],
+  ["M9", 153.080, 201.440],
+  ["M9", 147.080, 201.440],
+  ["M9", 153.080, 269.440],
+  ["M9", 147.080, 269.440],
+  ["M9", 153.080, 275.440],
+  ["M9", 147.080, 275.440],
+  ["M9", 153.080, 281.440],
+  ["M9", 147.080, 281.440],
+  ["M9", 153.080, 349.440],
+  ["M9", 147.080, 349.440],
+  ["M9", 153.080, 355.440],
+  ["M9", 147.080, 355.440],
+  ["M9", 153.080, 361.440],
+  ["M9", 147.080, 361.440],
+  ["M9", 153.080, 429.440],
+  ["M9", 147.080, 429.440],
+  ["M9", 153.080, 435.440],
+  ["M9", 147.080, 435.440],
+  ["M9", 153.080, 441.440],
+  ["M9", 147.080, 441.440],
+  ["M9", 195.080, 69.440],
+  ["M9", 189.080, 69.440],
+  ["M9", 183.080, 69.440],
+  ["M9", 195.080, 75.440],
+  ["M9", 189.080, 75.440],
+  ["M9", 183.080, 75.440],
+  ["M9", 195.080, 81.440],
+  ["M9", 189.080, 81.440],
+  ["M9", 183.080, 81.440],
+  ["M9", 195.080, 149.440],
+  ["M9", 189.080, 149.440],
+  ["M9", 183.080, 149.440],
+  ["M9", 195.080, 155.440],
+  ["M9", 189.080, 155.440],
+  ["M9", 183.080, 155.440],
+  ["M9", 195.080, 161.440],
+  ["M9", 189.080, 161.440],
+  ["M9", 183.080, 161.440],
+  ["M9", 195.080, 229.440],
+  ["M9", 189.080, 229.440],
+  ["M9", 183.080, 229.440],
+  ["M9", 195.080, 235.440],
+  ["M9", 189.080, 235.440],
+  ["M9", 183.080, 235.440],
+  ["M9", 195.080, 241.440],
+  ["M9", 189.080, 241.440],
+  ["M9", 183.080, 241.440],
+  ["M9", 195.080, 309.440],
+  ["M9", 189.080, 309.440],
+  ["M9", 183.080, 309.440],
+  ["M9", 195.080, 315.440],
+  ["M9", 189.080, 315.440],
+  ["M9", 183.080, 315.440],
+  ["M9", 195.080, 321.440],
+  ["M9", 189.080, 321.440],
+  ["M9", 183.080, 321.440],
+  ["M9", 195.080, 389.440],
+  ["M9", 189.080, 389.440],
+  ["M9", 183.080, 389.440],
+  ["M9", 195.080, 395.440],
+  ["M9", 189.080, 395.440],
+  ["M9", 183.080, 395.440],
+  ["M9", 195.080, 401.440],
+  ["M9", 189.080, 401.440],
+  ["M9", 183.080, 401.440]
 ]
 sources.VSS = [
-  ["M9", 33.880, 29.440],
-  ["M9", 25.080, 29.440],
-  ["M9", 33.880, 35.440],
-  ["M9", 25.080, 35.440],
-  ["M9", 33.880, 41.440],
-  ["M9", 25.080, 41.440],
-  ["M9", 33.880, 109.440],
-  ["M9", 25.080, 109.440],
-  ["M9", 33.880, 115.440],
-  ["M9", 25.080, 115.440],
-  ["M9", 33.880, 121.440],
-  ["M9", 25.080, 121.440],
-  ["M9", 33.880, 189.440],
-  ["M9", 25.080, 189.440],
-  ["M9", 33.880, 195.440],
-  ["M9", 25.080, 195.440],
-  ["M9", 33.880, 201.440],
-  ["M9", 25.080, 201.440],
-  ["M9", 33.880, 269.440],
-  ["M9", 25.080, 269.440],
-  ["M9", 33.880, 275.440],
-  ["M9", 25.080, 275.440],
-  ["M9", 33.880, 281.440],
-  ["M9", 25.080, 281.440],
-  ["M9", 33.880, 349.440],
-  ["M9", 25.080, 349.440],
-  ["M9", 33.880, 355.440],
-  ["M9", 25.080, 355.440],
-  ["M9", 33.880, 361.440],
-  ["M9", 25.080, 361.440],
-  ["M9", 33.880, 429.440],
-  ["M9", 25.080, 429.440],
-  ["M9", 33.880, 435.440],
-  ["M9", 25.080, 435.440],
-  ["M9", 33.880, 441.440],
-  ["M9", 25.080, 441.440],
-  ["M9", 77.880, 69.440],
-  ["M9", 69.080, 69.440],
-  ["M9", 77.880, 75.440],
-  ["M9", 69.080, 75.440],
-  ["M9", 77.880, 81.440],
-  ["M9", 69.080, 81.440],
-  ["M9", 77.880, 149.440],
-  ["M9", 69.080, 149.440],
-  ["M9", 77.880, 155.440],
-  ["M9", 69.080, 155.440],
-  ["M9", 77.880, 161.440],
-  ["M9", 69.080, 161.440],
-  ["M9", 77.880, 229.440],
-  ["M9", 69.080, 229.440],
-  ["M9", 77.880, 235.440],
-  ["M9", 69.080, 235.440],
-  ["M9", 77.880, 241.440],
-  ["M9", 69.080, 241.440],
-  ["M9", 77.880, 309.440],
-  ["M9", 69.080, 309.440],
-  ["M9", 77.880, 315.440],
-  ["M9", 69.080, 315.440],
-  ["M9", 77.880, 321.440],
-  ["M9", 69.080, 321.440],
-  ["M9", 77.880, 389.440],
-  ["M9", 69.080, 389.440],
-  ["M9", 77.880, 395.440],
-  ["M9", 69.080, 395.440],
-  ["M9", 77.880, 401.440],
-  ["M9", 69.080, 401.440],
-  ["M9", 113.080, 29.440],
-  ["M9", 104.280, 29.440],
-  ["M9", 113.080, 35.440],
-  ["M9", 104.280, 35.440],
-  ["M9", 113.080, 41.440],
-  ["M9", 104.280, 41.440],
-  ["M9", 113.080, 109.440],
-  ["M9", 104.280, 109.440],
-  ["M9", 113.080, 115.440],
-  ["M9", 104.280, 115.440],
-  ["M9", 113.080, 121.440],
-  ["M9", 104.280, 121.440],
-  ["M9", 113.080, 189.440],
-  ["M9", 104.280, 189.440],
-  ["M9", 113.080, 195.440],
-  ["M9", 104.280, 195.440],
-  ["M9", 113.080, 201.440],
-  ["M9", 104.280, 201.440],
-  ["M9", 113.080, 269.440],
-  ["M9", 104.280, 269.440],
-  ["M9", 113.080, 275.440],
-  ["M9", 104.280, 275.440],
-  ["M9", 113.080, 281.440],
-  ["M9", 104.280, 281.440],
-  ["M9", 113.080, 349.440],
-  ["M9", 104.280, 349.440],
-  ["M9", 113.080, 355.440],
-  ["M9", 104.280, 355.440],
-  ["M9", 113.080, 361.440],
-  ["M9", 104.280, 361.440],
-  ["M9", 113.080, 429.440],
-  ["M9", 104.280, 429.440],
-  ["M9", 113.080, 435.440],
-  ["M9", 104.280, 435.440],
-  ["M9", 113.080, 441.440],
-  ["M9", 104.280, 441.440],
-  ["M9", 157.080, 69.440],
-  ["M9", 148.280, 69.440],
-  ["M9", 157.080, 75.440],
-  ["M9", 148.280, 75.440],
-  ["M9", 157.080, 81.440],
-  ["M9", 148.280, 81.440],
-  ["M9", 157.080, 149.440],
-  ["M9", 148.280, 149.440],
-  ["M9", 157.080, 155.440],
-  ["M9", 148.280, 155.440],
-  ["M9", 157.080, 161.440],
-  ["M9", 148.280, 161.440],
-  ["M9", 157.080, 229.440],
-  ["M9", 148.280, 229.440],
-  ["M9", 157.080, 235.440],
-  ["M9", 148.280, 235.440],
-  ["M9", 157.080, 241.440],
-  ["M9", 148.280, 241.440],
-  ["M9", 157.080, 309.440],
-  ["M9", 148.280, 309.440],
-  ["M9", 157.080, 315.440],
-  ["M9", 148.280, 315.440],
-  ["M9", 157.080, 321.440],
-  ["M9", 148.280, 321.440],
-  ["M9", 157.080, 389.440],
-  ["M9", 148.280, 389.440],
-  ["M9", 157.080, 395.440],
-  ["M9", 148.280, 395.440],
-  ["M9", 157.080, 401.440],
-  ["M9", 148.280, 401.440],
-  ["M9", 192.280, 29.440],
-  ["M9", 183.480, 29.440],
-  ["M9", 192.280, 35.440],
-  ["M9", 183.480, 35.440],
-  ["M9", 192.280, 41.440],
-  ["M9", 183.480, 41.440],
-  ["M9", 192.280, 109.440],
-  ["M9", 183.480, 109.440],
-  ["M9", 192.280, 115.440],
-  ["M9", 183.480, 115.440],
-  ["M9", 192.280, 121.440],
-  ["M9", 183.480, 121.440],
-  ["M9", 192.280, 189.440],
-  ["M9", 183.480, 189.440],
-  ["M9", 192.280, 195.440],
-  ["M9", 183.480, 195.440],
-  ["M9", 192.280, 201.440],
-  ["M9", 183.480, 201.440],
-  ["M9", 192.280, 269.440],
-  ["M9", 183.480, 269.440],
-  ["M9", 192.280, 275.440],
-  ["M9", 183.480, 275.440],
-  ["M9", 192.280, 281.440],
-  ["M9", 183.480, 281.440],
-  ["M9", 192.280, 349.440],
-  ["M9", 183.480, 349.440],
-  ["M9", 192.280, 355.440],
-  ["M9", 183.480, 355.440],
-  ["M9", 192.280, 361.440],
-  ["M9", 183.480, 361.440],
-  ["M9", 192.280, 429.440],
-  ["M9", 183.480, 429.440],
-  ["M9", 192.280, 435.440],
-  ["M9", 183.480, 435.440],
-  ["M9", 192.280, 441.440],
-  ["M9", 183.480, 441.440],
+  ["M9", 36.080, 29.440],
+  ["M9", 30.080, 29.440],
+  ["M9", 24.080, 29.440],
+  ["M9", 36.080, 35.440],
+  ["M9", 30.080, 35.440],
+  ["M9", 24.080, 35.440],
+  ["M9", 36.080, 41.440],
+  ["M9", 30.080, 41.440],
+  ["M9", 24.080, 41.440],
+  ["M9", 36.080, 109.440],
+  ["M9", 30.080, 109.440],
+  ["M9", 24.080, 109.440],
+  ["M9", 36.080, 115.440],
+  ["M9", 30.080, 115.440],
+  ["M9", 24.080, 115.440],
+  ["M9", 36.080, 121.440],
+  ["M9", 30.080, 121.440],
+  ["M9", 24.080, 121.440],
+  ["M9", 36.080, 189.440],
+  ["M9", 30.080, 189.440],
+  ["M9", 24.080, 189.440],
+  ["M9", 36.080, 195.440],
+  ["M9", 30.080, 195.440],
+  ["M9", 24.080, 195.440],
+  ["M9", 36.080, 201.440],
+  ["M9", 30.080, 201.440],
+  ["M9", 24.080, 201.440],
+  ["M9", 36.080, 269.440],
+  ["M9", 30.080, 269.440],
+  ["M9", 24.080, 269.440],
+  ["M9", 36.080, 275.440],
+  ["M9", 30.080, 275.440],
+  ["M9", 24.080, 275.440],
+  ["M9", 36.080, 281.440],
+  ["M9", 30.080, 281.440],
+  ["M9", 24.080, 281.440],
+  ["M9", 36.080, 349.440],
+  ["M9", 30.080, 349.440],
+  ["M9", 24.080, 349.440],
+  ["M9", 36.080, 355.440],
+  ["M9", 30.080, 355.440],
+  ["M9", 24.080, 355.440],
+  ["M9", 36.080, 361.440],
+  ["M9", 30.080, 361.440],
+  ["M9", 24.080, 361.440],
+  ["M9", 36.080, 429.440],
+  ["M9", 30.080, 429.440],
+  ["M9", 24.080, 429.440],
+  ["M9", 36.080, 435.440],
+  ["M9", 30.080, 435.440],
+  ["M9", 24.080, 435.440],
+  ["M9", 36.080, 441.440],
+  ["M9", 30.080, 441.440],
+  ["M9", 24.080, 441.440],
+  ["M9", 78.080, 69.440],
+  ["M9", 72.080, 69.440],
+  ["M9", 66.080, 69.440],
+  ["M9", 78.080, 75.440],
+  ["M9", 72.080, 75.440],
+  ["M9", 66.080, 75.440],
+  ["M9", 78.080, 81.440],
+  ["M9", 72.080, 81.440],
+  ["M9", 66.080, 81.440],
+  ["M9", 78.080, 149.440],
+  ["M9", 72.080, 149.440],
+  ["M9", 66.080, 149.440],
+  ["M9", 78.080, 155.440],
+  ["M9", 72.080, 155.440],
+  ["M9", 66.080, 155.440],
+  ["M9", 78.080, 161.440],
+  ["M9", 72.080, 161.440],
+  ["M9", 66.080, 161.440],
+  ["M9", 78.080, 229.440],
+  ["M9", 72.080, 229.440],
+  ["M9", 66.080, 229.440],
+  ["M9", 78.080, 235.440],
+  ["M9", 72.080, 235.440],
+  ["M9", 66.080, 235.440],
+  ["M9", 78.080, 241.440],
+  ["M9", 72.080, 241.440],
+  ["M9", 66.080, 241.440],
+  ["M9", 78.080, 309.440],
+  ["M9", 72.080, 309.440],
+  ["M9", 66.080, 309.440],
+  ["M9", 78.080, 315.440],
+  ["M9", 72.080, 315.440],
+  ["M9", 66.080, 315.440],
+  ["M9", 78.080, 321.440],
+  ["M9", 72.080, 321.440],
+  ["M9", 66.080, 321.440],
+  ["M9", 78.080, 389.440],
+  ["M9", 72.080, 389.440],
+  ["M9", 66.080, 389.440],
+  ["M9", 78.080, 395.440],
+  ["M9", 72.080, 395.440],
+  ["M9", 66.080, 395.440],
+  ["M9", 78.080, 401.440],
+  ["M9", 72.080, 401.440],
+  ["M9", 66.080, 401.440],
+  ["M9", 114.080, 29.440],
+  ["M9", 108.080, 29.440],
+  ["M9", 114.080, 35.440],
+  ["M9", 108.080, 35.440],
+  ["M9", 114.080, 41.440],
+  ["M9", 108.080, 41.440],
+  ["M9", 114.080, 109.440],
+  ["M9", 108.080, 109.440],
+  ["M9", 114.080, 115.440],
+  ["M9", 108.080, 115.440],
+  ["M9", 114.080, 121.440],
+  ["M9", 108.080, 121.440],
+  ["M9", 114.080, 189.440],
+  ["M9", 108.080, 189.440],
+  ["M9", 114.080, 195.440],
+  ["M9", 108.080, 195.440],
+  ["M9", 114.080, 201.440],
+  ["M9", 108.080, 201.440],
+  ["M9", 114.080, 269.440],
+  ["M9", 108.080, 269.440],
+  ["M9", 114.080, 275.440],
+  ["M9", 108.080, 275.440],
+  ["M9", 114.080, 281.440],
+  ["M9", 108.080, 281.440],
+  ["M9", 114.080, 349.440],
+  ["M9", 108.080, 349.440],
+  ["M9", 114.080, 355.440],
+  ["M9", 108.080, 355.440],
+  ["M9", 114.080, 361.440],
+  ["M9", 108.080, 361.440],
+  ["M9", 114.080, 429.440],
+  ["M9", 108.080, 429.440],
+  ["M9", 114.080, 435.440],
+  ["M9", 108.080, 435.440],
+  ["M9", 114.080, 441.440],
+  ["M9", 108.080, 441.440],
+  ["M9", 156.080, 69.440],
+  ["M9", 150.080, 69.440],
+  ["M9", 144.080, 69.440],
+  ["M9", 156.080, 75.440],
+  ["M9", 150.080, 75.440],
+  ["M9", 144.080, 75.440],
+  ["M9", 156.080, 81.440],
+  ["M9", 150.080, 81.440],
+  ["M9", 144.080, 81.440],
+  ["M9", 156.080, 149.440],
+  ["M9", 150.080, 149.440],
+  ["M9", 144.080, 149.440],
+  ["M9", 156.080, 155.440],
+  ["M9", 150.080, 155.440],
+  ["M9", 144.080, 155.440],
+  ["M9", 156.080, 161.440],
+  ["M9", 150.080, 161.440],
+  ["M9", 144.080, 161.440],
+  ["M9", 156.080, 229.440],
+  ["M9", 150.080, 229.440],
+  ["M9", 144.080, 229.440],
+  ["M9", 156.080, 235.440],
+  ["M9", 150.080, 235.440],
+  ["M9", 144.080, 235.440],
+  ["M9", 156.080, 241.440],
+  ["M9", 150.080, 241.440],
+  ["M9", 144.080, 241.440],
+  ["M9", 150.080, 309.440],
+  ["M9", 144.080, 309.440],
+  ["M9", 156.080, 315.440],
+  ["M9", 150.080, 315.440],
+  ["M9", 144.080, 315.440],
+  ["M9", 156.080, 321.440],
+  ["M9", 150.080, 321.440],
+  ["M9", 144.080, 321.440],
+  ["M9", 156.080, 389.440],
+  ["M9", 150.080, 389.440],
+  ["M9", 144.080, 389.440],
+  ["M9", 156.080, 395.440],
+  ["M9", 150.080, 395.440],
+  ["M9", 144.080, 395.440],
+  ["M9", 156.080, 401.440],
+  ["M9", 150.080, 401.440],
+  ["M9", 144.080, 401.440],
+  ["M9", 198.080, 29.440],
+  ["M9", 192.080, 29.440],
+  ["M9", 186.080, 29.440],
+  ["M9", 198.080, 35.440],
+  ["M9", 192.080, 35.440],
+  ["M9", 186.080, 35.440],
+  ["M9", 198.080, 41.440],
+  ["M9", 192.080, 41.440],
+  ["M9", 186.080, 41.440],
+  ["M9", 198.080, 109.440],
+  ["M9", 192.080, 109.440],
+  ["M9", 186.080, 109.440],
+  ["M9", 198.080, 115.440],
+  ["M9", 192.080, 115.440],
+  ["M9", 186.080, 115.440],
+  ["M9", 198.080, 121.440],
+  ["M9", 192.080, 121.440],
+  ["M9", 186.080, 121.440],
+  ["M9", 198.080, 189.440],
+  ["M9", 192.080, 189.440],
+  ["M9", 186.080, 189.440],
+  ["M9", 198.080, 195.440],
+  ["M9", 192.080, 195.440],
+  ["M9", 186.080, 195.440],
+  ["M9", 198.080, 201.440],
+  ["M9", 192.080, 201.440],
+  ["M9", 186.080, 201.440],
+  ["M9", 198.080, 269.440],
+  ["M9", 192.080, 269.440],
+  ["M9", 186.080, 269.440],
+  ["M9", 198.080, 275.440],
+  ["M9", 192.080, 275.440],
+  ["M9", 186.080, 275.440],
+  ["M9", 198.080, 281.440],
+  ["M9", 192.080, 281.440],
+  ["M9", 186.080, 281.440],
+  ["M9", 198.080, 349.440],
+  ["M9", 192.080, 349.440],
+  ["M9", 186.080, 349.440],
+  ["M9", 198.080, 355.440],
+  ["M9", 192.080, 355.440],
+  ["M9", 186.080, 355.440],
+  ["M9", 198.080, 361.440],
+  ["M9", 192.080, 361.440],
+  ["M9", 186.080, 361.440],
+  ["M9", 198.080, 429.440],
+  ["M9", 192.080, 429.440],
+  ["M9", 186.080, 429.440],
+  ["M9", 198.080, 435.440],
+  ["M9", 192.080, 435.440],
+  ["M9", 186.080, 435.440],
+  ["M9", 198.080, 441.440],
+  ["M9", 192.080, 441.440],
+  ["M9", 186.080, 441.440]
 ]
 sources.VDD_TS = [
   ["M9", 116.160, 235.440],
-  ["M9", 104.160, 235.440],
+  ["M9", 104.160, 235.440]
 ]
 
 [[inserted]]

@@ -67,11 +67,14 @@ proc top_clock_buffer {name master_name net x y} {
   return $output
 }
 
-# Bank clock buffer
-# A BUFx12 beside the gate drives the 120 um to the bank's clock pin and the
-# last reset stage there, which the ICGx2 alone would drive with a slow edge.
+# Bank clock buffers
+# A BUFx12 beside the gate, one halfway and one beside the bank's clock pin.
+# With the gate's buffer alone driving the 120 um, the bank pin and the last
+# reset stage beside it saw 190 to 230 ps of slew at SS, and the bank's
+# registers came 20 ps later than its timing model has them.
 proc top_clock_bank_buffer {index} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set gate [$block findInst "u_bank_gate$index.u_gate.gate"]
   set gated [[$gate findITerm GCLK] getNet]
   set loads {}
@@ -81,13 +84,20 @@ proc top_clock_bank_buffer {index} {
     }
   }
   lassign [$gate getLocation] x y
-  set x [expr {$index % 2 == 0 ? $x - 4 * [$block getDbUnitsPerMicron] : $x + 4 * [$block getDbUnitsPerMicron]}]
+  set x [expr {$index % 2 == 0 ? $x - 4 * $dbu : $x + 4 * $dbu}]
+  lassign [top_clock_pin_point [[$block findInst u_bank$index] findITerm clk]] pin_x pin_y
+  set row [expr {round(0.27 * $dbu)}]
+  set middle_x [expr {($x + $pin_x) / 2}]
+  set middle_y [expr {(($y + $pin_y) / 2 / $row) * $row}]
+
   set output [top_clock_buffer clkbuf_bank$index BUFx12_ASAP7_75t_L $gated $x $y]
+  set output [top_clock_buffer clkmid_bank$index BUFx12_ASAP7_75t_L $output $middle_x $middle_y]
+  set output [top_clock_buffer clkpin_bank$index BUFx12_ASAP7_75t_L $output $pin_x $pin_y]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
-  utl::info FLW 947 "Bank $index clock: gate, BUFx12, then [llength $loads] loads."
+  utl::info FLW 947 "Bank $index clock: gate, three BUFx12, then [llength $loads] loads."
 }
 
 # Mean register insertion of the bank, as its views' summary gives it

@@ -37,7 +37,12 @@ file mkdir $::env(VIEWS_DIR)
 write_timing_model -library_name wsb_bank_$corner -cell_name wsb_bank \
   $::env(VIEWS_DIR)/wsb_bank_$corner.lib
 
-# Insertion and skew as the model gives them to the top
+# Insertion and skew as the top sees them
+# The top drives the clock pin from a BUFx12 beside it, with about 25 ps of
+# slew at SS, and the bank's first clock buffers are 9 ps slower with that
+# than with an ideal edge. The model itself takes the pin's slew from its
+# tables, so the transition is set only after it is written.
+set_input_transition 25 [get_ports clk]
 set summary $::env(VIEWS_DIR)/wsb_bank_$corner.txt
 set channel [open $summary w]
 puts $channel "database  $::env(VIEWS_DB)"

@@ -41,6 +41,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB) $(SENSOR_DIR)/tsdm
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB) $(SENSOR_DIR)/tsdm_ff.lib
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and load margins of every repair
+# Extraction of the first routed top put 35 pins over the slew limit, up to
+# 49% over, that the estimates had inside it: input buffers at the south
+# pins, output buffers and long nets. The margins cover that difference.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
+
 # Synthesis
 # The stock adder map gives ripple adders, which left the spine's counters
 # 850 ps short. Yosys's own adders with the ABC script that maps for delay

@@ -17,13 +17,6 @@ set ::clock_tree_built 1
 source $::env(WSB_ROOT)/flow/wsb_top/func.sdc
 set_propagated_clock [all_clocks]
 
-# Scan enable
-# The top's constraints hold scan_en at 0, so the flow never buffered its
-# 3,936 loads and never repaired the shift paths for hold. Here scan_en is
-# free, as in the bank's flow. Its setup is false, because it switches only
-# in shift mode, with 10 ns.
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 set bank_insertion [top_clock_bank_insertion $::env(TOP_BANK_VIEWS)/wsb_bank_slow.txt]
 foreach line [top_clock_report $::env(REPORTS_DIR)/6_eco_before.rpt $bank_insertion "Before the ECO, extracted"] {
   utl::info FLW 960 $line
@@ -34,17 +27,6 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# Last reset stage beside its bank's clock buffer
-# At the bank's reset pin, 120 um from the buffer, its clock pin saw 233 ps
-# of slew at TT against 60 ps. Beside the buffer the long wire carries the
-# reset instead, which has the whole cycle.
-foreach index {0 1 2 3} {
-  set flop [top_clock_reset_flop $index]
-  lassign [[$block findInst clkbuf_bank$index] getLocation] x y
-  $flop setLocation $x [expr {$y + round(0.54 * [$block getDbUnitsPerMicron])}]
-  $flop setPlacementStatus PLACED
 }
 
 # Clock balance against the extracted tree
@@ -187,6 +169,5 @@ check_placement -verbose
 
 file mkdir $::env(ECO_DIR)
 write_db $::env(ECO_DIR)/6_1_fill.odb
-# The flow's constraints, not this session's, which free scan_en and add
-# hold margin at the banks
+# The flow's constraints, without this session's hold margin at the banks
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_DIR)/6_1_fill.sdc

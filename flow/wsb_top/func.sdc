@@ -9,9 +9,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Mode
-# Scan shift is off in functional mode.
-set_case_analysis 0 [get_ports scan_en]
+# Scan enable
+# Sign-off reads this file with SIGNOFF_MODE set, and holds scan shift off.
+# The flow leaves scan_en free, so that its loads are buffered and the shift
+# paths repaired for hold. Its setup is false there, because it switches only
+# in shift mode, with 10 ns.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -24,13 +24,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_TS
 # every 5.4 um. At twice that pitch a first drop estimate on the placed top
 # read 2.4% on VSS, nearly all of it in the cell rails, and at 5.4 um it read
 # 1.5%. M7 joins the banks' M6 pins, and M8 and M9 take the current to the
-# bumps.
+# bumps. M8 and M9 straps are 2 um wide, the kit's widest, with the 1 um
+# space that wide metal needs, since the drop from each bump through them set
+# most of the first routed top's 2.14% on VDD.
 set m7_offset 1.6
 set m7_width 0.544
 set m7_half_pitch 5.4
 set m89_offset 2.0
-set m89_width 1.6
-set m89_half_pitch 4.4
+set m89_width 2.0
+set m89_half_pitch 3.0
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -68,9 +70,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Banks
-# Their M6 supply pins are joined from the core's M7 straps.
+# A bank's supply pins are M6 straps across its whole width, and the drop
+# analysis draws each strap's current at its middle. On the core's pattern
+# the nearest VDD strap on M7 was 3.7 um from that point, which cost 5 mV
+# along the thin M6. So each bank gets its own M7 pattern, the core's pitch
+# with a VDD and VSS pair closing on its centre line.
+set bank_master [[ord::get_db] findMaster wsb_bank]
+set bank_centre [expr {[$bank_master getWidth] / 2.0 / $dbu}]
+set pair_space 0.5
+set bank_m7_first [expr {$bank_centre - $pair_space / 2.0 - $m7_width / 2.0}]
+set bank_m7_first [expr {$bank_m7_first - floor($bank_m7_first / (2 * $m7_half_pitch)) * 2 * $m7_half_pitch}]
 define_pdn_grid -macro -name banks -cells wsb_bank -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid banks -layer M7 -width $m7_width -spacing $pair_space \
+  -pitch [expr {2 * $m7_half_pitch}] -offset $bank_m7_first -nets {VDD VSS}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M7 M8}
 
 # Sensor
 # Its own grid adds two VDD_TS straps on M8 and on M9 over its body, where

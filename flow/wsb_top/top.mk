@@ -10,7 +10,7 @@ TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 # so another folder can be given from the environment.
 export TOP_BANK_VIEWS ?= $(ROOT)/build/wsb_bank/views
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-route top-eco top-early top-check top-report top-clean
+.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-route top-eco top-early top-check top-report top-clean
 
 help::
 	@echo "Top level:"
@@ -22,6 +22,7 @@ help::
 	@echo "  top-route       detailed route and fill cells"
 	@echo "  top-final       final database, netlist, parasitics and GDS"
 	@echo "  top-eco         timing ECO on the routed top, then its final database and GDS"
+	@echo "  top-bumps       bump feed points of the grid into signoff/wsb_top.toml"
 	@echo "  top-early       signoff --early on the synthesized netlist"
 	@echo "  top-check       floorplan checks on the placed database"
 	@echo "  top-report      timing, midline congestion and picture of the placed top"
@@ -74,6 +75,13 @@ top-eco-route: top-final
 top-eco: top-eco-route
 	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),eco_final,eco,final,$(TOP_TREE_INPUTS),\
 	  do-6_report do-gds,$(TOP_ECO)/6_final.gds,TOP_TREE=1 FLOW_VARIANT=eco)
+
+# Bump feed points of the floorplan's grid, written into the top's sign-off
+# configuration, which is committed with them
+top-bumps: top-floorplan
+	BUMP_DB=$(TOP_RESULTS)/2_floorplan.odb $(OPENROAD) -exit -no_init $(ROOT)/flow/lib/top_bumps.tcl \
+	  > $(TOP_WORK)/bumps.log
+	python3 $(ROOT)/scripts/bump_sources.py $(TOP_WORK)/bumps.log signoff/wsb_top.toml
 
 # Without the bank's views yet, the early run judges the bank's ports by its RTL
 top-early: top-synth
