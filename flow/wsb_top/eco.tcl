@@ -52,7 +52,12 @@ while {abs($difference) > 10.0 && $step < 4} {
   set side [expr {$difference > 0 ? "spine" : "banks"}]
   set loads {}
   foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal] && ([string match *_banks* [[$iterm getInst] getName]] == ($side eq "banks"))} {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set bank_side [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clk*_banks* [$inst getName]]}]
+    if {($side eq "banks") == $bank_side} {
       lappend loads $iterm
     }
   }
@@ -82,12 +87,13 @@ while {abs($difference) > 10.0 && $step < 4} {
 # extracted wires. Hold keeps 5 ps at FF everywhere, and 22 ps more at the
 # banks' inputs: flat timing of the first routed top found the banks' flops
 # 19 ps later at FF than their timing model has them (-13.1 ps flat against
-# +5.7 ps at u_bank3/ing_data[104]), since the bank branch is mostly wire and
-# the model's clock pin has an ideal edge.
+# +5.7 ps at u_bank3/ing_data[104]). Its bank clock pins had 200 ps of slew,
+# and the margin stays until flat timing shows that the sharp edge that they
+# now get has closed the gap.
 set_clock_uncertainty -hold 30 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement
