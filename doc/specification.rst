@@ -24,7 +24,7 @@ Clocks and modes
 
 The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and every clock gate is open.
 
-The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. The top's tree balances the spine registers against the bank registers, whose insertion the bank's timing model gives, so that the registers at both ends of a spine-to-bank hop are within 40 ps of each other at SS. The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
+The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree balances the spine registers against the bank registers, whose insertion the bank's timing model gives, so that the registers at both ends of a spine-to-bank hop are within 40 ps of each other at SS. The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
 
 The spine enables a bank's gate from its own view of the traffic to that bank, one cycle ahead of the first edge that the bank needs, and keeps it on for 8 cycles after the last event reaches the bank, which covers the bank's deepest pipeline (coded beat 1 leaves 4 cycles after drain beat 0) and the edge that clears each output pulse. Test enable of every gate is ``scan_en``.
 
@@ -342,7 +342,7 @@ The sensor sits at the die centre with a 4 um placement keep-out around it and n
 
 Each bank's test ports are on the edge nearest the bank, so no chain crosses the die within the test ports' budget. Pins alternate between M3 and M5 within the spine's span.
 
-The signal layers are M2 to M7 at the top and M2 to M6 in a bank. The grid has M1 and M2 rails, M5 and M6 straps in pairs every 5.4 um, M7 straps that join the banks' M6 supply pins, and M8 and M9 straps that take the current to the bumps. ``VDD_TS`` runs on two M7 straps of its own over the sensor, and is fed from its own two bumps.
+The signal layers are M2 to M7 at the top and M2 to M6 in a bank. The grid has M1 and M2 rails, M5 and M6 straps in pairs every 5.4 um, M7 straps that join the banks' M6 supply pins, and M8 and M9 straps that take the current to the bumps. M7 has a strap of each net every 10.8 um, and over each bank a VDD and VSS pair closes on the bank's centre line, so that every M6 supply pin is fed at its middle. M8 and M9 straps are 2 um wide, the widest that the kit allows, with a strap of each net every 6 um. VDD and VSS bumps alternate on a 40 um pitch, and each 16 um pad feeds every M9 strap of its net under it at three points. ``VDD_TS`` runs on two M7 straps of its own over the sensor, and is fed from its own two bumps.
 
 Power and drop
 --------------

@@ -9,6 +9,11 @@ load_design 6_final.odb 6_final.sdc
 source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
+# The flow's stages each set the cells kept out, and load_design does not.
+# Without it an earlier run's slew repair put in 60 HB1xp67, whose slow
+# edges cost up to 240 ps of setup once extracted.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Timing as extracted, for each corner
 foreach scene [sta::scenes] {
   read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
@@ -81,6 +86,52 @@ while {abs($difference) > 10.0 && $step < 4} {
   incr step
 }
 
+# Clock sinks far from their leaf buffer
+# The tree builder left a few registers on leaf buffers 80 um away, and their
+# clock pins saw 92 ps of slew at TT against 60 ps. Each moves to the nearest
+# leaf buffer of the same tree, and both nets are routed again.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+    dict lappend leaves $tree $inst
+  }
+}
+set far [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+set clock_nets {}
+dict for {tree buffers} $leaves {
+  foreach leaf $buffers {
+    set net [[$leaf findITerm Y] getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $far} {
+        continue
+      }
+      set nearest $leaf
+      set nearest_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      foreach other $buffers {
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq $leaf} {
+        continue
+      }
+      set target [[$nearest findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      lappend clock_nets $net $target
+      utl::info FLW 964 "Clock pin of [[$iterm getInst] getName] moved from [$leaf getName] to [$nearest getName]."
+    }
+  }
+}
+
 # Repair
 # Extraction took 38 ps of setup slack from the global route's estimate on
 # the return mux paths, so the repair keeps 20 ps of margin at SS against the
@@ -89,12 +140,18 @@ while {abs($difference) > 10.0 && $step < 4} {
 # 19 ps later at FF than their timing model has them (-13.1 ps flat against
 # +5.7 ps at u_bank3/ing_data[104]). Its bank clock pins had 200 ps of slew,
 # and the margin stays until flat timing shows that the sharp edge that they
-# now get has closed the gap.
+# now get has closed the gap. The slew and load margins of the flow's
+# repairs cover the difference between estimate and extraction, so they are
+# left out here: with them the repair took 86 extracted nets for violations
+# and split them with buffers whose new nets had no parasitics.
 set_clock_uncertainty -hold 30 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 20 -skip_pin_swap
+repair_design
+# Setup is repaired by sizing and threshold swaps alone, which keep every
+# net as extracted. Rebuffering stopped one run on a net whose global route
+# reached two of its five pins (RSZ-0074 at _15468_/Y).
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
@@ -158,6 +215,9 @@ foreach inst $changed {
       }
     }
   }
+}
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
