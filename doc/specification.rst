@@ -351,7 +351,7 @@ Power, static drop and the idle ratio are analysed at SS (0.63 V), where the fix
 
 Each SRAM counts 1.5 mW at full rate, so a bank's ten SRAMs draw 15 mW (23.8 mA at 0.63 V) before its cells. The sensor draws 0.5 mW (0.79 mA) from ``VDD_TS``. At the top the banks are abstracts, so each bank instance is loaded with the power of its own sign-off run (SRAMs at full rate and its cells, 46.1 mW in the bank's run), spread over its M6 supply pins, and the top analysis must report a total current that includes all four banks. The top's grid is fed from bump feed points on M9, and ``VDD_TS`` from its own two feed points, never from ``VDD``.
 
-The bank's run measured 0.25% of drop at its M6 pins. The first sign-off run of the routed top read 2.14% on ``VDD`` at the node where bank 0's current enters the grid, with each bump pad fed at three points of each M9 strap under it. ``VSS`` and ``VDD_TS`` met their 1.5%. The grid over the banks must carry more of their current before the top's share is met.
+The bank's run measured 0.25% of drop at its M6 pins. The analysis at the top draws each of a bank's M6 supply pins at its middle, so the M7 pair over each bank's centre line feeds every pin there. The top's whole sign-off run on the second pass read 0.87% on ``VDD``, 0.87% on ``VSS`` and 0.19% on ``VDD_TS``. The first pass, with one M7 pattern for the whole die and 1.6 um M8 and M9 straps every 8.8 um, had read 2.14% on ``VDD``.
 
 RTL freeze
 ----------

@@ -18,3 +18,10 @@ top_first_pass,2026-12-20,top,signoff,-17.6,-102.1,2.5,,,,top-base: scan_en unbu
 top_first_pass,2026-12-20,both,flat,-23.1,-272.1,-13.1,,,,flat timing on top-base with each level's SPEF; 87 hold endpoints at bank inputs at FF; hop skew 106.6 ps at SS
 top_first_pass,2026-12-20,top,eco,,,,,,,eco run 4 stopped in detailed route on DRT-1231 (u_return_mux.mc_rsp_data[107] SI without access point); run 5 reroutes the neighbours too
 top_first_pass,2026-12-20,top,eco,-58.1,-146.3,5.6,0,0,,eco run 5: no routing violation; return mux and scan_en mended; the moved reset stages miss setup (5 endpoints) and 35 pins over slew; signoff --only slack electrical clocks (top-eco-timing)
+top_second_pass,2026-12-21,top,cts,20.4,0,10.0,,,,M8/M9 2 um at 6 um and M7 pair over each bank centre; three BUFx12 to each bank clock pin; scan_en free in the flow; 1154 hold buffers; spine mean 486.5 ps against banks 475.5 to 479.1 ps
+top_second_pass,2026-12-21,top,grt,20.3,0,10.0,0,,,18.3% of tracks; spine mean 509.7 ps against banks 488.5 to 489.3 ps
+top_second_pass,2026-12-21,top,final,-22.2,-84.7,2.1,0,0,,extracted; ingest skid out_valid to bank 0 gate hold counter; signoff --only slack electrical clocks (top2-base-timing): -22.2 ps setup 7 endpoints; hold -0.2 ps FF; 0 pins over slew; 2 clock pins at 92.5 ps TT
+top_second_pass,2026-12-21,top,eco,-239.9,-1831.1,5.0,0,0,,eco run 6: no dont_use list in the ECO session; 60 HB1xp67 slew buffers whose nets had no parasitics
+top_second_pass,2026-12-21,top,eco,,,,,,,eco run 7: stopped in setup repair on RSZ-0074 (rebuffering _15468_/Y)
+top_second_pass,2026-12-21,top,eco,24.4,0,5.7,0,0,,eco run 8: sizing and threshold swaps only (36 cells); 9 clock pins to their nearest leaf buffer; 5 hold buffers; 1061 nets rerouted; signoff --only (top2-eco-timing): hold -0.25 ps FF on one endpoint
+top_second_pass,2026-12-21,both,flat,5.8,0,4.1,,,,flat timing on eco run 8 (top2-eco): functional mode met; hop skew 36.4 ps at SS; shift mode setup -4946.8 ps at SS on scan_en's buffer chain; hold -0.3 ps FF in shift

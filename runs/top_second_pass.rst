@@ -108,3 +108,171 @@ found setup -22.2 ps at SS on 7 endpoints, hold -0.2 ps at FF on one
 and two register clock pins at 92.5 ps of slew at TT against 60 ps. One of
 them, ``u_staged_queue.u_queue.store[9][13]``, hangs on a leaf buffer 80 um
 away with the return mux registers.
+
+Timing ECO
+----------
+
+The ECO (``flow/wsb_top/eco.tcl``) no longer frees ``scan_en`` or moves the
+reset stages. It took three runs on the routed database.
+
+Run 6 found the means 14.1 ps apart, the banks later, and a BUFx4 ahead of
+the spine made them no closer, so it was taken out again. Its repair then
+split 86 nets that were within the flow's 25% slew margin, and the final
+report of the variant read -239.9 ps of setup at SS::
+
+    Startpoint: scan_in[6] (input port clocked by clk)
+    Endpoint: u_bank1 (rising edge-triggered flip-flop clocked by clk)
+         1    6.2  154.5  150.2 1098.0 ^ hold11869/Y (HB4xp67_ASAP7_75t_R)
+         1   13.3  318.3  181.0 1279.0 ^ wire11860/Y (HB1xp67_ASAP7_75t_R)
+
+The flow's stages each set the cells kept out, and ``load_design`` does
+not, so the ECO session had no dont_use list and its slew repair put in 60
+HB1xp67. Their new nets had no parasitics, since the rest of the design
+kept its extracted SPEF, so the repair saw them as fast. The ECO now sets
+the dont_use list itself and repairs slew without the flow's margin.
+
+Run 7 stopped in setup repair while rebuffering::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_15468_/Y' and net '_07100_' at grid (94335, 333735): found route to 2 pins, expected 5
+
+Setup repair now sizes cells and swaps thresholds only, which keeps every
+net as extracted. Run 6 had closed setup the same way (35 cells, 32 of them
+threshold swaps).
+
+Run 8 also moves register clock pins that sit more than 40 um from their
+leaf buffer to the nearest leaf buffer of the same tree. It moved nine,
+resized 36 cells, added 5 hold buffers and rerouted 1,061 nets. Detailed
+routing ended with no violation. The variant's final report::
+
+    [INFO FLW-0952] spine registers 3841: clock arrival min 421.7 mean 441.6 max 460.9 ps at SS
+    [INFO FLW-0952] bank registers by pin arrival plus 176.2 ps: 449.7 459.6 456.9 456.1 ps
+    [INFO FLW-0952] slow    setup worst    24.4 total       0.0   hold worst    13.8 total       0.0
+    [INFO FLW-0952] fast    setup worst   182.5 total       0.0   hold worst     5.7 total       0.0
+
+Sign-off's slack, electrical and clocks checks on it (build/signoff/top2-eco-timing):
+
+==========================  ========================  ========================  ========================
+Figure                      First pass, after ECO     Second pass, base         Second pass, ECO run 8
+==========================  ========================  ========================  ========================
+setup at SS                 -58.1 ps, 5 endpoints     -22.2 ps, 7 endpoints     +24.4 ps
+hold at FF                  +5.6 ps                   -0.2 ps, 1 endpoint       -0.25 ps, 1 endpoint
+pins over the slew limit    35, worst 520 ps          0                         0
+clock pins over 60 ps (TT)  0                         2, worst 92.5 ps          0
+==========================  ========================  ========================  ========================
+
+The hold miss is ``lnk_done_ready`` to ``u_done_queue.taken_valid`` at FF,
+which the flow's own extraction had at +5.7 ps, so the ECO's 5 ps hold
+margin did not cover the difference between the two extractions.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` on the ECO's database with sign-off's SPEF of
+both levels (build/flat/top2-eco):
+
+==============================  ===================  ===================
+Figure                          First pass, ECO      Second pass, ECO
+==============================  ===================  ===================
+setup at SS, functional         -67.0 ps             +5.8 ps
+hold at FF, functional          +6.4 ps              +4.1 ps
+hop skew at SS                  81.3 ps              36.4 ps
+sensor pin checks               met                  met
+==============================  ===================  ===================
+
+The functional mode meets every figure flat, R10's 40 ps hop skew included.
+Shift mode does not. With ``scan_en`` free, as the script times shift, its
+last loads see it about 6.3 ns after the port: repair buffered its 3,936
+loads as a chain of 30 BUFx5 and BUFx3 at the top and 16 more in each bank,
+each driving about 45 loads and the next buffer. The shift constraints
+leave it 5 ns (setup -4,946.8 ps at SS, 4,247 endpoints). Sign-off holds
+``scan_en`` at 1 in shift mode and does not time it. A balanced buffer tree
+for ``scan_en`` at both levels is the next step.
+
+Idle power
+----------
+
+``scripts/idle_power/idle_power.py`` on the ECO's database and the routed
+bank, with sign-off's SPEF at SS (build/idle/top2-eco):
+
+=======  ==========  ========  ========  ========
+Window   Length, ns  Spine mW  Banks mW  Total mW
+=======  ==========  ========  ========  ========
+load     3,640.5     19.338    34.134    53.473
+idle     1,820.2      8.234     0.242     8.476
+=======  ==========  ========  ========  ========
+
+Idle is 15.9% of full load against 15% (16.1% in the first pass). The
+spine's 3,841 registers are all clocked while the link is idle. Gating its
+wide data registers needs clock gates in the spine, an RTL change behind the
+existing clock gate wrapper.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran on a fresh clone of the first pass's last commit
+(2a9cdde), with an empty build folder, while this pass went on. Each level
+was built from its RTL:
+
+========================  ======  ========  ==============================================
+Step                      Result  Time, s   Notes
+========================  ======  ========  ==============================================
+bank to GDS and views     PASS    2,733     route 1,877 s
+top to GDS                PASS    7,516     synthesis to final; the ECO was stopped by
+                                  + 4,009   mistake (a process kill aimed at this pass's
+                                            ECO matched its command line too) and ran again
+bank sign-off             PASS    961       SIGNOFF PASS, record within 2% of
+                                            runs/signoff.csv on all 23 figures
+top sign-off              FAIL    3,837     as listed below
+========================  ======  ========  ==============================================
+
+The bank came out as recorded, so its flow repeats from a clean checkout.
+The top's sign-off found the first pass's ECO figures again (setup -58.1 ps
+at SS on 5 endpoints, 35 pins over the slew limit, VDD drop 2.14%), which
+the README of that commit gives. It also found a fault that the first
+pass's partial runs had not looked for: the output net of the ECO's root
+buffer ``clkeco_spine0`` was left open, which failed the routing, LVS and
+parasitics checks::
+
+    fail opens: 1 of 22300 nets open: clkeco_spine0_net (clkeco_spine0/Y on M1 at 110.465 309.726 um does not reach clkdelay_spine1/A)
+
+Flat timing had reported the same net as its one driver without
+parasitics. The second pass's ECO kept no root buffer, and its whole run
+passes routing, LVS and parasitics, but the cause was not found, so a
+buffer that the balance keeps may be left open again.
+
+The whole run
+-------------
+
+``signoff run signoff/wsb_top.toml --record`` on ECO run 8 (out
+build/signoff/wsb_top) ended::
+
+    SIGNOFF OPEN wsb_top (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, rebuilt, record
+
+==============  ==============================================================
+Check           Result
+==============  ==============================================================
+slack           setup +27.8 ps at SS; hold -0.25 ps at FF on one endpoint
+                (``lnk_done_ready`` to ``u_done_queue.taken_valid``), open
+electrical      every pin within the slew and load limits
+clocks          every register clock pin within 60 ps of slew at TT; port
+                skew within 44.4 ps
+ir              VDD 0.87%, VSS 0.87%, ``VDD_TS`` 0.19%
+drc             clean on 221 of 1,104 windows, markers only in the 15 rules
+                that stock blocks break too; the sensor taken as its LEF pins
+lvs, routing    clean, no open net
+mutants         27 of 30 and 20 of 20; coverage 100% of lines, 99.7% of
+                branches
+record          22 figures written to runs/signoff.csv
+==============  ==============================================================
+
+Scan shift through all 20 chains passed on the ECO's database
+(``scripts/scan_shift.py``, build/scan_shift/wsb_top_eco2), and the SLVT
+share is 0.0% of 90,272 cells.
+
+What was not run
+----------------
+
+The hold miss needs one more ECO run with more hold margin at FF, and a
+whole run after it. ``make signoff`` has run whole on the first pass's
+commit only, not on this pass's flow. The flat shift mode and the idle
+ratio stay open, as above.
