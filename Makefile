@@ -19,13 +19,15 @@ ifdef SETTINGS_STAGE
 # Called with SETTINGS_CONFIG and SETTINGS_STAGE, this Makefile prints the
 # variables that the config (or make's command line) sets and the ORFS stage
 # reads, then a hash of every file that they name. Stamps hash this text.
+# The stage names that the check targets take (BANK_STAGE, TOP_STAGE) are
+# left out, or a check on another database would rebuild every stage.
 settings_before := $(.VARIABLES)
 include $(SETTINGS_CONFIG)
 settings_skip := $(shell $(FLOW_HOME)/scripts/non_stage_variables.py $(SETTINGS_STAGE))
 settings_given := $(foreach name,$(.VARIABLES),$(if $(filter command line,$(origin $(name))),$(name)))
 settings_names := $(filter-out settings_% .SHELLSTATUS DESIGN_CONFIG WSB_ROOT $(settings_skip), \
                     $(sort $(filter-out $(settings_before),$(.VARIABLES)) \
-                           $(filter-out SETTINGS_% BANK_%,$(settings_given))))
+                           $(filter-out SETTINGS_% BANK_% TOP_STAGE,$(settings_given))))
 settings_files := $(sort $(foreach name,$(settings_names),$(wildcard $($(name)))))
 
 .PHONY: settings

@@ -223,6 +223,15 @@ top to GDS                PASS    7,516     synthesis to final; the ECO was stop
 bank sign-off             PASS    961       SIGNOFF PASS, record within 2% of
                                             runs/signoff.csv on all 23 figures
 top sign-off              FAIL    3,837     as listed below
+flat timing               FAIL    206       the first pass's figures again
+SLVT share                PASS    2         0.0%
+idle power ratio          FAIL    483       16.1%, as in the first pass
+bank and top scan shift   PASS    173       4 and 20 chains
+four-state reset check    PASS    5
+bank floorplan            FAIL    11        utilization 94.7%: the check counted the
+                                            routed bank's filler cells
+top floorplan             not run           its TOP_STAGE=eco entered every stage's
+                                            hash, and it began to rebuild the top; stopped
 ========================  ======  ========  ==============================================
 
 The bank came out as recorded, so its flow repeats from a clean checkout.
@@ -236,7 +245,15 @@ parasitics checks::
     fail opens: 1 of 22300 nets open: clkeco_spine0_net (clkeco_spine0/Y on M1 at 110.465 309.726 um does not reach clkdelay_spine1/A)
 
 Flat timing had reported the same net as its one driver without
-parasitics. The second pass's ECO kept no root buffer, and its whole run
+parasitics.
+
+Two faults of the project's own steps came out as well. The bank's
+floorplan check counted filler cells in its utilization, which a routed
+database has, so it now leaves them out: the routed bank reads 55.4%, a
+miss already listed, and the placed bank 53.9% as before. The top's check
+takes ``TOP_STAGE`` from make's command line, which the stage hashes took
+in, unlike ``BANK_STAGE``. ``make TOP_STAGE=eco top-check`` now keeps every
+stage and passes on the ECO's database. The second pass's ECO kept no root buffer, and its whole run
 passes routing, LVS and parasitics, but the cause was not found, so a
 buffer that the balance keeps may be left open again.
 

@@ -103,9 +103,11 @@ insts = block.getInsts()
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 print(f"Checking {database_path}")
 
-# Utilization: cells, taps and SRAMs over the core
+# Utilization: cells, taps and SRAMs over the core, filler cells left out
+# (a routed database has its rows filled)
 core_area = core.dx() * core.dy()
-utilization = 100.0 * sum(area(inst) for inst in insts) / core_area
+placed = [inst for inst in insts if inst.getMaster().getType() != "CORE_SPACER"]
+utilization = 100.0 * sum(area(inst) for inst in placed) / core_area
 check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
       f"utilization {utilization:.1f}% (target {UTILIZATION_PCT}% +/- {UTILIZATION_TOLERANCE_PCT})")
 
