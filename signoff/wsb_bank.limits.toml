@@ -32,3 +32,9 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at 54% utilization: the routed bank's cells, taps and SRAMs over a
+# core 216 um tall come to 77.7 um of core width, 79.9 um of die width
+[[goal]]
+figure = "die_area_um2"
+max = 17600

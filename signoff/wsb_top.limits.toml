@@ -86,3 +86,9 @@ min = 36.0
 [[goal]]
 figure = "bench_drain_latency_cycles"
 max = 10
+
+# Outline from the banks at 54% utilization: two 79.9 um bank columns beside
+# the 60.5 um spine, two 220.3 um banks and an 8.6 um channel tall
+[[goal]]
+figure = "die_area_um2"
+max = 105800
