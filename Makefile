@@ -95,7 +95,7 @@ endef
 BANK_CONFIG := $(ROOT)/flow/wsb_bank/config.mk
 BANK_WORK ?= $(ROOT)/build/wsb_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/wsb_bank/base
-BANK_LIB := $(ROOT)/flow/lib/floorplan.tcl $(ROOT)/flow/lib/scan.tcl
+BANK_LIB := $(ROOT)/flow/lib/floorplan.tcl $(ROOT)/flow/lib/scan.tcl $(ROOT)/flow/lib/scan_enable.tcl
 
 # Database that bank-early and bank-check judge: gpl, place or final
 BANK_STAGE ?= place

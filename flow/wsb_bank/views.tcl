@@ -61,6 +61,19 @@ if {$::clock_tree_built} {
     [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] >> $summary
 }
+
+# Scan enable latency from the pin to every scan flop, for the top's shift
+# budget. The false setup path that the flow gives scan_en goes first.
+reset_path -from [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
+set arrivals {}
+foreach pin [get_pins -hierarchical */SE] {
+  lappend arrivals [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]
+}
+set arrivals [lsort -real $arrivals]
+exec echo [format "scan_en arrival (%d scan flops): min %.1f max %.1f, spread %.1f ps" \
+  [expr {[llength $arrivals] / 2}] [lindex $arrivals 0] [lindex $arrivals end] \
+  [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] >> $summary
 puts [exec cat $summary]
 
 # Abstract, with the M6 supply pins

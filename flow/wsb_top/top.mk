@@ -3,7 +3,7 @@
 TOP_CONFIG := $(ROOT)/flow/wsb_top/config.mk
 TOP_WORK ?= $(ROOT)/build/wsb_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/wsb_top/base
-TOP_LIB := $(ROOT)/flow/lib/scan.tcl $(ROOT)/flow/lib/top_scan.tcl
+TOP_LIB := $(ROOT)/flow/lib/scan.tcl $(ROOT)/flow/lib/top_scan.tcl $(ROOT)/flow/lib/scan_enable.tcl
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 
 # Bank abstract, as bank-views writes it. The config reads the same variable,
