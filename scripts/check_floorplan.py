@@ -7,8 +7,10 @@ import tomllib
 
 import odb
 
+# The routed bank is held to 54% within half a point. Before the tree, the
+# tree and the hold cells are still to come, about one point.
 UTILIZATION_PCT = 54.0
-UTILIZATION_TOLERANCE_PCT = 1.0
+UTILIZATION_TOLERANCE_PCT = {"gpl": 1.0, "place": 1.0, "final": 0.5}
 PIN_LAYERS = {"M4", "M6"}
 MACROS = {"fakeram_256x64": 9, "fakeram7_256x32": 1}
 CHAINS = 4
@@ -108,8 +110,9 @@ print(f"Checking {database_path}")
 core_area = core.dx() * core.dy()
 placed = [inst for inst in insts if inst.getMaster().getType() != "CORE_SPACER"]
 utilization = 100.0 * sum(area(inst) for inst in placed) / core_area
-check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-      f"utilization {utilization:.1f}% (target {UTILIZATION_PCT}% +/- {UTILIZATION_TOLERANCE_PCT})")
+tolerance = UTILIZATION_TOLERANCE_PCT[stage]
+check(abs(utilization - UTILIZATION_PCT) <= tolerance,
+      f"utilization {utilization:.1f}% (target {UTILIZATION_PCT}% +/- {tolerance})")
 
 # SRAMs: count, orientation, core and keep-outs
 counts = {}

@@ -25,10 +25,13 @@ if {![info exists ::bank_sram_clocks]} {
 
 } else {
   # SRAM clock pins on the register tree
-  # Each SRAM gets a BUFx12 of its own beside its clock pin, fed two levels
-  # above the nearest leaf buffer, which clocks it with its registers. On a
+  # Each SRAM gets a BUFx12 of its own beside its clock pin, fed three levels
+  # above the nearest leaf buffer, so that it is clocked a little ahead of
+  # its registers and its inputs' 50 ps of hold takes fewer hold cells. On a
   # leaf net the SRAM's 25 fF pin and its wire made it 110 ps later than its
-  # registers (3,554 hold buffers), and fed one level above, 30 ps later.
+  # registers (3,554 hold buffers), and fed one level above, 30 ps later. Fed
+  # three levels above rather than two, the tree stage needed 709 hold cells
+  # in place of 814, and setup kept 2.6 ps more at SS.
   set dbu [$block getDbUnitsPerMicron]
   set leaves {}
   foreach inst [$block getInsts] {
@@ -52,7 +55,7 @@ if {![info exists ::bank_sram_clocks]} {
       }
     }
     set feed [[lindex $nearest 1] getNet]
-    foreach level {1 2} {
+    foreach level {1 2 3} {
       set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
     }
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$count]
@@ -78,8 +81,15 @@ if {![info exists ::bank_sram_clocks]} {
     utl::info FLW 922 $line
   }
 
-  # Setup and hold at both corners
-  repair_timing_helper
+  # Setup, then hold at both corners
+  # Hold repair may use the kit's hold buffers, which the platform's list of
+  # cells kept out bars with every other *xp* cell. One HB4xp67 covers most
+  # of an SRAM input's 50 ps of hold, where BUFx2 took three: the first pass
+  # put 2,148 BUFx2 there, 1.5 points of utilization with the tree.
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+  repair_timing_helper -hold
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   detailed_placement
   check_placement -verbose
 

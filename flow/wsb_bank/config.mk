@@ -30,18 +30,21 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 # The core is five SRAM rows tall, 216.0 um or 800 cell rows, and its width
-# is set by 54% utilization (cells, taps and SRAMs over the core):
+# is set so that the routed bank is at 54% utilization (cells, taps and SRAMs
+# over the core). The cells are those of the clock tree stage of a run at the
+# first outline, with the scan enable tree and the hold cells, and the 5 um2
+# that global and detailed routing added in the first pass:
 #   SRAMs  9 x 16.72 x 42 + 8.36 x 42 um                       6,671 um2
-#   cells  1,863 um2 synthesized, +192 um2 as scan flops,
-#          +6% of port and repair buffers after removing
-#          the synthesis buffers                                2,061 um2
-#   taps   3,601 of them                                          105 um2
-#   core   (6,671 + 2,061 + 105) / 0.54 = 16,365 um2, or 75.76 um wide,
-#          taken as 75.708 um (1,402 sites)
+#   cells  2,203 um2 after the tree and its repair, +5 um2     2,208 um2
+#   taps                                                         106 um2
+#   core   (6,671 + 2,208 + 106) / 0.54 = 16,639 um2, or 77.03 um wide,
+#          taken as 77.058 um (1,427 sites)
+# The first outline (75.708 um, from the synthesized cells plus 6%) came to
+# 55.4% once routed, since the tree and 2,148 hold buffers added 1.5 points.
 # The 2.16 um margins south and north keep the SRAMs' M4 pins on track, and
 # 1.08 um west and east keep the M6 straps clear of the pins.
-export DIE_AREA  = 0 0 77.868 220.32
-export CORE_AREA = 1.08 2.16 76.788 218.16
+export DIE_AREA  = 0 0 79.218 220.32
+export CORE_AREA = 1.08 2.16 78.138 218.16
 export FOOTPRINT_TCL = $(BANK_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
