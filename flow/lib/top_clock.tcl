@@ -161,7 +161,7 @@ proc top_clock_balance {root bank_insertion tolerance} {
         continue
       }
       set inst [$iterm getInst]
-      set bank_side [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clkdelay_banks* [$inst getName]]}]
+      set bank_side [expr {[string match u_bank_gate* [$inst getName]] || [string match clkdelay_banks* [$inst getName]]}]
       if {($side eq "banks") == $bank_side} {
         lappend loads $iterm
       }
@@ -188,13 +188,74 @@ proc top_clock_balance {root bank_insertion tolerance} {
   }
 }
 
+# Spine clock gates, every ICG but the four bank gates
+proc top_clock_spine_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_bank_gate* [$inst getName]]} {
+      lappend gates $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+}
+
+# Register clock pins below a net, through the tree's buffers
+proc top_clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[top_clock_sinks [$output getNet]]
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+# Mean arrival at SS of the registers behind each spine clock gate, and of
+# the spine's other registers
+proc top_clock_gate_lines {} {
+  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set gated {}
+  set lines {}
+  foreach gate [top_clock_spine_gates] {
+    set values {}
+    foreach pin [top_clock_sinks [[$gate findITerm GCLK] getNet]] {
+      if {[dict exists $arrivals $pin]} {
+        lappend values [sta::time_sta_ui [dict get $arrivals $pin slow]]
+        dict set gated $pin 1
+      }
+    }
+    if {$values eq ""} {
+      lappend lines "gate [$gate getName]: no registers"
+      continue
+    }
+    lappend lines [format "gate %s: %d registers, clock arrival mean %.1f ps at SS" [$gate getName] \
+      [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  set values {}
+  dict for {pin corners} $arrivals {
+    if {![dict exists $gated $pin] && ![string match u_bank_gate* $pin]} {
+      lappend values [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  lappend lines [format "ungated spine registers %d: clock arrival mean %.1f ps at SS" [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  return $lines
+}
+
 # Tree report: arrivals, then setup and hold at both corners
 proc top_clock_report {file bank_insertion title} {
   lassign [top_clock_arrivals $bank_insertion] spine_mean spine_min spine_max count banks
   set lines [list $title \
     [format "spine registers %d: clock arrival min %.1f mean %.1f max %.1f ps at SS" $count $spine_min $spine_mean $spine_max] \
     [format "bank registers by pin arrival plus %.1f ps: %s ps" $bank_insertion [join [lmap value $banks {format %.1f $value}] " "]] \
-    {*}[bank_slack_lines]]
+    {*}[top_clock_gate_lines] {*}[bank_slack_lines]]
   set channel [open $file w]
   puts $channel [join $lines \n]
   close $channel

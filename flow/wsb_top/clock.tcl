@@ -46,6 +46,31 @@ if {![info exists ::top_bank_gates]} {
   }
   utl::info FLW 941 "Placed the four bank clock gates at the root and took them off the clock net."
 
+  # Spine clock gates at the root
+  # The gates of the spine's wide data registers stand in a row 2 um north
+  # and south of the keep-out on the spine's centre line, so that no part of
+  # the tree runs for their registers alone. They stay on the clock net, and
+  # the tree builder places each at the level that its own tree's insertion
+  # needs.
+  set centre_x [expr {([$sensor_box xMin] + [$sensor_box xMax]) / 2}]
+  set spacing [expr {round(3.0 * $dbu)}]
+  set gates [top_clock_spine_gates]
+  set index 0
+  foreach gate $gates {
+    set north [expr {$index % 2 == 0}]
+    set column [expr {$index / 2}]
+    set x [expr {$centre_x + ($column - ([llength $gates] - 1) / 4.0) * $spacing}]
+    if {$north} {
+      set y [expr {(([$sensor_box yMax] + $keep_out + round(2.0 * $dbu)) / $row + 1) * $row}]
+    } else {
+      set y [expr {(([$sensor_box yMin] - $keep_out - round(2.0 * $dbu)) / $row - 1) * $row}]
+    }
+    $gate setLocation [expr {round($x)}] $y
+    $gate setPlacementStatus PLACED
+    incr index
+  }
+  utl::info FLW 951 "Placed [llength $gates] spine clock gates at the root."
+
   # Last reset stage beside each bank's reset pin
   foreach index {0 1 2 3} {
     set flop [top_clock_reset_flop $index]

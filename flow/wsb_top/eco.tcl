@@ -61,7 +61,7 @@ while {abs($difference) > 10.0 && $step < 4} {
       continue
     }
     set inst [$iterm getInst]
-    set bank_side [expr {[string match ICG* [[$inst getMaster] getName]] || [string match clk*_banks* [$inst getName]]}]
+    set bank_side [expr {[string match u_bank_gate* [$inst getName]] || [string match clk*_banks* [$inst getName]]}]
     if {($side eq "banks") == $bank_side} {
       lappend loads $iterm
     }
@@ -135,7 +135,7 @@ dict for {tree buffers} $leaves {
 # Repair
 # Extraction took 38 ps of setup slack from the global route's estimate on
 # the return mux paths, so the repair keeps 20 ps of margin at SS against the
-# extracted wires. Hold keeps 5 ps at FF everywhere, and 22 ps more at the
+# extracted wires. Hold keeps 11 ps at FF everywhere, and 22 ps more at the
 # banks' inputs: flat timing of the first routed top found the banks' flops
 # 19 ps later at FF than their timing model has them (-13.1 ps flat against
 # +5.7 ps at u_bank3/ing_data[104]). Its bank clock pins had 200 ps of slew,
@@ -144,6 +144,10 @@ dict for {tree buffers} $leaves {
 # repairs cover the difference between estimate and extraction, so they are
 # left out here: with them the repair took 86 extracted nets for violations
 # and split them with buffers whose new nets had no parasitics.
+# The 11 ps of hold margin are 5 ps of our own and the 6 ps by which
+# sign-off's extraction read port paths worse than the flow's at FF: with 5 ps
+# the second pass left lnk_done_ready to u_done_queue.taken_valid at +5.7 ps
+# here and -0.25 ps in sign-off.
 set_clock_uncertainty -hold 30 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
 remove_fillers
 global_route -start_incremental
@@ -152,7 +156,7 @@ repair_design
 # net as extracted. Rebuffering stopped one run on a net whose global route
 # reached two of its five pins (RSZ-0074 at _15468_/Y).
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 11
 detailed_placement
 check_placement -verbose
 
