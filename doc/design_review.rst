@@ -61,7 +61,7 @@ The plan was reviewed before design work from the statement of work and the plan
      - serious
      - Bank clock gates at the north edge put the south banks' far sinks about 550 um from the root, so either port registers missed their budgets or spine-to-bank hops missed hold at FF by 75 to 95 ps.
      - The clock root and the four bank gates sit at the spine centre, and the top's tree balances spine and bank registers to within 40 ps on each hop.
-     - the top's clock tree balances the means to within 3 ps at global route against the bank views' insertion; flat timing of the routed top (``scripts/flat_timing.py``) still reads 106.6 ps on the worst hop at SS, because the views give the bank's insertion with an ideal clock edge, so this finding is open
+     - flat timing of the routed top (``scripts/flat_timing.py``): the first pass read 106.6 ps on the worst hop at SS, because the views gave the bank's insertion with an ideal clock edge; with three buffers on each bank branch and the insertion taken at 25 ps of pin slew, the second pass read 36.4 ps (run ``top2-eco``)
    * - R11
      - serious
      - Power and drop judged at TT understate SS, where the fixed SRAM and sensor loads draw 1.11 times the current against a smaller limit, so 1.7% at TT is 2.1% at SS.

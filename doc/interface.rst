@@ -354,4 +354,4 @@ Line word w (bytes 8w to 8w+7) is code word w mod 4 of coded beat w div 4.
 Thermal sensor
 --------------
 
-The sensor macro ``tsdm`` is sampled with a one-cycle ``sample_req`` and answers 8 cycles later with ``valid`` high for one cycle, a 12-bit temperature code and an 8-bit droop count. A sample is never requested while one is in flight.
+The sensor macro ``tsdm`` is sampled with a one-cycle ``sample_req`` and answers 8 cycles later with ``valid`` high for one cycle, a 12-bit temperature code and an 8-bit droop count. The 8 cycles are an estimate, taken from the sensor's behavioural model until the macro's own views come. A sample is never requested while one is in flight.

@@ -28,6 +28,8 @@ The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the
 
 The spine enables a bank's gate from its own view of the traffic to that bank, one cycle ahead of the first edge that the bank needs, and keeps it on for 8 cycles after the last event reaches the bank, which covers the bank's deepest pipeline (coded beat 1 leaves 4 cycles after drain beat 0) and the edge that clears each output pulse. Test enable of every gate is ``scan_en``.
 
+Five more gates beside the root stop the spine's wide data registers between transfers: the ingest skid and steering register (612 registers), the drain skid and issue register (534), the entry and data of the return and response output stages (596), and the staged notice and done queue stores (420 and 405). A gated clock gives an edge at the end of every cycle in which its enable is high and none at the end of a cycle in which it is low. The ingest and drain enables are the input register's valid or the skid valid, and a queue store's is its push (``notice_valid`` or ``done_valid`` of the return mux), so these gates run at exactly the edges where the old load enables were set. The response enable is high in every cycle in which a bank's ``rsp_valid`` is high or was high in one of the two cycles before, so that both stages load the zero fields after the last coded beat, and in every cycle that follows a cycle of spine reset. It is registered a cycle ahead from a valid bit that runs beside the drain issue's entry delay line (a beat in the drain issue register in cycle n comes back as ``rsp_valid`` in cycle n + 4), because the banks' outputs reach the spine centre too late for a gate that sees the clock 250 to 300 ps before the leaf registers do. The other enables are a register output or an OR of two. The valid, last, error and reset registers stay on the free-running clock, and so do the ingest and drain input registers, which load whenever the port is ready and therefore in every cycle of an idle link that is online. Test enable is ``scan_en``, as for the bank gates.
+
 Pipeline
 --------
 
@@ -261,7 +263,7 @@ The register port crosses between ``reg_clk`` and ``clk`` with a four-phase leve
 
 A register port reset is stretched to 8 ``reg_clk`` cycles after the synchronized reset ends. The register side asks for the core end reset only once its request level has been cleared, and releases it 4 cycles before it takes accesses again, so the core end never sees a stale request. An access that the core end has already taken may still be performed in the few ``clk`` cycles before its reset arrives, and never after. A ``reg_rst_n`` pulse that spans no rising ``reg_clk`` edge can go unseen, since no flop has an asynchronous reset. Writes and refused accesses return ``reg_rdata`` = 0.
 
-The sensor controller requests a sample every ``SAMPLE_INTERVAL`` cycles, exactly that far apart from 11 cycles up, and as fast as the answers allow below that. It waits for the answer with a time-out of 64 cycles, so a lost answer never stops sampling. The sensor's outputs arrive 320 ps after the clock edge, so they go straight into flops with no logic in front.
+The sensor controller requests a sample every ``SAMPLE_INTERVAL`` cycles, exactly that far apart from 11 cycles up, and as fast as the answers allow below that. The 11 cycles are an estimate, since they rest on the 8-cycle conversion of the sensor's behavioural model. It waits for the answer with a time-out of 64 cycles, so a lost answer never stops sampling. The sensor's outputs arrive 320 ps after the clock edge in its black-box timing view (an estimate until the macro's own views come), so they go straight into flops with no logic in front.
 
 Spine
 -----
@@ -342,19 +344,365 @@ The sensor sits at the die centre with a 4 um placement keep-out around it and n
 
 Each bank's test ports are on the edge nearest the bank, so no chain crosses the die within the test ports' budget. Pins alternate between M3 and M5 within the spine's span.
 
-The signal layers are M2 to M7 at the top and M2 to M6 in a bank. The grid has M1 and M2 rails, M5 and M6 straps in pairs every 5.4 um, M7 straps that join the banks' M6 supply pins, and M8 and M9 straps that take the current to the bumps. M7 has a strap of each net every 10.8 um, and over each bank a VDD and VSS pair closes on the bank's centre line, so that every M6 supply pin is fed at its middle. M8 and M9 straps are 2 um wide, the widest that the kit allows, with a strap of each net every 6 um. VDD and VSS bumps alternate on a 40 um pitch, and each 16 um pad feeds every M9 strap of its net under it at three points. ``VDD_TS`` runs on two M7 straps of its own over the sensor, and is fed from its own two bumps.
+The signal layers are M2 to M7 at the top and M2 to M6 in a bank. The grid has M1 and M2 rails, M5 and M6 straps in pairs every 5.4 um, M7 straps that join the banks' M6 supply pins, and M8 and M9 straps that take the current to the bumps. M7 has a strap of each net every 10.8 um, and over each bank a VDD and VSS pair closes on the bank's centre line, so that every M6 supply pin is fed at its middle. M8 and M9 straps are 2 um wide, the widest that the kit allows, with a strap of each net every 6 um. VDD and VSS bumps alternate on a 40 um pitch, and each 16 um pad feeds every M9 strap of its net under it at three points. ``VDD_TS`` runs on two M7 straps of its own over the sensor, and is fed at two feed points of its own, under one bump over the sensor that carries nothing else.
 
 Power and drop
 --------------
 
 Power, static drop and the idle ratio are analysed at SS (0.63 V), where the fixed SRAM and sensor loads draw the most current. The 2% static drop is shared between the levels, because their drops add: 0.5% (3.15 mV) inside a bank and 1.5% (9.45 mV) at the top, on every rail. ``VDD_TS`` exists only at the top and is held to the top's 1.5%.
 
-Each SRAM counts 1.5 mW at full rate, so a bank's ten SRAMs draw 15 mW (23.8 mA at 0.63 V) before its cells. The sensor draws 0.5 mW (0.79 mA) from ``VDD_TS``. At the top the banks are abstracts, so each bank instance is loaded with the power of its own sign-off run (SRAMs at full rate and its cells, 46.1 mW in the bank's run), spread over its M6 supply pins, and the top analysis must report a total current that includes all four banks. The top's grid is fed from bump feed points on M9, and ``VDD_TS`` from its own two feed points, never from ``VDD``.
+Each SRAM counts 1.5 mW at full rate, so a bank's ten SRAMs draw 15 mW (23.8 mA at 0.63 V) before its cells. The sensor draws 0.5 mW (0.79 mA) from ``VDD_TS`` in its black-box view, an estimate. At the top the banks are abstracts, so each bank instance is loaded with the power of its own sign-off run (SRAMs at full rate and its cells, 46.1 mW in the bank's run), spread over its M6 supply pins, and the top analysis must report a total current that includes all four banks. The top's grid is fed from bump feed points on M9, and ``VDD_TS`` from its own two feed points, never from ``VDD``.
 
-The bank's run measured 0.25% of drop at its M6 pins. The analysis at the top draws each of a bank's M6 supply pins at its middle, so the M7 pair over each bank's centre line feeds every pin there. The top's whole sign-off run on the second pass read 0.87% on ``VDD``, 0.87% on ``VSS`` and 0.19% on ``VDD_TS``. The first pass, with one M7 pattern for the whole die and 1.6 um M8 and M9 straps every 8.8 um, had read 2.14% on ``VDD``.
+The bank's run measured 0.25% of drop at its M6 pins. The analysis at the top draws each of a bank's M6 supply pins at its middle, so the M7 pair over each bank's centre line feeds every pin there. The top's whole sign-off run on the second pass read 0.87% on ``VDD``, 0.87% on ``VSS`` and 0.19% on ``VDD_TS`` (an estimate, from the sensor's black-box current). The first pass, with one M7 pattern for the whole die and 1.6 um M8 and M9 straps every 8.8 um, had read 2.14% on ``VDD``.
+
+Budgets
+-------
+
+Each level is closed on its own, the bank against port budgets and the top against the bank's timing model. So every path that crosses the bank boundary is split into a share outside the bank, which the spine must meet, and a share inside, which the bank must meet. A budget counts from the mean clock arrival of the bank's registers, as sign-off's port check does, and every check carries 27 ps of setup and 8 ps of hold uncertainty. The bank's budgets are set in ``flow/wsb_bank/func.sdc`` and ``flow/wsb_bank/shift.sdc``, and the top's port budgets in ``flow/wsb_top/func.sdc`` and ``flow/wsb_top/shift.sdc``.
+
+The measured figures come from flat timing of both levels with their extracted parasitics (``scripts/flat_timing.py``), on the second pass's routed top after its timing ECO and the routed bank. Run ``top2-eco`` is the recorded run. Run ``top2-eco-budgets`` repeated its four sessions on the same netlists and parasitics, gave the same whole-design figures, and added a split of each boundary path. The outside share of a bank input ends at the first cell inside the bank, and the inside share of a bank output ends at the bank's last cell, so the short wire from a bank pin to that cell counts outside. The outside slack is the share less the delay measured from the bank's mean clock edge, and the inside slack is the flat slack less the outside slack. Every figure is given with its run, because each new layout is timed again.
+
+Spine-to-bank hop
+~~~~~~~~~~~~~~~~~
+
+Every bank input goes straight to a register at the bank edge and every output leaves from one, so a hop is one register-to-register path in one cycle, between a spine register and a bank's edge register. The bank's constraints give every signal port the same split each way: 500 ps outside with 0 ps least, and the rest of the cycle inside, 888.8 - 500 - 27 = 361.8 ps. The outside share was planned as about 150 ps for 250 um of repeated wire at SS, about 130 ps for the spine register's clock to output with its port buffer, and the 40 ps of hop skew (Clocks and modes), which leaves 180 ps. The inside share holds the bank's input buffer and the edge register's setup, or the edge register's clock to output and its output buffer. For hold, the outside promises that a pin does not change before the bank's mean clock edge, and the bank covers the 8 ps, its registers' hold times and the spread of its own clock.
+
+The table takes the worst hop at SS each way apart. Into a bank it is an ingest mask bit from the ingest skid to bank 0, and out of a bank the response valid of bank 3 to the return mux. A clock that arrives later than the bank's mean costs a launching register and helps a capturing one.
+
+.. list-table:: Worst hop each way at SS, ps (``top2-eco-budgets``)
+   :header-rows: 1
+
+   * - Term
+     - Plan
+     - Into bank 0 (``ing_mask[4]``)
+     - Out of bank 3 (``rsp_valid``)
+   * - launching clock, late against the bank's mean
+     - up to 40
+     - 33.1 (spine)
+     - 22.2 (bank)
+   * - clock to output, with the first gate or output buffer
+     - 130
+     - 150.4 (spine)
+     - 155.8 (bank)
+   * - wire and repeaters, with the return mux out of a bank
+     - 150
+     - 374.2
+     - 540.4
+   * - input buffer and hold buffers in the bank
+     -
+     - 174.9
+     -
+   * - setup of the capturing register
+     -
+     - 34.9 (bank)
+     - 36.4 (spine)
+   * - capturing clock, early against the bank's mean, after the common-path credit
+     -
+     - 18.0
+     - 30.6
+   * - setup uncertainty
+     - 27
+     - 27
+     - 27
+   * - outside slack, of 500
+     - 180
+     - -57.7
+     - -107.4
+   * - inside slack, of 361.8
+     -
+     - 134.0
+     - 183.8
+   * - flat slack
+     -
+     - 76.3
+     - 76.4
+
+Each column of the next table is the least over the group's pins in all four banks, so the outside and inside figures of a row may come from different pins.
+
+.. list-table:: Hop slack by port group, ps (``top2-eco-budgets``, flat slack as in ``top2-eco``)
+   :header-rows: 1
+
+   * - Group
+     - Bank ports
+     - Setup at SS, outside
+     - inside
+     - flat
+     - Hold at FF, outside
+     - inside
+     - flat
+   * - ingest
+     - ``ing_*`` in
+     - -112.5
+     - 69.9
+     - 76.3
+     - 20.6
+     - 4.6
+     - 51.5
+   * - drain
+     - ``drn_valid``, ``drn_last``, ``drn_index``, ``drn_old`` in
+     - -72.7
+     - 58.9
+     - 66.9
+     - 21.6
+     - 22.4
+     - 53.0
+   * - drain
+     - ``rsp_*``, ``drn_bad`` out
+     - -107.4
+     - 128.3
+     - 76.4
+     - -3.4
+     - 20.2
+     - 25.7
+   * - completion
+     - ``cmp_*`` in
+     - -11.5
+     - 146.1
+     - 158.8
+     - 26.8
+     - 26.4
+     - 57.7
+   * - tag result
+     - ``tag_*``, ``cmp_drop`` out
+     - -50.2
+     - 138.2
+     - 129.5
+     - -3.8
+     - 22.3
+     - 20.5
+   * - staged
+     - ``stg_*`` out
+     - -96.0
+     - 153.9
+     - 82.6
+     - 0.2
+     - 23.4
+     - 24.1
+   * - done
+     - ``dne_*`` in
+     - 61.2
+     - 117.2
+     - 180.3
+     - 20.5
+     - 27.9
+     - 52.7
+   * - acknowledge
+     - ``ack_valid``, ``ack_index`` in
+     - 1.2
+     - 85.1
+     - 87.3
+     - 21.5
+     - 28.6
+     - 55.2
+   * - acknowledge
+     - ``ack_ok``, ``ack_err`` out
+     - 90.2
+     - 156.0
+     - 250.0
+     - 0.9
+     - 27.4
+     - 30.8
+
+Every hop meets flat, by at least 66.9 ps of setup at SS and 20.5 ps of hold at FF. Setup at FF (344.4 ps or more) and hold at SS (75.9 ps or more) are far from limits. The split itself does not hold. The spine takes up to 612.5 ps of the cycle where it was given 500, on ingest, because the wire and its three repeaters take 374.2 ps on the worst path against the 150 ps planned, with about 90 to 100 ps of slew at each repeater. The bank gives that back, since it needs at most 302.9 ps of its 361.8. On ingest the largest outside delay (612.5 ps) and the largest inside need (291.9 ps) add up to 904.4 ps, more than the 861.8 ps that the cycle leaves after the uncertainty, so no single split is met by both sides, and the hops close only because the two fall on different pins. The bank's own sign-off therefore proves its side against a spine that meets 500 ps, which this spine does not. Flat timing is the check that closes a hop, and a change to either level must be timed flat again. At FF the outside hold slack of the bank outputs is slightly negative (-3.8 ps at worst), because the spine's capturing registers see the clock later than the bank's mean, and the bank's 20 ps or more of inside margin covers it. The input and hold buffers that the bank puts behind its input pins (174.9 ps on the path above) are the cost of the 0 ps least input delay.
+
+Scan and reset
+~~~~~~~~~~~~~~
+
+The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. Inside a bank the chains keep the hop's 500 ps in functional mode. In shift mode they take 5,500 ps each way, the top's 5,000 ps and up to 500 ps of wire from the edge. The reset ports of the top reach only the first stage of their synchronizers, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
+
+.. list-table:: Scan and reset budgets, ps (flat, ``top2-eco-budgets``)
+   :header-rows: 1
+
+   * - Path
+     - Mode
+     - Budget
+     - Setup at SS
+     - Hold at FF
+   * - top ``scan_in[18:0]`` to the first scan flop
+     - ``func``
+     - 444.4 in
+     - 5.8 (``scan_in[4]`` into bank 1)
+     - 13.6
+   * - last scan flop to top ``scan_out[18:0]``
+     - ``func``
+     - 444.4 out
+     - 100.5
+     - 70.5
+   * - top ``scan_in``, ``scan_out``
+     - ``shift``
+     - 5,000 each way
+     - 4,570.9 in, 4,646.6 out
+     - 9.2 in, 70.5 out
+   * - bank ``scan_in``, outside, inside, flat
+     - ``func``
+     - 500 in
+     - -166.8, 166.0, 5.8
+     - 29.2, 16.6, 53.3
+   * - bank ``scan_out``, outside, inside, flat
+     - ``func``
+     - 500 out
+     - -61.4, 130.2, 100.5
+     - 68.7, 23.7, 93.8
+   * - bank ``scan_in``, outside, inside, flat
+     - ``shift``
+     - 5,500 in
+     - 287.2, 4,277.2, 4,570.9
+     - 24.8, 16.6, 48.9
+   * - bank ``scan_out``, outside, inside, flat
+     - ``shift``
+     - 5,500 out
+     - 373.4, 4,241.4, 4,646.6
+     - 73.1, 23.7, 98.2
+   * - top ``rst_n`` to its synchronizer
+     - both
+     - 888.8, no hold
+     - 751.4
+     -
+   * - top ``reg_rst_n`` to its synchronizer
+     - both
+     - 888.8, no hold
+     - 826.7
+     -
+   * - bank ``rst_n``, outside, inside, flat
+     - ``func``
+     - 500 in
+     - 210.9, 210.6, 435.7
+     - -25.4, 50.5, 25.1
+   * - top ``scan_en`` to its loads
+     - ``shift``
+     - 5,000 in
+     - -4,946.8 (open)
+     - 12.1
+   * - bank ``scan_en``, flat
+     - ``shift``
+     - 500 in
+     - -1,475.1 (open)
+     - 732.9
+
+The least setup slack of the whole functional mode at SS is the 5.8 ps of a test input, which only switches in shift mode but is timed as a port at 444.4 ps. ``scan_en`` has only a hold budget in functional mode, where sign-off holds it at 0 and the flow times only its hold. In shift mode it reaches the bank pins about 4.3 ns after the top's port, through the buffer chain that repair built for its 3,936 loads, so it arrives 9,261.2 ps after the bank's mean edge against the bank's 500 ps. This is the open shift-mode item of flat timing. At FF the bank's ``rst_n`` changes up to 25.4 ps ahead of the bank's mean edge, against the 0 ps least, and the bank's 50.5 ps of inside margin covers it.
+
+Clock
+~~~~~
+
+The clock budget is the bank's insertion. The bank's timing model gives 176.2 ps from its clock pin to the mean of its registers at SS (45.4 ps from first to last), and the branch from the root adds the gate and three buffers (Clocks and modes). The top's tree brings the spine's registers to the same mean, so that the two ends of every hop are within 40 ps at SS. The table gives the insertion at each point as flat timing sees it, as the mean of early and late arrival from the ``clk`` pin. The root is the clock pin of the four bank gates.
+
+.. list-table:: Clock insertion, ps (``top2-eco-budgets``; hop skew from ``top2-eco``)
+   :header-rows: 1
+
+   * - Segment
+     - SS
+     - FF
+   * - ``clk`` pin to the root
+     - 124.3 to 124.6
+     - 84.2 to 84.5
+   * - root to a bank's clock pin
+     - 149.7 to 159.8
+     - 90.8 to 99.3
+   * - bank clock pin to the mean of its registers (176.2 and 108.0 in the bank's model)
+     - 171.9 to 172.2
+     - 103.4 to 103.7
+   * - root to the mean of a bank's registers
+     - 321.7 to 332.0
+     - 194.3 to 203.0
+   * - root to the mean of the spine's registers
+     - 317.0
+     - 192.7
+   * - largest skew between the registers of a hop (limit 40 at SS)
+     - 36.4
+     - 27.1
+
+The spine's mean is 4.8 to 14.9 ps ahead of the banks' at SS. Flat, a bank's tree is about 4 ps faster than its model.
+
+Drop
+~~~~
+
+The static drop is split between the levels as Power and drop derives it. A bank's cells see the drop of both levels, so the bank's share and the top's on the same rail add.
+
+.. list-table:: Static drop at SS, share of 0.63 V
+   :header-rows: 1
+
+   * - Rail
+     - Bank share
+     - Bank measured (``wsb_bank``)
+     - Top share
+     - Top measured (``wsb_top``)
+     - Sum
+   * - ``VDD``
+     - 0.5% (3.15 mV)
+     - 0.25%
+     - 1.5% (9.45 mV)
+     - 0.87%
+     - 1.12% of 2%
+   * - ``VSS``
+     - 0.5%
+     - 0.25%
+     - 1.5%
+     - 0.87%
+     - 1.12% of 2%
+   * - ``VDD_TS``
+     -
+     -
+     - 1.5%
+     - 0.19% (estimate)
+     - 0.19% of 2%
+
+The ``VDD_TS`` figure is an estimate, since the sensor's current is the 0.5 mW of its black-box view.
+
+Size
+----
+
+The statement of work estimated about 23,000 cells a bank and about 14,000 in the spine, 106,000 as placed, and let a bank track 192 to 256 entries, the parameter that moves the size most. Cell counts below leave out the ten SRAMs of each bank, the sensor, and tap and filler cells.
+
+.. list-table:: Cells
+   :header-rows: 1
+
+   * - Design
+     - Entries a bank
+     - Bank
+     - Spine
+     - In all
+     - Run
+   * - estimate
+     - 256
+     - 23,000
+     - 14,000
+     - 106,000
+     - statement of work
+   * - first bank RTL, trial synthesis
+     - 256
+     - 11,452
+     -
+     -
+     - recorded with the first bank RTL
+   * - frozen RTL, synthesis
+     - 256
+     - 14,023
+     - 15,549
+     -
+     - ``wsb_bank``, top synthesis
+   * - frozen RTL, trial synthesis
+     - 192
+     - 11,818
+     - not run
+     -
+     - trial below
+   * - routed
+     - 256
+     - 17,466
+     - 20,408
+     - 90,272
+     - ``wsb_bank``, ``wsb_top``, ``scripts/slvt_share.py``
+
+No count at 192 had been recorded, so we ran one. The bank flow's synthesis step (ORFS's Yosys script with the settings of ``flow/wsb_bank/config.mk``, ASAP7 at SS) was run outside the build on a copy of the frozen RTL with ``ENTRIES_PER_BANK`` set to 192 in ``rtl/wsb_params.vh``. The same step on the unchanged copy gave 14,023 cells, exactly the bank's run. At 192 the bank has 2,384 flops against 2,640, four fewer for each entry (three state bits and the mismatch flag), and 2,205 fewer cells in all. The bank's RTL has changed since the first trial synthesis only in code that synthesis skips, so its 11,452 cells and the flow's 14,023 differ by their synthesis settings, which that trial did not record, and not by the design.
+
+``ENTRIES_PER_BANK`` is 256. The design at 256 already comes out under the estimate, so the largest count that is allowed is the one nearest it, and 192 would take another 8,820 cells from the four banks at synthesis. At 256 the 1,024 entries also carry full rate against 1.8 us of drain delay (Spine), where 192 would carry it against 1.37 us.
+
+The plan's size now follows the measured design: about 17,500 cells a bank and 20,400 in the spine, 90,272 in all, 15% under the estimate. Each bank is about 5,500 cells under its estimate and the spine about 6,400 over. Layout added 3,443 cells to a bank's synthesis and 4,859 to the spine's, among them 2,079 and 1,154 hold buffers after the clock tree. Nothing was added to reach the estimate, and nothing was cut to stay under it.
 
 RTL freeze
 ----------
 
-The RTL is frozen from the first full pass on, with the done queue's count at the spine centre as its last change. Coverage over all twelve bench runs is 100% of lines and 99.7% of branches (sign-off's coverage check, 665 lines and 290 of 291 branches). The branch not reached is the one that keeps a beat 0's tag when the link leaves the cycle after beat 0 empty (``wsb_ingest_steer``), since no bench run pauses the link between the two beats of a line. A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with it.
+The RTL is frozen from the first full pass on, with the done queue's count at the spine centre as its last change. At the freeze, coverage over all twelve bench runs was 100% of lines and 99.7% of branches (sign-off's coverage check, 665 lines and 290 of 291 branches). The branch not reached was the one that keeps a beat 0's tag when the link leaves the cycle after beat 0 empty (``wsb_ingest_steer``), since no bench run paused the link between the two beats of a line. The ``masks`` run now puts random bubbles on every valid and random stalls on every ready, and reaches it. A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with it.
+
+The spine's wide data registers were put behind five clock gates (see Clocks and modes). The reason is the idle power report on the second pass's routed top, which read 15.9% of full load at SS (8.48 of 53.47 mW, 8.23 mW of it in the spine) against the 15% limit, because the spine's 3,841 registers were all clocked while the link was idle. The gates hold 2,567 of them, and the ports should see the same values at every edge as before (the response fields included, which stay zero while ``mc_rsp_valid`` is low). A lockstep simulation of the old and new RTL under random traffic found no difference at any port (three seeds of about 16,000 cycles, each with a core reset). A per-instance estimate on the old routed netlist with its idle activity puts the saving at 3.8 to 5.0 mW, leaving idle at about 6.5 to 8.8% of full load, which the idle power check must confirm on the rebuilt top. With the bench as it stands, every run passes, 27 of 30 general and 20 of 20 control mutants are caught, and 100% of lines and branches are covered (697 lines, 299 branches). The one new survivor is a clock gate's test enable inverted (the ingest skid's gate held open), which changes only power, like the bank gate's survivor before it.
 

@@ -67,6 +67,7 @@ module wsb_completion_queue (
     .DEPTH(PLACES)
   ) u_queue (
     .clk(clk),
+    .store_clk(clk),
     .reset(reset),
     .push(entry_valid),
     .push_data(entry),

@@ -9,6 +9,7 @@
 module wsb_done_queue (
   input  wire        clk,
   input  wire        reset,
+  input  wire        scan_en,
   input  wire        issue,
   input  wire        done_valid,
   input  wire [9:0]  done_entry,
@@ -44,11 +45,23 @@ module wsb_done_queue (
 
   wire pop = lnk_done_valid & lnk_done_ready;
 
+  // The array writes only on a push, so its clock is gated by the push, a
+  // register output of the return mux.
+  wire store_clk;
+
+  wsb_clock_gate u_gate (
+    .clk(clk),
+    .enable(done_valid),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
   wsb_fifo #(
     .WIDTH(27),
     .DEPTH(PLACES)
   ) u_queue (
     .clk(clk),
+    .store_clk(store_clk),
     .reset(reset),
     .push(done_valid),
     .push_data({done_tag, done_entry, done_err}),

@@ -4,10 +4,12 @@
 // skid into the issue register at the spine centre, which drives every bank's
 // drain pins. As on ingest, the cycle after a beat 0 is the beat 1 slot and a
 // stray beat 1 is dropped. The entry of each issued beat is delayed to meet
-// the coded beat that the bank returns for it.
+// the coded beat that the bank returns for it, and a valid bit beside it tells
+// the return mux a cycle ahead when a coded beat will arrive.
 module wsb_drain_issue (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
   input  wire         online_next,
   input  wire         phase,
   input  wire         mc_drn_valid,
@@ -20,7 +22,8 @@ module wsb_drain_issue (
   output wire         drn_last,
   output wire [7:0]   drn_index,
   output wire [255:0] drn_old,
-  output wire [9:0]   response_entry
+  output wire [9:0]   response_entry,
+  output wire         response_next
 );
 
   // Edges from the issue register to the bank's coded beat register: bank
@@ -35,6 +38,7 @@ module wsb_drain_issue (
   reg [9:0] beat_entry;
   reg [255:0] beat_old;
   reg [9:0] entry_delay [0:BANK_DELAY-1];
+  reg [BANK_DELAY-2:0] issued;
   wire [9:0] issue_entry;
 
   // port handshake
@@ -102,6 +106,7 @@ module wsb_drain_issue (
   ) u_skid (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .beat0_slot(phase),
     .in_valid(beat_valid),
     .in_last(beat_last),
@@ -126,5 +131,12 @@ module wsb_drain_issue (
   end
 
   assign response_entry = entry_delay[BANK_DELAY-1];
+
+  // issued beats, in step with the entries
+  always @(posedge clk) begin
+    issued <= {issued[BANK_DELAY-3:0], |drn_valid};
+  end
+
+  assign response_next = issued[BANK_DELAY-2];
 
 endmodule

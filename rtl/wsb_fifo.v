@@ -3,12 +3,14 @@
 // The oldest word always sits in the output register, so the queue can drive
 // a port directly. DEPTH counts every place, the head register included, and
 // the other DEPTH - 1 words wait in an array behind it. The owner must never
-// push into a full queue unless it pops in the same cycle.
+// push into a full queue unless it pops in the same cycle. The array has a
+// clock of its own, which an owner may gate with push.
 module wsb_fifo #(
   parameter integer WIDTH = 8,
   parameter integer DEPTH = 4
 ) (
   input  wire             clk,
+  input  wire             store_clk,
   input  wire             reset,
   input  wire             push,
   input  wire [WIDTH-1:0] push_data,
@@ -67,7 +69,7 @@ module wsb_fifo #(
   end
 
   // array behind the head
-  always @(posedge clk) begin
+  always @(posedge store_clk) begin
     if (write) begin
       store[write_pointer] <= push_data;
     end

@@ -9,6 +9,7 @@
 module wsb_ingest_steer (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
   input  wire         online_next,
   input  wire         phase,
   input  wire         notice_room,
@@ -116,6 +117,7 @@ module wsb_ingest_steer (
   ) u_skid (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .beat0_slot(~phase),
     .in_valid(beat_valid),
     .in_last(beat_last),

@@ -4,12 +4,15 @@
 // high, so that it reaches the bank input on its SRAM phase. A beat 0 that
 // comes a cycle early waits in the skid register, and every beat after it then
 // passes through the skid until the stream has a gap. The output register holds
-// a valid bit for each bank, and next_valid is its next state.
+// a valid bit for each bank, and next_valid is its next state. The skid and the
+// output fields run on a clock gated by in_valid or skid_valid, so they stand
+// still between streams.
 module wsb_phase_skid #(
   parameter integer WIDTH = 8
 ) (
   input  wire             clk,
   input  wire             reset,
+  input  wire             scan_en,
   input  wire             beat0_slot,
   input  wire             in_valid,
   input  wire             in_last,
@@ -38,6 +41,18 @@ module wsb_phase_skid #(
   assign next_valid[2] = send & (send_bank == 2'd2);
   assign next_valid[3] = send & (send_bank == 2'd3);
 
+  // The gate opens for the edge after any cycle with a beat at the input or
+  // in the skid. Its clock pin sits at the root, so the enable is the OR of
+  // two register outputs with nothing else on it.
+  wire data_clk;
+
+  wsb_clock_gate u_gate (
+    .clk(clk),
+    .enable(in_valid | skid_valid),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
   // skid register
   always @(posedge clk) begin
     if (reset) begin
@@ -47,10 +62,11 @@ module wsb_phase_skid #(
     end
   end
 
-  // The skid loads at every edge, since its contents count only while
-  // skid_valid is set, and that is set exactly when the beat waits. A load
-  // enable would hang the wide register on wait_in, which comes from phase.
-  always @(posedge clk) begin
+  // The skid loads at every edge of the gated clock, since its contents count
+  // only while skid_valid is set, and that is set only when a beat waits, which
+  // needs in_valid. A load enable would hang the wide register on wait_in,
+  // which comes from phase.
+  always @(posedge data_clk) begin
     skid_last <= in_last;
     skid_bank <= in_bank;
     skid_data <= in_data;
@@ -65,13 +81,11 @@ module wsb_phase_skid #(
     end
   end
 
-  // A beat 0 about to wait in the skid also loads here, harmlessly, which
-  // keeps the wide enable down to two registers.
-  always @(posedge clk) begin
-    if (skid_valid | in_valid) begin
-      out_last <= send_last;
-      out_data <= send_data;
-    end
+  // A beat 0 about to wait in the skid also loads here, harmlessly. The gate's
+  // enable is exactly this register's load condition, so it needs no other.
+  always @(posedge data_clk) begin
+    out_last <= send_last;
+    out_data <= send_data;
   end
 
 `ifndef SYNTHESIS

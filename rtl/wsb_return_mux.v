@@ -4,15 +4,19 @@
 // drive a coded beat, a tag result or a staged notice in any cycle, so each
 // group is an AND-OR of the banks' outputs qualified by their valids. The
 // coded beat is registered again at the south pins with its entry, which comes
-// from the drain issue delay line.
+// from the drain issue delay line. The entry and data of both response stages
+// run on a gated clock, opened for each coded beat that the drain issue has
+// sent to a bank and through every core reset.
 module wsb_return_mux (
   input  wire          clk,
   input  wire          reset,
+  input  wire          scan_en,
   input  wire [3:0]    rsp_valid,
   input  wire [3:0]    rsp_last,
   input  wire [3:0]    rsp_err,
   input  wire [1151:0] rsp_data,
   input  wire [9:0]    response_entry,
+  input  wire          response_next,
   input  wire [3:0]    drn_bad,
   input  wire [3:0]    tag_valid,
   input  wire [31:0]   tag_index,
@@ -73,6 +77,28 @@ module wsb_return_mux (
   wire [1:0] stg_bank = {stg_valid[3] | stg_valid[2], stg_valid[3] | stg_valid[1]};
   wire rsp_any = |rsp_valid;
 
+  // response clock gate
+  // The enable is registered a cycle ahead from the drain issue's count of the
+  // bank latency, because rsp_valid reaches the spine centre too late for a
+  // gate that sees the clock 250 to 300 ps before the leaves. It stays on for
+  // two edges after each coded beat, so that both stages load the zero fields
+  // that follow it, and through the reset, which clears them.
+  reg [1:0] response_seen;
+  reg response_enable;
+  wire response_clk;
+
+  always @(posedge clk) begin
+    response_seen <= {response_seen[0], response_next};
+    response_enable <= reset | response_next | response_seen[0] | response_seen[1];
+  end
+
+  wsb_clock_gate u_gate (
+    .clk(clk),
+    .enable(response_enable),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
   // return registers at the spine centre
   reg return_rsp_valid;
   reg return_rsp_last;
@@ -93,6 +119,9 @@ module wsb_return_mux (
   always @(posedge clk) begin
     return_rsp_last <= |(rsp_valid & rsp_last);
     return_rsp_err <= |(rsp_valid & rsp_err);
+  end
+
+  always @(posedge response_clk) begin
     return_rsp_entry <= rsp_any ? response_entry : 10'd0;
     return_rsp_data <= rsp_data_any;
   end
@@ -152,6 +181,9 @@ module wsb_return_mux (
   always @(posedge clk) begin
     mc_rsp_last <= return_rsp_last;
     mc_rsp_err <= return_rsp_err;
+  end
+
+  always @(posedge response_clk) begin
     mc_rsp_entry <= return_rsp_entry;
     mc_rsp_data <= return_rsp_data;
   end

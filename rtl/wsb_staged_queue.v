@@ -7,6 +7,7 @@
 module wsb_staged_queue (
   input  wire        clk,
   input  wire        reset,
+  input  wire        scan_en,
   input  wire        beat0_taken,
   input  wire        notice_valid,
   input  wire [9:0]  notice_entry,
@@ -30,11 +31,23 @@ module wsb_staged_queue (
   wire [4:0] reserved;
   wire pop = mc_stg_valid & mc_stg_ready;
 
+  // The array writes only on a push, so its clock is gated by the push, a
+  // register output of the return mux.
+  wire store_clk;
+
+  wsb_clock_gate u_gate (
+    .clk(clk),
+    .enable(notice_valid),
+    .test_enable(scan_en),
+    .gated_clk(store_clk)
+  );
+
   wsb_fifo #(
     .WIDTH(28),
     .DEPTH(PLACES)
   ) u_queue (
     .clk(clk),
+    .store_clk(store_clk),
     .reset(reset),
     .push(notice_valid),
     .push_data({notice_entry, notice_tag, notice_full, notice_err}),

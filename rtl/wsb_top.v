@@ -142,6 +142,7 @@ module wsb_top (
 
   // return registers
   wire [9:0] response_entry;
+  wire response_next;
   wire notice_valid;
   wire [9:0] notice_entry;
   wire [15:0] notice_tag;
@@ -159,11 +160,13 @@ module wsb_top (
   wsb_return_mux u_return_mux (
     .clk(clk),
     .reset(spine_reset),
+    .scan_en(scan_en),
     .rsp_valid(rsp_valid),
     .rsp_last(rsp_last),
     .rsp_err(rsp_err),
     .rsp_data(rsp_data),
     .response_entry(response_entry),
+    .response_next(response_next),
     .drn_bad(drn_bad),
     .tag_valid(tag_valid),
     .tag_index(tag_index),
@@ -218,6 +221,7 @@ module wsb_top (
   wsb_ingest_steer u_ingest_steer (
     .clk(clk),
     .reset(spine_reset),
+    .scan_en(scan_en),
     .online_next(online_next),
     .phase(ingest_phase),
     .notice_room(notice_room),
@@ -243,6 +247,7 @@ module wsb_top (
   wsb_staged_queue u_staged_queue (
     .clk(clk),
     .reset(spine_reset),
+    .scan_en(scan_en),
     .beat0_taken(beat0_taken),
     .notice_valid(notice_valid),
     .notice_entry(notice_entry),
@@ -262,6 +267,7 @@ module wsb_top (
   wsb_drain_issue u_drain_issue (
     .clk(clk),
     .reset(spine_reset),
+    .scan_en(scan_en),
     .online_next(online_next),
     .phase(drain_phase),
     .mc_drn_valid(mc_drn_valid),
@@ -274,7 +280,8 @@ module wsb_top (
     .drn_last(drn_last),
     .drn_index(drn_index),
     .drn_old(drn_old),
-    .response_entry(response_entry)
+    .response_entry(response_entry),
+    .response_next(response_next)
   );
 
   // completion, done response and acknowledge
@@ -299,6 +306,7 @@ module wsb_top (
   wsb_done_queue u_done_queue (
     .clk(clk),
     .reset(spine_reset),
+    .scan_en(scan_en),
     .issue(issue),
     .done_valid(done_valid),
     .done_entry(done_entry),

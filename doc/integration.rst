@@ -1,0 +1,356 @@
+Bikaner-WSB integration notes
+=============================
+
+Bikaner-WSB goes into the chip as one hard macro, ``wsb_top``. It holds the spine logic, four placed copies of the hardened bank ``wsb_bank`` with ten SRAMs each, and the thermal sensor macro ``tsdm`` at its centre. Ports and behaviour are in the interface specification, and the reasons behind the figures here are in the specification. The top is not signed off yet, so the figures on this page are those of the second pass's routed top after its timing ECO, each with the run that measured it, and they will change with the next layout.
+
+Outline
+-------
+
+The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, from the spine width, the channel between the north and south banks and the end margins, so a new bank outline changes the top's too. The outlines below are those of the specification, Floorplan, and the placements come from the DEF of the routed top after its timing ECO (second pass). Coordinates are in um from the top's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Size
+     - Lower left
+     - Orientation
+   * - ``wsb_top``
+     - 220.32 x 470.88
+     - 0, 0
+     -
+   * - ``u_bank0``, south west
+     - 77.868 x 220.32
+     - 2.16, 10.752
+     - MY
+   * - ``u_bank1``, south east
+     - 77.868 x 220.32
+     - 140.508, 10.752
+     - R0
+   * - ``u_bank2``, north west
+     - 77.868 x 220.32
+     - 2.16, 239.808
+     - MY
+   * - ``u_bank3``, north east
+     - 77.868 x 220.32
+     - 140.508, 239.808
+     - R0
+   * - ``u_tsdm``
+     - 24 x 18
+     - 98.16, 226.53
+     - R0
+
+The sensor has a 4 um placement keep-out on every side (94.16 to 126.16 by 222.53 to 248.53), and its LEF blocks M1 to M5 over its whole body, apart from its pin openings on M5 at its north edge. Both lie inside the top and ask nothing of the chip, but a sensor view that replaces ours must keep them. The block uses every layer from M1 to M9 over its whole outline: M1 to M7 for its signals and grid, M8 and M9 for the straps that the bumps feed.
+
+Pins
+----
+
+Every signal pin is on the north or south edge, within the spine's span, and pins alternate between M5 (0.024 x 0.4 um) and M3 (0.018 x 0.4 um), each on its track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span in x
+     - West to east
+   * - north (y = 470.88)
+     - 454, half on M3 and half on M5
+     - 81.08 to 139.44
+     - the register port with ``reg_clk`` and ``reg_rst_n``, ``scan_en`` and the test ports of chains 8 to 19, ``rst_n``, then the link, with ``clk`` on M5 in the middle of the edge (x = 110.22)
+   * - south (y = 0)
+     - 629, 314 on M3 and 315 on M5
+     - 81.08 to 139.45
+     - test ports of chains 0 to 3, the memory controller's staged notices, completions, drain requests and responses, then the test ports of chains 4 to 7
+   * - supply
+     - ``VDD``, ``VSS``, ``VDD_TS``
+     - whole outline
+     - ``VDD`` and ``VSS`` on the M9 straps (2 um wide, one of each net every 6 um), ``VDD_TS`` on its own two M9 straps over the sensor (1.6 um wide, at x = 104.16 and 116.16)
+
+Power and bumps
+---------------
+
+VDD and VSS bumps alternate on a 40 um pitch counted from the die centre, and each 16 um pad feeds every M9 strap of its net under it at three points, on its centre line and 6 um to either side. The bump at the die centre, over the sensor, is ``VDD_TS`` alone. ``VDD_TS`` is never joined to ``VDD``, and the sensor's ground is ``VSS``. The feed points are written by ``make top-bumps`` (``flow/lib/top_bumps.tcl``) from the routed database into ``signoff/wsb_top.toml``, where the top's drop analysis reads them, and ``flow/wsb_top/pdn.tcl`` builds the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Feed points on M9
+     - Drop at SS (``wsb_top``), limit 1.5%
+   * - ``VDD``
+     - 26
+     - 201
+     - 0.87%
+   * - ``VSS``
+     - 28
+     - 233
+     - 0.87%
+   * - ``VDD_TS``
+     - 1, at 110.16, 235.44
+     - 2, at 104.16, 235.44 and 116.16, 235.44
+     - 0.19% (estimate)
+
+The drop is analysed at SS (0.63 V) with each bank loaded with its own run's power and each SRAM at 1.5 mW, and a bank adds at most 0.5% of its own (specification, Budgets). The chip's package and bumps outside the block are not part of these figures.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Reaches
+     - Insertion at SS, mean
+   * - ``clk``
+     - north, M5, x = 110.22
+     - 888.8 ps in ``func``, 10 ns in ``shift``
+     - spine, the four banks through their gates, the sensor
+     - 441.4 ps to the spine's registers, 446.2 to 456.3 ps to the banks' (``top2-eco-budgets``)
+   * - ``reg_clk``
+     - north, M3, x = 82.27
+     - 10 ns in both modes
+     - the register port side of the register handshake, chain 19
+     - about 73 ps (one path of ``top2-eco-budgets``)
+
+The two clocks are asynchronous. Every signal that crosses between them goes through a two-stage synchronizer, and the constraints bound each crossing with one ``clk`` period (888.8 ps) and no hold check. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In ``shift`` mode ``scan_en`` is 1, every flop takes its scan input and every clock gate is open. The insertion of each corner is in the top's Liberty views.
+
+Port budgets
+------------
+
+The chip must meet the outside share of each port budget. Budgets count from the mean clock arrival of the block's registers, with a BUFx2 driving each input and 10 fF on each output, as in ``flow/wsb_top/func.sdc`` and ``flow/wsb_top/shift.sdc``. The budgets inside the block, between the spine and the banks, and the scan and reset budgets are derived in the specification, Budgets.
+
+.. list-table:: Port budgets and flat slack, ps (``top2-eco-budgets``, the same sessions as ``top2-eco``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, each way
+     - ``shift``, each way
+     - Setup at SS, in and out
+     - Hold at FF, in and out
+   * - link (``lnk_*``)
+     - ``clk``
+     - 400
+     - 5,000
+     - 32.6, 128.0
+     - 4.1, 69.0
+   * - memory controller (``mc_*``)
+     - ``clk``
+     - 356
+     - 5,000
+     - 51.3, 91.5
+     - 8.7, 52.7
+   * - register port (``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_err``)
+     - ``reg_clk``
+     - 5,000
+     - 5,000
+     - 4,556.7, 4,758.0
+     - 9.8, 61.7
+   * - test (``scan_in``, ``scan_out``)
+     - ``clk``, and ``reg_clk`` for chain 19
+     - 444.4, and 5,000 for chain 19
+     - 5,000
+     - 5.8, 100.5
+     - 13.6, 70.5
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous
+     - 888.8 to the first synchronizer stage, no hold
+     - the same
+     - 751.4, 826.7
+     -
+
+Sign-off's own extraction reads the link's hold at FF as -0.25 ps on ``lnk_done_ready`` (``wsb_top``), where flat timing reads +4.1 ps. That miss is open.
+
+Resets
+------
+
+Each reset is asynchronous and active low, synchronized into its own clock and applied synchronously, so its clock must run while it is low. The two are independent and may be asserted and released in either order. A register access during a core reset ends with ``reg_err`` = 1 and has no effect, and a register port reset leaves core traffic and the core registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Reset
+     - Clock running
+     - Least pulse at power-up
+     - After release
+   * - core, banks included
+     - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles; later any pulse that spans a rising edge resets fully, and the core stays in reset for at least 16 cycles
+     - the readies and the online outputs rise together once the banks are out of reset, three edges after the stretched reset ends
+   * - register port
+     - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles; later any pulse that spans a rising edge
+     - ``reg_ack`` stays low until the core end of the port has been reset too
+
+The online outputs fall within 3 cycles of ``rst_n`` falling, and the partners then drop their state as the interface specification, Resets, requires. The sensor has no reset pin.
+
+Scan
+----
+
+There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz with ``scan_en`` at 1. A bank's chains run through that bank alone and have their test ports on the edge nearest it. The RTL ties ``scan_out[19:16]`` low, and the spine's chains are stitched in layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Clock
+     - Flops a chain
+     - Test ports
+   * - 0 to 3
+     - bank 0
+     - ``clk``
+     - 660
+     - south, west end
+   * - 4 to 7
+     - bank 1
+     - ``clk``
+     - 660
+     - south, east end
+   * - 8 to 11
+     - bank 2
+     - ``clk``
+     - 660
+     - north
+   * - 12 to 15
+     - bank 3
+     - ``clk``
+     - 660
+     - north
+   * - 16 to 18
+     - spine
+     - ``clk``
+     - about 1,290 (3,865 in all)
+     - north
+   * - 19
+     - spine, register port side
+     - ``reg_clk``
+     - 62
+     - north
+
+A shift through all 20 chains passed on the routed top (``scripts/scan_shift.py``, ``wsb_top_eco2``). ``scan_en`` (north, M5, x = 91.12) reaches its last loads about 6.3 ns after the pin through a chain of buffers, which the shift mode's 5 ns does not cover. That is open (below).
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the routed databases, with a manifest that lists each file. Each timing model is written in an OpenROAD session of its own for its corner, with the functional constraints and that corner's extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - View
+     - Corners or modes
+     - Made from
+   * - ``wsb_bank``
+     - abstract LEF, with its M6 supply pins
+     -
+     - the routed database
+   * - ``wsb_bank``
+     - Liberty timing model, with the bank's own insertion and no source latency
+     - SS, TT, FF
+     - the routed database and its SPEF, a session for each corner
+   * - ``wsb_bank``
+     - netlist, SPEF
+     - SPEF for each corner
+     - the routed database and its extraction
+   * - ``wsb_bank``
+     - SDC
+     - ``func``, ``shift``
+     - ``flow/wsb_bank/func.sdc``, ``flow/wsb_bank/shift.sdc``
+   * - ``wsb_bank``
+     - GDS
+     -
+     - the final stream-out, with the SRAM cells empty
+   * - ``wsb_top``
+     - GDS with the four banks merged
+     -
+     - the timing ECO's stream-out, with the SRAM and sensor cells empty
+   * - ``wsb_top``
+     - abstract LEF, with ``VDD``, ``VSS`` and ``VDD_TS`` pins
+     -
+     - the timing ECO's database
+   * - ``wsb_top``
+     - Liberty timing model
+     - SS, TT, FF
+     - the timing ECO's database and its SPEF, a session for each corner
+   * - ``wsb_top``
+     - netlist, SPEF of the top and of each bank copy
+     - SPEF for each corner
+     - the timing ECO's database and both levels' extraction
+   * - ``wsb_top``
+     - SDC
+     - ``func``, ``shift``
+     - ``flow/wsb_top/func.sdc``, ``flow/wsb_top/shift.sdc``
+   * - ``tsdm``
+     - black-box LEF, Liberty, Verilog model
+     - Liberty at SS, TT, FF
+     - ``scripts/tsdm_views.py``
+
+The GDS leaves the cells of the 40 SRAMs and of the sensor empty, since the kit's SRAMs and the analog team's sensor have no layout here. The chip's merge must bring in both. The sensor's views are black boxes written from the sensor's figures, not from its layout.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' typical-only timing view, which the constraints derate by 10% at every corner, or on the sensor's black-box views, so they are estimates until the real views replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Rests on
+   * - bank hold at FF, alone and flat
+     - 10.5 ps, at an SRAM data input (``wsb_bank``, ``top2-eco``)
+     - the SRAM's typical-only view
+   * - sensor pin checks, flat
+     - ``sample_req`` setup 304.2 ps and hold 226.8 ps at SS, 480.7 ps and 116.1 ps at FF, outputs met (``top2-eco``)
+     - the sensor's Liberty views
+   * - sensor clock insertion and output delay
+     - 90 ps and 320 ps
+     - the sensor's Liberty views
+   * - sensor answer and sample spacing
+     - 8 cycles, exact spacing from 11 cycles up
+     - the sensor's behavioural model
+   * - ``VDD_TS`` drop
+     - 0.19% (``wsb_top``)
+     - the sensor's 0.5 mW in its black-box view
+
+Open items
+----------
+
+The open items of sign-off and of the project's own checks stand in ``signoff/pending``, each with its figure and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - top hold at FF
+     - -0.25 ps on ``lnk_done_ready`` to ``u_done_queue.taken_valid`` in sign-off's extraction (+5.7 ps in the flow's)
+     - ``wsb_top``
+   * - flat timing, ``shift`` mode
+     - setup -4,946.8 ps at SS on ``scan_en``'s loads (4,247 endpoints), hold -0.3 ps at FF
+     - ``top2-eco``
+   * - idle power
+     - 15.9% of full load against 15%
+     - ``top2-eco`` (idle power)
+   * - bank utilization
+     - 55.4% routed against 54%
+     - ``wsb_bank``
+   * - ``make signoff`` from a clean checkout
+     - run whole on the first pass only
+     - first pass
+   * - spine-to-bank budget split
+     - the spine's side takes up to 612.5 ps of its 500 ps at SS, and only flat timing closes the hop
+     - ``top2-eco-budgets``
+
+The timing ECO keeps 5 ps of hold margin at FF in the flow's extraction, while sign-off's own extraction differs by up to 6 ps on port paths. A root buffer that the ECO's clock balance keeps has once had its output net left open, and its cause is not known.
