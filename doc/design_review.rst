@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the statement of work and the plan alone, by readings of normal operation, of limits, errors and mode changes, and of the budgets. A second reading of the plan added the cases S1 to S4. Each row gives the failing case as found, its severity, the change made, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` value.
+The plan was reviewed before design work from the statement of work and the plan alone, by readings of normal operation, of limits, errors and mode changes, and of the budgets. A second reading of the plan added the cases S1 to S4. The spine clock gates added after the RTL freeze were reviewed the same way, from the statement of work and the written change alone, and gave G1 to G3. Each row gives the failing case as found, its severity, the change made, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,18 @@ The plan was reviewed before design work from the statement of work and the plan
      - A 15 ns ``reg_rst_n`` pulse just after a ``reg_clk`` edge released the core end of the register handshake while the register side still held the old request, so the aborted write was performed, or a finished one repeated.
      - The register reset is stretched in the ``reg_clk`` domain, and the core end is held in reset through a synchronizer until the request level has been cleared.
      - bench ``reg_reset``: reset pulses of 5, 15 and 40 ns at varied phases during a write
+   * - G1
+     - serious
+     - The five spine gates stayed on the clock net, where the tree builder hangs a gate on a leaf, so the gated data registers would be a gate and a subtree later than the valid bits of the same hop on the free tree, against 36.4 ps of measured hop skew and a 40 ps limit. Moved beside the root instead, the balance of spine against banks counted every ICG on the root net as bank side, so each delay buffer closed the gap by a third of its delay and opened the same skew inside the spine.
+     - The flow places the spine gates at the root, the balance finds the bank side by instance name, and the tree report gives the gated and the free spine registers' mean arrival apart.
+     - the top's clock tree report and flat timing's hop skew on the third pass
+   * - G2
+     - minor
+     - With the response gate's history bit stuck at 0, ``mc_rsp_data`` and ``mc_rsp_entry`` kept the last coded beat while ``mc_rsp_valid`` was low, which no bench check read. From a random power-up state the gate never opened in reset, so the same fields held random bits afterwards.
+     - The response gate is open during reset, and the bench checks that the response fields are zero in every cycle without a valid.
+     - every bench run (response monitor); sign-off mutants
+   * - G3
+     - minor
+     - The response gate's enable was the OR of the banks' ``rsp_valid``, which reaches the spine about 630 ps into the cycle at SS and already fans out to the return mux select, against about 970 ps needed at a gate clocked from the root.
+     - The enable is registered a cycle ahead from a valid bit beside the drain issue's entry delay line, since every issued beat returns as ``rsp_valid`` exactly four edges later.
+     - the top's timing at the gate's enable on the third pass
