@@ -64,7 +64,7 @@ if {$::clock_tree_built} {
 
 # Scan enable latency from the pin to every scan flop, for the top's shift
 # budget. The false setup path that the flow gives scan_en goes first.
-reset_path -from [get_ports scan_en]
+unset_path_exceptions -setup -from [get_ports scan_en]
 set_input_delay 0 -clock clk [get_ports scan_en]
 set arrivals {}
 foreach pin [get_pins -hierarchical */SE] {
