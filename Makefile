@@ -201,6 +201,7 @@ bank-views: bank-$(BANK_VIEWS_FROM)
 
 # Top level
 -include flow/wsb_top/top.mk
+-include flow/handoff.mk
 -include tests/tests.mk
 
 # Both levels to GDS, sign-off of each and the project's own checks. It
