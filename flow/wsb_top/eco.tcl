@@ -34,6 +34,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Incremental global route
+# It starts ahead of every netlist edit, because -end_incremental routes only
+# the nets that were created or connected after -start_incremental. The first
+# full pass added the root buffer before it, and the buffer's output net went
+# to the detailed router with no guides and was left open.
+remove_fillers
+global_route -start_incremental
+
 # Clock balance against the extracted tree
 # Extraction made the spine's tree faster and the bank branches slower than
 # the estimates that the tree was balanced with, so the root gets its
@@ -149,8 +157,6 @@ dict for {tree buffers} $leaves {
 # the second pass left lnk_done_ready to u_done_queue.taken_valid at +5.7 ps
 # here and -0.25 ps in sign-off.
 set_clock_uncertainty -hold 30 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
-remove_fillers
-global_route -start_incremental
 repair_design
 # Setup is repaired by sizing and threshold swaps alone, which keep every
 # net as extracted. Rebuffering stopped one run on a net whose global route
@@ -230,6 +236,19 @@ dict for {name net} $touched {
 }
 utl::info FLW 961 "Rerouting [dict size $touched] nets of changed or moved cells and their neighbours."
 global_route -end_incremental
+
+# Nets left for the detailed router
+# It passes over a net with neither wire nor guides without a message, so
+# such a net stops the ECO here.
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 965 "[llength $unguided] nets have no wire and no route guides: [lrange $unguided 0 9]"
+}
 
 # Detailed route of the open nets, then the filler cells again
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
