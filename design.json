@@ -17,7 +17,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload",
                  "+test=latency",
-                 "+test=masks +seed=3",
+                 "+test=masks +seed=3 +bubbles",
                  "+test=errors +seed=4",
                  "+test=same_bank +seed=5",
                  "+test=done_stalls +seed=6",

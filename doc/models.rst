@@ -194,3 +194,8 @@ Running
 -------
 
 ``make model`` turns each ``.m`` file into C with rumur, compiles it with ``cc -O2 -mcx16``, and runs each verifier under ``timeout`` with its output in ``build/model``. A verifier exits with an error status on the first failed check, and a run past the limit is killed, so either fails the target and prints the end of the log, which holds the trace.
+
+Drain issue at a core reset
+---------------------------
+
+The register ``old_load`` of the drain issue decides whether the drain input register takes old data while the port is not ready. With ``old_load`` stuck at 1 every bench run passes, so we prove that no port can see it. ``model/formal/old_load.sh`` builds a miter of the drain issue as written and with ``old_load`` stuck, both beside the reset controller, and SymbiYosys proves that everything a bank or the return mux reads is equal in every cycle. Every old data bit takes the same path, so the proof keeps 4 of the 256 bits and runs in about 30 s. That a bank uses old data only with ``drn_valid`` set comes from reading the bank's drain logic, not from the proof. The same script fails with ``old_load`` stuck at 0, and it fails when the drain issue is cut off from the core reset. The landing tests run it.

@@ -184,6 +184,35 @@ module wsb_done_queue (
       assert (!(issue && counted - {4'd0, taken_valid} - {4'd0, taken_late} == ALL_PLACES)) else $error("wsb_done_queue: completion issued with every place promised");
     end
   end
+  // gated clock: an edge at the end of each cycle with its enable or scan_en high, and no other
+  int unsigned gated_edges;
+  int unsigned gated_edges_judged;
+  bit gated_due;
+  bit gated_judged;
+
+  initial begin
+    gated_edges = 0;
+    gated_edges_judged = 0;
+    gated_due = 1'b0;
+    gated_judged = 1'b0;
+  end
+
+  always @(posedge store_clk) begin
+    gated_edges <= gated_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    gated_due <= done_valid | scan_en;
+    gated_judged <= checking;
+  end
+
+  always @(negedge clk) begin
+    if (gated_judged) begin
+      assert (!gated_due || gated_edges != gated_edges_judged) else $error("wsb_done_queue: gated clock stopped at an edge that its enable asks for");
+      assert (gated_due || gated_edges == gated_edges_judged) else $error("wsb_done_queue: gated clock ran at an edge that its enable leaves out");
+    end
+    gated_edges_judged = gated_edges;
+  end
 `endif
 
 endmodule

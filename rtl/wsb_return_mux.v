@@ -188,4 +188,67 @@ module wsb_return_mux (
     mc_rsp_data <= return_rsp_data;
   end
 
+`ifndef SYNTHESIS
+  // Registers start unknown, so the checks wait until the reset has been held for eight cycles
+  bit [3:0] reset_run;
+  bit checking;
+
+  initial begin
+    reset_run = 4'd0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset)
+      reset_run <= 4'd0;
+    else if (reset_run != 4'd8)
+      reset_run <= reset_run + 4'd1;
+    if (reset_run == 4'd8)
+      checking <= 1'b1;
+  end
+
+  // gated clock: an edge at the end of each cycle with its enable or scan_en high, and no other
+  int unsigned gated_edges;
+  int unsigned gated_edges_judged;
+  bit gated_due;
+  bit gated_judged;
+
+  initial begin
+    gated_edges = 0;
+    gated_edges_judged = 0;
+    gated_due = 1'b0;
+    gated_judged = 1'b0;
+  end
+
+  bit [1:0] response_history;
+  bit reset_before;
+
+  initial begin
+    response_history = 2'd0;
+    reset_before = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    response_history <= {response_history[0], |rsp_valid};
+  end
+
+  always @(posedge response_clk) begin
+    gated_edges <= gated_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    gated_due <= (|rsp_valid | response_history[0] | response_history[1]) | reset_before | scan_en;
+    reset_before <= reset;
+    gated_judged <= checking;
+  end
+
+  always @(negedge clk) begin
+    if (gated_judged) begin
+      assert (!gated_due || gated_edges != gated_edges_judged) else $error("wsb_return_mux: gated clock stopped at an edge that its enable asks for");
+      assert (gated_due || gated_edges == gated_edges_judged) else $error("wsb_return_mux: gated clock ran at an edge that its enable leaves out");
+    end
+    gated_edges_judged = gated_edges;
+  end
+`endif
+
 endmodule

@@ -189,6 +189,7 @@ module wsb_tb;
 
   // Both partners
   bit input_noise = 1;
+  bit bubbles = 0;
 
   // Link
   bit link_enable = 0;
@@ -208,6 +209,8 @@ module wsb_tb;
   bit ack_park = 0;
   bit link_first_offer = 0;
   int link_wait_limit = 400;
+  int beat1_gap_percent = 0;
+  int stray_percent = 0;
 
   // Memory controller
   int stg_ready_percent = 100;
@@ -223,6 +226,7 @@ module wsb_tb;
   int dram_delay_min = 20;
   int dram_delay_max = 20;
   bit auto_complete = 1;
+  int completion_bubble_percent = 0;
   bit controller_first_offer = 0;
   logic [9:0] first_drain_entry = '0;
   logic [9:0] first_completion_entry = '0;
@@ -354,8 +358,12 @@ module wsb_tb;
 
   // Link partner state
 
-  typedef enum int {LINK_IDLE, LINK_BEAT0, LINK_BEAT1} link_state_t;
+  typedef enum int {LINK_IDLE, LINK_BEAT0, LINK_BEAT1, LINK_STRAY_WAIT, LINK_STRAY} link_state_t;
   link_state_t link_state = LINK_IDLE;
+  int stray_wait = 0;
+  bit stray_send = 0;
+  int empty_slots = 0;
+  int stray_beats = 0;
   int link_credits = 0;
   int lines_started = 0;
   logic [511:0] link_data = '0;
@@ -631,17 +639,24 @@ module wsb_tb;
   endtask
 
   task automatic observe_ingest();
+    // Whatever is taken in the cycle after beat 0 is its beat 1. An empty slot closes the line with
+    // no mask bits in its upper half and the tag of beat 0
     if (ingest_beat1_due) begin
       ingest_beat1_due = 0;
-      if (!(wr_fire && lnk_wr_last)) begin
-        fail($sformatf("beat 1 not taken in the cycle after beat 0 (lnk_wr_valid %0d lnk_wr_ready %0d)", lnk_wr_valid, lnk_wr_ready));
-      end else begin
+      if (!lnk_wr_ready) fail($sformatf("lnk_wr_ready low in the cycle after beat 0 (lnk_wr_valid %0d)", lnk_wr_valid));
+      if (wr_fire) begin
         model.line_accepted({lnk_wr_data, ingest_data0}, {lnk_wr_mask, ingest_mask0}, ingest_tag0, lnk_wr_tag, ingest_cycle0);
-        lines_accepted++;
-        line_beat0_cycles.push_back(ingest_cycle0);
+      end else begin
+        model.line_accepted({256'd0, ingest_data0}, {32'd0, ingest_mask0}, ingest_tag0, ingest_tag0, ingest_cycle0);
+        empty_slots++;
       end
+      lines_accepted++;
+      line_beat0_cycles.push_back(ingest_cycle0);
+    end else if (wr_fire && lnk_wr_last) begin
+      // A beat 1 where a beat 0 is expected is taken and discarded
+      if (link_state != LINK_STRAY) fail("testbench: beat 1 without beat 0");
+      stray_beats++;
     end else if (wr_fire) begin
-      if (lnk_wr_last) fail("testbench: beat 1 without beat 0");
       ingest_beat1_due = 1;
       ingest_data0 = lnk_wr_data;
       ingest_mask0 = lnk_wr_mask;
@@ -695,6 +710,11 @@ module wsb_tb;
   endtask
 
   task automatic observe_responses();
+    // The response stages hold zero fields in every cycle without a coded beat
+    if (!mc_rsp_valid && (mc_rsp_entry !== 10'd0 || mc_rsp_data !== 288'd0)) begin
+      fail($sformatf("mc_rsp_entry %03h and mc_rsp_data not zero without a coded beat, %s", mc_rsp_entry,
+                     first_difference(mc_rsp_data, '0)));
+    end
     if (mc_rsp_valid) begin
       if (responses.size() == 0) begin
         fail($sformatf("coded beat for entry %03h with no drain outstanding", mc_rsp_entry));
@@ -894,17 +914,39 @@ module wsb_tb;
         if (wr_fire) begin
           link_credits--;
           tag_beat0_cycle[link_tag1] = cycle;
+          if (beat1_gap_percent > 0 && link_tag0 == link_tag1 && chance(beat1_gap_percent)) begin
+            // Against the rule, the beat 1 slot is left empty, and beat 1 may come later as a stray
+            lnk_wr_valid <= 1'b0;
+            stray_wait = random_range(0, 5);
+            stray_send = chance(stray_percent);
+            link_state = LINK_STRAY_WAIT;
+          end else begin
+            lnk_wr_last <= 1'b1;
+            lnk_wr_data <= link_data[511:256];
+            lnk_wr_mask <= link_mask[63:32];
+            lnk_wr_tag <= link_tag1;
+            link_state = LINK_BEAT1;
+          end
+        end
+      end
+      LINK_BEAT1, LINK_STRAY: begin
+        if (wr_fire) begin
+          lnk_wr_valid <= 1'b0;
+          link_state = LINK_IDLE;
+        end
+      end
+      LINK_STRAY_WAIT: begin
+        if (stray_wait > 0) begin
+          stray_wait--;
+        end else if (!stray_send) begin
+          link_state = LINK_IDLE;
+        end else begin
+          lnk_wr_valid <= 1'b1;
           lnk_wr_last <= 1'b1;
           lnk_wr_data <= link_data[511:256];
           lnk_wr_mask <= link_mask[63:32];
           lnk_wr_tag <= link_tag1;
-          link_state = LINK_BEAT1;
-        end
-      end
-      LINK_BEAT1: begin
-        if (wr_fire) begin
-          lnk_wr_valid <= 1'b0;
-          link_state = LINK_IDLE;
+          link_state = LINK_STRAY;
         end
       end
       default: ;
@@ -928,7 +970,7 @@ module wsb_tb;
         end
       end
     end
-    if (link_state == LINK_IDLE) link_noise();
+    if (link_state == LINK_IDLE || link_state == LINK_STRAY_WAIT) link_noise();
 
     // Done responses
     if (done_force_low) begin
@@ -937,7 +979,7 @@ module wsb_tb;
       stall_left--;
       lnk_done_ready <= 1'b0;
     end else if (chance(done_stall_percent)) begin
-      stall_left = done_stall_burst - 1;
+      stall_left = (bubbles ? random_range(1, done_stall_burst) : done_stall_burst) - 1;
       lnk_done_ready <= 1'b0;
     end else begin
       lnk_done_ready <= 1'b1;
@@ -1130,7 +1172,8 @@ module wsb_tb;
       completion_active = 0;
       mc_cmp_valid <= 1'b0;
     end
-    if (!completion_active && completion_queue.size() > 0 && completion_queue[0].due <= cycle + 1) begin
+    if (!completion_active && completion_queue.size() > 0 && completion_queue[0].due <= cycle + 1 &&
+        !(completion_bubble_percent > 0 && chance(completion_bubble_percent))) begin
       completion_t completion;
       completion = completion_queue.pop_front();
       mc_cmp_valid <= 1'b1;
@@ -1185,11 +1228,14 @@ module wsb_tb;
   end
 
   // Every rising edge: check, then move the partners
+  bit shifting = 0;
   always @(posedge clk) begin
     cycle++;
-    observe();
-    drive_link();
-    drive_controller();
+    if (!shifting) begin
+      observe();
+      drive_link();
+      drive_controller();
+    end
   end
 
   // Register master on reg_clk
@@ -1453,6 +1499,20 @@ module wsb_tb;
     replay_back_to_back_percent = 8;
     dram_delay_min = 5;
     dram_delay_max = 80;
+
+    // Bubbles on every valid and stalls on every ready that the partners own, and now and then
+    // an empty beat 1 slot with a stray beat 1 after it
+    if (bubbles) begin
+      link_rate = 50;
+      beat1_gap_percent = 6;
+      stray_percent = 50;
+      done_stall_percent = 30;
+      done_stall_burst = 6;
+      ack_delay_max = 40;
+      stg_ready_percent = 60;
+      drain_percent = 50;
+      completion_bubble_percent = 30;
+    end
   endfunction
 
   function automatic void quiet_partners();
@@ -1463,6 +1523,19 @@ module wsb_tb;
   function automatic real gbyte_per_s(longint beats, longint cycles);
     return (32.0 * beats) / (cycles * period_ns);
   endfunction
+
+  // Shift mode at the end of a run, where scan_en must open every clock gate, as the gates' own
+  // checks see. Two edges only, and no output is judged from the first, because a scan netlist
+  // shifts its registers at them.
+  task automatic shift_edges();
+    quiet_partners();
+    wait_cycles(16);
+    shifting = 1;
+    scan_en = 1'b1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    #(0.25 * period_ns);
+  endtask
 
   // Tests
 
@@ -1532,6 +1605,7 @@ module wsb_tb;
     $display("latency: %0d drains, %0d at 8 cycles and %0d at 9", drains_seen, drain_latency_count[8], drain_latency_count[9]);
     if (drain_latency_count[8] == 0 || drain_latency_count[9] == 0) fail("drains did not meet both clock phases");
     $display("FIGURE drain_latency_cycles %0d", drain_latency_max);
+    shift_edges();
   endtask
 
   // Partial lines with random masks, full lines and replayed drains
@@ -2367,6 +2441,7 @@ module wsb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
+    bubbles = $test$plusargs("bubbles");
     random_state = 64'h9e3779b97f4a7c15 ^ (seed * 64'hbf58476d1ce4e5b9);
     noise_state ^= seed * 64'h94d049bb133111eb;
     repeat (8) void'(random32());
@@ -2408,6 +2483,10 @@ module wsb_tb;
       default: fail({"unknown test ", test_name});
     endcase
     if (errors == 0 && lines_accepted + drains_seen == 0 && test_name != "registers" && test_name != "sensor") fail("no traffic was checked");
+    if (bubbles) begin
+      $display("bubbles: %0d empty beat 1 slots, %0d stray beats 1 discarded", empty_slots, stray_beats);
+      if (empty_slots == 0 || stray_beats == 0) fail("bubbles: no empty beat 1 slot or no stray beat 1");
+    end
     $display("%0d cycles, %0d lines taken, %0d drains, %0d errors", cycle, lines_accepted, drains_seen, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);

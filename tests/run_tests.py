@@ -9,6 +9,7 @@ STEPS = [
     ("sensor views", ["python3", "tests/check_tsdm_views.py"]),
     ("four-state reset check", ["bash", "tests/xcheck/run.sh"]),
     ("top model check on its cases", ["bash", "tests/cases/top_model/run.sh"]),
+    ("old_load proof", ["bash", "model/formal/old_load.sh", "1"]),
     ("top sources and bench", ["signoff", "run", "signoff/wsb_top.toml", "--only", "lock,design,bench,mutants,coverage",
                                "--out", "build/signoff/ci-top", "-j", "8"]),
     ("bank sources and bench", ["signoff", "run", "signoff/wsb_bank.toml", "--only", "lock,design,bench",

@@ -211,7 +211,7 @@ proc top_clock_sinks {net} {
     if {$output ne "NULL" && [$output getNet] ne "NULL"} {
       lappend sinks {*}[top_clock_sinks [$output getNet]]
     } else {
-      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend sinks [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
   }
   return $sinks
@@ -220,14 +220,18 @@ proc top_clock_sinks {net} {
 # Mean arrival at SS of the registers behind each spine clock gate, and of
 # the spine's other registers
 proc top_clock_gate_lines {} {
-  set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  # Arrivals by pin name, which the database spells with escaped brackets
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::get_full_name $pin] [dict get $corners slow]
+  }
   set gated {}
   set lines {}
   foreach gate [top_clock_spine_gates] {
     set values {}
     foreach pin [top_clock_sinks [[$gate findITerm GCLK] getNet]] {
       if {[dict exists $arrivals $pin]} {
-        lappend values [sta::time_sta_ui [dict get $arrivals $pin slow]]
+        lappend values [sta::time_sta_ui [dict get $arrivals $pin]]
         dict set gated $pin 1
       }
     }
@@ -239,9 +243,9 @@ proc top_clock_gate_lines {} {
       [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
   }
   set values {}
-  dict for {pin corners} $arrivals {
+  dict for {pin arrival} $arrivals {
     if {![dict exists $gated $pin] && ![string match u_bank_gate* $pin]} {
-      lappend values [sta::time_sta_ui [dict get $corners slow]]
+      lappend values [sta::time_sta_ui $arrival]
     }
   }
   lappend lines [format "ungated spine registers %d: clock arrival mean %.1f ps at SS" [llength $values] \
