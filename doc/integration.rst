@@ -16,31 +16,31 @@ The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, 
      - Lower left
      - Orientation
    * - ``wsb_top``
-     - 220.32 x 470.88
+     - 222.48 x 470.88
      - 0, 0
      -
    * - ``u_bank0``, south west
-     - 77.868 x 220.32
+     - 79.218 x 220.32
      - 2.16, 10.752
      - MY
    * - ``u_bank1``, south east
-     - 77.868 x 220.32
-     - 140.508, 10.752
+     - 79.218 x 220.32
+     - 141.858, 10.752
      - R0
    * - ``u_bank2``, north west
-     - 77.868 x 220.32
+     - 79.218 x 220.32
      - 2.16, 239.808
      - MY
    * - ``u_bank3``, north east
-     - 77.868 x 220.32
-     - 140.508, 239.808
+     - 79.218 x 220.32
+     - 141.858, 239.808
      - R0
    * - ``u_tsdm``
      - 24 x 18
-     - 98.16, 226.53
+     - 99.264, 226.53
      - R0
 
-The sensor has a 4 um placement keep-out on every side (94.16 to 126.16 by 222.53 to 248.53), and its LEF blocks M1 to M5 over its whole body, apart from its pin openings on M5 at its north edge. Both lie inside the top and ask nothing of the chip, but a sensor view that replaces ours must keep them. The block uses every layer from M1 to M9 over its whole outline: M1 to M7 for its signals and grid, M8 and M9 for the straps that the bumps feed.
+The sensor has a 4 um placement keep-out on every side (95.264 to 127.264 by 222.53 to 248.53), and its LEF blocks M1 to M5 over its whole body, apart from its pin openings on M5 at its north edge. Both lie inside the top and ask nothing of the chip, but a sensor view that replaces ours must keep them. The block uses every layer from M1 to M9 over its whole outline: M1 to M7 for its signals and grid, M8 and M9 for the straps that the bumps feed.
 
 Pins
 ----

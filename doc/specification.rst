@@ -28,7 +28,9 @@ The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the
 
 The spine enables a bank's gate from its own view of the traffic to that bank, one cycle ahead of the first edge that the bank needs, and keeps it on for 8 cycles after the last event reaches the bank, which covers the bank's deepest pipeline (coded beat 1 leaves 4 cycles after drain beat 0) and the edge that clears each output pulse. Test enable of every gate is ``scan_en``.
 
-Five more gates beside the root stop the spine's wide data registers between transfers: the ingest skid and steering register (612 registers), the drain skid and issue register (534), the entry and data of the return and response output stages (596), and the staged notice and done queue stores (420 and 405). A gated clock gives an edge at the end of every cycle in which its enable is high and none at the end of a cycle in which it is low. The ingest and drain enables are the input register's valid or the skid valid, and a queue store's is its push (``notice_valid`` or ``done_valid`` of the return mux), so these gates run at exactly the edges where the old load enables were set. The response enable is high in every cycle in which a bank's ``rsp_valid`` is high or was high in one of the two cycles before, so that both stages load the zero fields after the last coded beat, and in every cycle that follows a cycle of spine reset. It is registered a cycle ahead from a valid bit that runs beside the drain issue's entry delay line (a beat in the drain issue register in cycle n comes back as ``rsp_valid`` in cycle n + 4), because the banks' outputs reach the spine centre too late for a gate that sees the clock 250 to 300 ps before the leaf registers do. The other enables are a register output or an OR of two. The valid, last, error and reset registers stay on the free-running clock, and so do the ingest and drain input registers, which load whenever the port is ready and therefore in every cycle of an idle link that is online. Test enable is ``scan_en``, as for the bank gates.
+Five more gates stop the spine's wide data registers between transfers: the ingest skid and steering register (612 registers), the drain skid and issue register (534), the entry and data of the return and response output stages (596), and the staged notice and done queue stores (420 and 405). A gated clock gives an edge at the end of every cycle in which its enable is high and none at the end of a cycle in which it is low. The ingest and drain enables are the input register's valid or the skid valid, and a queue store's is its push (``notice_valid`` or ``done_valid`` of the return mux), so these gates run at exactly the edges where the old load enables were set. The response enable is high in every cycle in which a bank's ``rsp_valid`` is high or was high in one of the two cycles before, so that both stages load the zero fields after the last coded beat, and in every cycle that follows a cycle of spine reset. It is registered a cycle ahead from a valid bit that runs beside the drain issue's entry delay line (a beat in the drain issue register in cycle n comes back as ``rsp_valid`` in cycle n + 4), because the banks' outputs reach the spine centre too late for a gate that sees the clock 250 to 300 ps before the leaf registers do. The other enables are a register output or an OR of two. The valid, last, error and reset registers stay on the free-running clock, and so do the ingest and drain input registers, which load whenever the port is ready and therefore in every cycle of an idle link that is online. Test enable is ``scan_en``, as for the bank gates.
+
+The scan enable reaches its loads through a balanced tree at each level (``flow/lib/scan_enable.tcl``). The loads are split by location into groups of at most 32 under a BUFx4, and the buffers are grouped again by eight under BUFx12 up to one root, so every scan flop is the same number of stages from the pin. In a bank, 147 buffers drive 2,640 scan flops, and ``scan_en`` reaches them 257 to 308 ps after the bank's pin at SS (a spread of 51 ps, from the bank's timing view summary). The shift mode gives ``scan_en`` half of its 10 ns period, so the tree needs a tenth of its budget. Left to the flow's repair, ``scan_en`` had become a chain of buffers that reached its last loads 6.3 ns after the port.
 
 Pipeline
 --------
@@ -126,6 +128,8 @@ SRAMs
      - the tag word
 
 The tag word holds the host tag in bits 15 to 0, the full-line flag in bit 16, the tag mismatch flag in bit 17, the entry index in bits 25 to 18, and six check bits in bits 31 to 26. The check bits are an extended Hamming code over the 26 bits 25 to 0, built as the line code is: positions 1 to 31, check bit i (word bit 26+i) at position 2^i for i = 0 to 4, data bit j at the j-th position that is not a power of two (bit 0 at 3, bit 1 at 5, up to bit 25 at 31), and bit 31 of the word the XOR of bits 30 to 0. A read whose six recomputed check bits differ, whose index field differs from the address, or whose mismatch bit is set, marks the done response in error. No correction is made.
+
+The bank's core is five SRAM rows tall, 216 um or 800 cell rows, and its width gives 54% utilization once routed (cells, taps and SRAMs over the core). The ten SRAMs take 6,671 um2, the taps 106 um2 and the routed cells about 2,208 um2, so the core needs 8,985 / 0.54 = 16,639 um2, 77.03 um wide, taken as 77.058 um (1,427 sites). With 1.08 um margins west and east and 2.16 um south and north, the bank is 79.218 x 220.32 um (17,453 um2). The first outline was sized from the synthesized cells plus 6% and read 55.4% routed, because the clock tree and 2,148 hold buffers on the SRAM inputs added 1.5 points. The SRAM inputs need 50 ps of hold at every corner, so hold repair uses the kit's HB4xp67 delay cell, one of which covers what took three BUFx2, and each SRAM is clocked from three levels above its nearest leaf buffer, a little ahead of its registers. The third pass's routed bank holds 662 HB4xp67 and 79 BUFx2 hold cells and reads 54.0%.
 
 Bank ports
 ~~~~~~~~~~
@@ -326,7 +330,7 @@ The online outputs and the readies fall three edges after ``rst_n`` falls, taken
 Floorplan
 ---------
 
-The top is 220.32 um wide and 470.88 um tall. The four banks (77.868 x 220.32 um each) stand in two columns on either side of a 60.48 um spine, bank 0 and 1 south and bank 2 and 3 north, even banks west. The west banks are mirrored (MY) and the east banks unmirrored (R0), so every bank's pin edge faces the spine. The north and south banks of a column are 8.74 um apart as placed, within the 12 um allowed for a plain channel, and margins of 10.8 um at the north and south ends carry the rows of the port registers.
+The top is 222.48 um wide and 470.88 um tall. The four banks (79.218 x 220.32 um each) stand in two columns on either side of a 60.48 um spine, bank 0 and 1 south and bank 2 and 3 north, even banks west. The west banks are mirrored (MY) and the east banks unmirrored (R0), so every bank's pin edge faces the spine. The north and south banks of a column are 8.74 um apart as placed, within the 12 um allowed for a plain channel, and margins of 10.8 um at the north and south ends carry the rows of the port registers.
 
 The spine width comes from the wires that cross its midline. About 1,000 vertical wires were planned there: the ingest and merge buses down to the south banks, the drain returns up to the mux, control, scan and clock. Beside the 24 um sensor and its keep-out, 36 um of a 60 um spine gives 1,000 M3 and 750 M5 tracks, and M7 adds 937 over the full width, so the planned wires take 38% of the tracks. A 40 um spine would have left 71% before power. The first global route counted 1,300 wires across the midline with no overflow.
 
