@@ -25,3 +25,7 @@ top_second_pass,2026-12-21,top,eco,-239.9,-1831.1,5.0,0,0,,eco run 6: no dont_us
 top_second_pass,2026-12-21,top,eco,,,,,,,eco run 7: stopped in setup repair on RSZ-0074 (rebuffering _15468_/Y)
 top_second_pass,2026-12-21,top,eco,24.4,0,5.7,0,0,,eco run 8: sizing and threshold swaps only (36 cells); 9 clock pins to their nearest leaf buffer; 5 hold buffers; 1061 nets rerouted; signoff --only (top2-eco-timing): hold -0.25 ps FF on one endpoint
 top_second_pass,2026-12-21,both,flat,5.8,0,4.1,,,,flat timing on eco run 8 (top2-eco): functional mode met; hop skew 36.4 ps at SS; shift mode setup -4946.8 ps at SS on scan_en's buffer chain; hold -0.3 ps FF in shift
+third_pass,2026-12-21,bank,place,,,,,,8832,scan_en tree of 147 buffers (128 BUFx4 and 19 BUFx12) in place of repair_design's chain; outline 79.218 x 220.32 um; 53.1% placed
+third_pass,2026-12-21,bank,cts,43.1,0,15.1,,,,hold repair with HB4xp67 and the SRAM clocks fed three levels above the leaves; 709 hold cells in the tree-stage trial at the old outline against 2079 BUFx2
+third_pass,2026-12-21,bank,grt,46.8,0,15.0,0,,,14.6% of tracks
+third_pass,2026-12-21,bank,final,43.4,0,10.7,0,0,8980,extracted; 662 HB4xp67 and 79 BUFx2 hold cells; 54.0% routed; detailed route 32 min; scan_en 257 to 308 ps after the pin at SS

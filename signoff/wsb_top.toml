@@ -53,90 +53,87 @@ name = "fakeram7_256x32"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 sources.VDD = [
+  ["M9", 39.080, 69.440],
   ["M9", 33.080, 69.440],
   ["M9", 27.080, 69.440],
+  ["M9", 39.080, 75.440],
   ["M9", 33.080, 75.440],
   ["M9", 27.080, 75.440],
+  ["M9", 39.080, 81.440],
   ["M9", 33.080, 81.440],
   ["M9", 27.080, 81.440],
+  ["M9", 39.080, 149.440],
   ["M9", 33.080, 149.440],
   ["M9", 27.080, 149.440],
+  ["M9", 39.080, 155.440],
   ["M9", 33.080, 155.440],
   ["M9", 27.080, 155.440],
+  ["M9", 39.080, 161.440],
   ["M9", 33.080, 161.440],
   ["M9", 27.080, 161.440],
+  ["M9", 39.080, 229.440],
   ["M9", 33.080, 229.440],
   ["M9", 27.080, 229.440],
+  ["M9", 39.080, 235.440],
   ["M9", 33.080, 235.440],
   ["M9", 27.080, 235.440],
+  ["M9", 39.080, 241.440],
   ["M9", 33.080, 241.440],
   ["M9", 27.080, 241.440],
+  ["M9", 39.080, 309.440],
   ["M9", 33.080, 309.440],
   ["M9", 27.080, 309.440],
+  ["M9", 39.080, 315.440],
   ["M9", 33.080, 315.440],
   ["M9", 27.080, 315.440],
+  ["M9", 39.080, 321.440],
   ["M9", 33.080, 321.440],
   ["M9", 27.080, 321.440],
+  ["M9", 39.080, 389.440],
   ["M9", 33.080, 389.440],
   ["M9", 27.080, 389.440],
+  ["M9", 39.080, 395.440],
   ["M9", 33.080, 395.440],
   ["M9", 27.080, 395.440],
+  ["M9", 39.080, 401.440],
   ["M9", 33.080, 401.440],
   ["M9", 27.080, 401.440],
   ["M9", 75.080, 29.440],
   ["M9", 69.080, 29.440],
-  ["M9", 63.080, 29.440],
   ["M9", 75.080, 35.440],
   ["M9", 69.080, 35.440],
-  ["M9", 63.080, 35.440],
   ["M9", 75.080, 41.440],
   ["M9", 69.080, 41.440],
-  ["M9", 63.080, 41.440],
   ["M9", 75.080, 109.440],
   ["M9", 69.080, 109.440],
-  ["M9", 63.080, 109.440],
   ["M9", 75.080, 115.440],
   ["M9", 69.080, 115.440],
-  ["M9", 63.080, 115.440],
   ["M9", 75.080, 121.440],
   ["M9", 69.080, 121.440],
-  ["M9", 63.080, 121.440],
   ["M9", 75.080, 189.440],
   ["M9", 69.080, 189.440],
-  ["M9", 63.080, 189.440],
   ["M9", 75.080, 195.440],
   ["M9", 69.080, 195.440],
-  ["M9", 63.080, 195.440],
   ["M9", 75.080, 201.440],
   ["M9", 69.080, 201.440],
-  ["M9", 63.080, 201.440],
   ["M9", 75.080, 269.440],
   ["M9", 69.080, 269.440],
-  ["M9", 63.080, 269.440],
   ["M9", 75.080, 275.440],
   ["M9", 69.080, 275.440],
-  ["M9", 63.080, 275.440],
   ["M9", 75.080, 281.440],
   ["M9", 69.080, 281.440],
-  ["M9", 63.080, 281.440],
   ["M9", 75.080, 349.440],
   ["M9", 69.080, 349.440],
-  ["M9", 63.080, 349.440],
   ["M9", 75.080, 355.440],
   ["M9", 69.080, 355.440],
-  ["M9", 63.080, 355.440],
   ["M9", 75.080, 361.440],
   ["M9", 69.080, 361.440],
-  ["M9", 63.080, 361.440],
   ["M9", 75.080, 429.440],
   ["M9", 69.080, 429.440],
-  ["M9", 63.080, 429.440],
   ["M9", 75.080, 435.440],
   ["M9", 69.080, 435.440],
-  ["M9", 63.080, 435.440],
   ["M9", 75.080, 441.440],
   ["M9", 69.080, 441.440],
-  ["M9", 63.080, 441.440],
   ["M9", 117.080, 69.440],
   ["M9", 111.080, 69.440],
   ["M9", 105.080, 69.440],
@@ -173,87 +170,89 @@ sources.VDD = [
   ["M9", 117.080, 401.440],
   ["M9", 111.080, 401.440],
   ["M9", 105.080, 401.440],
+  ["M9", 159.080, 29.440],
   ["M9", 153.080, 29.440],
   ["M9", 147.080, 29.440],
+  ["M9", 159.080, 35.440],
   ["M9", 153.080, 35.440],
   ["M9", 147.080, 35.440],
+  ["M9", 159.080, 41.440],
   ["M9", 153.080, 41.440],
   ["M9", 147.080, 41.440],
+  ["M9", 159.080, 109.440],
   ["M9", 153.080, 109.440],
   ["M9", 147.080, 109.440],
+  ["M9", 159.080, 115.440],
   ["M9", 153.080, 115.440],
   ["M9", 147.080, 115.440],
+  ["M9", 159.080, 121.440],
   ["M9", 153.080, 121.440],
   ["M9", 147.080, 121.440],
+  ["M9", 159.080, 189.440],
   ["M9", 153.080, 189.440],
   ["M9", 147.080, 189.440],
+  ["M9", 159.080, 195.440],
   ["M9", 153.080, 195.440],
   ["M9", 147.080, 195.440],
+  ["M9", 159.080, 201.440],
   ["M9", 153.080, 201.440],
   ["M9", 147.080, 201.440],
+  ["M9", 159.080, 269.440],
   ["M9", 153.080, 269.440],
   ["M9", 147.080, 269.440],
+  ["M9", 159.080, 275.440],
   ["M9", 153.080, 275.440],
   ["M9", 147.080, 275.440],
+  ["M9", 159.080, 281.440],
   ["M9", 153.080, 281.440],
   ["M9", 147.080, 281.440],
+  ["M9", 159.080, 349.440],
   ["M9", 153.080, 349.440],
   ["M9", 147.080, 349.440],
+  ["M9", 159.080, 355.440],
   ["M9", 153.080, 355.440],
   ["M9", 147.080, 355.440],
+  ["M9", 159.080, 361.440],
   ["M9", 153.080, 361.440],
-  ["M9", 147.080, 361.440],
+  ["M9", 159.080, 429.440],
   ["M9", 153.080, 429.440],
   ["M9", 147.080, 429.440],
+  ["M9", 159.080, 435.440],
   ["M9", 153.080, 435.440],
   ["M9", 147.080, 435.440],
+  ["M9", 159.080, 441.440],
   ["M9", 153.080, 441.440],
   ["M9", 147.080, 441.440],
   ["M9", 195.080, 69.440],
   ["M9", 189.080, 69.440],
-  ["M9", 183.080, 69.440],
   ["M9", 195.080, 75.440],
   ["M9", 189.080, 75.440],
-  ["M9", 183.080, 75.440],
   ["M9", 195.080, 81.440],
   ["M9", 189.080, 81.440],
-  ["M9", 183.080, 81.440],
   ["M9", 195.080, 149.440],
   ["M9", 189.080, 149.440],
-  ["M9", 183.080, 149.440],
   ["M9", 195.080, 155.440],
   ["M9", 189.080, 155.440],
-  ["M9", 183.080, 155.440],
   ["M9", 195.080, 161.440],
   ["M9", 189.080, 161.440],
-  ["M9", 183.080, 161.440],
   ["M9", 195.080, 229.440],
   ["M9", 189.080, 229.440],
-  ["M9", 183.080, 229.440],
   ["M9", 195.080, 235.440],
   ["M9", 189.080, 235.440],
-  ["M9", 183.080, 235.440],
   ["M9", 195.080, 241.440],
   ["M9", 189.080, 241.440],
-  ["M9", 183.080, 241.440],
   ["M9", 195.080, 309.440],
   ["M9", 189.080, 309.440],
-  ["M9", 183.080, 309.440],
   ["M9", 195.080, 315.440],
   ["M9", 189.080, 315.440],
-  ["M9", 183.080, 315.440],
   ["M9", 195.080, 321.440],
   ["M9", 189.080, 321.440],
-  ["M9", 183.080, 321.440],
   ["M9", 195.080, 389.440],
   ["M9", 189.080, 389.440],
-  ["M9", 183.080, 389.440],
   ["M9", 195.080, 395.440],
   ["M9", 189.080, 395.440],
-  ["M9", 183.080, 395.440],
   ["M9", 195.080, 401.440],
-  ["M9", 189.080, 401.440],
-  ["M9", 183.080, 401.440]
+  ["M9", 189.080, 401.440]
 ]
 sources.VSS = [
   ["M9", 36.080, 29.440],
@@ -491,8 +490,8 @@ sources.VSS = [
   ["M9", 186.080, 441.440]
 ]
 sources.VDD_TS = [
-  ["M9", 116.160, 235.440],
-  ["M9", 104.160, 235.440]
+  ["M9", 117.264, 235.440],
+  ["M9", 105.264, 235.440]
 ]
 
 [[inserted]]
