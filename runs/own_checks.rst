@@ -41,6 +41,19 @@ them after the two sign-off runs (``scripts/sign_off.py``).
    * - Floorplan, utilization, channels, pins, chains, layers
      - ``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py``
      - kept from the first pass
+   * - The top's timing model against flat timing at its ports
+     - ``scripts/check_top_model.py`` (``make handoff``)
+     - ``tests/cases/top_model/run.sh``: the FF excerpt with the rise hold of
+       ``lnk_done_ready`` cut by 10 ps printed ``FAIL fast: hold
+       lnk_done_ready clk rise rise: model 207.4 ps, flat 217.4 ps,
+       difference -10.0 ps`` and exited 1; a missing file, an unparsed
+       Liberty line, an unparsed flat line and flat figures cut short each
+       exited 1. The landing tests run the case.
+   * - ``old_load`` of the drain issue stuck at 1 changes nothing a port sees
+     - ``model/formal/old_load.sh``
+     - the same proof with ``old_load`` stuck at 0 fails (``old_load: FAIL,
+       stuck at 0``), and so does a drain issue cut off from the core reset.
+       The landing tests run the proof.
 
 Only the four-state check and the sensor views have a ``[[fault]]`` entry in
 sign-off. The flat timing and idle power faults need a clean copy that
