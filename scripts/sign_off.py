@@ -36,6 +36,9 @@ STEPS = [
     ("four-state reset check", ["bash", "tests/xcheck/run.sh"]),
     ("bank floorplan", ["make", "BANK_STAGE=final", "bank-check"]),
     ("top floorplan", ["make", "TOP_STAGE=eco", "top-check"]),
+
+    # Hand-off views, with the check of the top's timing model against flat timing
+    ("hand-off views", ["make", "handoff"]),
 ]
 
 
