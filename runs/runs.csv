@@ -29,3 +29,9 @@ third_pass,2026-12-21,bank,place,,,,,,8832,scan_en tree of 147 buffers (128 BUFx
 third_pass,2026-12-21,bank,cts,43.1,0,15.1,,,,hold repair with HB4xp67 and the SRAM clocks fed three levels above the leaves; 709 hold cells in the tree-stage trial at the old outline against 2079 BUFx2
 third_pass,2026-12-21,bank,grt,46.8,0,15.0,0,,,14.6% of tracks
 third_pass,2026-12-21,bank,final,43.4,0,10.7,0,0,8980,extracted; 662 HB4xp67 and 79 BUFx2 hold cells; 54.0% routed; detailed route 32 min; scan_en 257 to 308 ps after the pin at SS
+third_pass,2026-12-21,top,place,,,,,,,five spine clock gates in the RTL; scan_en tree of 147 buffers over 3938 loads; die 222.48 x 470.88 um from the wider bank
+third_pass,2026-12-21,top,cts,-6.7,-9.7,10.1,,,,tree builder took the spine gates as macro sinks and left them near their registers; spine 484.7 to 571.4 ps against banks 488.9 to 492.2 ps; worst scan_in ports to the north banks
+third_pass,2026-12-21,top,grt,4.4,0,10.0,0,,,19.4% of tracks; gated groups 509.1 to 527.9 ps against 524.5 ps free
+third_pass,2026-12-21,top,final,22.7,0,-1.2,0,0,,extracted; detailed route 47 min; one hold endpoint at FF
+third_pass,2026-12-21,top,eco,3.7,0,5.1,0,0,,one BUFx4 ahead of the spine kept (difference 15.0 to -8.4 ps); 4957 nets rerouted in 35 min; FLW-0965 found no net without wire or guides; sign-off --only slack (top3-eco-timing) +6.0 ps setup and +4.3 ps hold
+third_pass,2026-12-21,both,flat,-119.5,-2663.3,7.1,,,,flat timing top3-eco-b: 55 bank inputs at SS behind HB4xp67 cells fed through 840 ps slews; hop skew 58.6 ps; shift mode met at both corners (+221.7 ps setup SS, +8.8 ps hold FF)

@@ -103,3 +103,147 @@ on the first pass's ECO database, naming only ``clkeco_spine0_net``, and
 passes on the second pass's. The second pass's clock pin moves were edited
 before the start too, and got away with it only because their nets kept
 their old guides.
+
+Spine clock gates
+-----------------
+
+Idle power on the second pass's routed top read 15.9% of full load at SS,
+8.23 of its 8.48 mW in the spine, whose 3,841 registers were all clocked
+with the link idle. Five clock gates now hold 2,567 of them (specification,
+Clocks and modes, and RTL freeze), after the review findings G1 to G3
+(``doc/design_review.rst``).
+
+The flow places the five gates beside the sensor before the tree and leaves
+them on the clock net. The tree builder took them as macro sinks of
+``clk``, built a tree below each gated clock, and left each gate near its
+registers, so they take the clock 378 to 436 ps after the pin at SS rather
+than at the root. The trees below them stop when a gate is closed. The tree
+report now gives each gated group's mean arrival::
+
+    [INFO FLW-0952] spine registers 3839: clock arrival min 457.3 mean 485.4 max 531.1 ps at SS
+    [INFO FLW-0952] gate u_done_queue.u_gate.gate: 405 registers, clock arrival mean 468.3 ps at SS
+    [INFO FLW-0952] gate u_drain_issue.u_skid.u_gate.gate: 534 registers, clock arrival mean 494.9 ps at SS
+    [INFO FLW-0952] gate u_ingest_steer.u_skid.u_gate.gate: 612 registers, clock arrival mean 466.0 ps at SS
+    [INFO FLW-0952] gate u_return_mux.u_gate.gate: 596 registers, clock arrival mean 490.5 ps at SS
+    [INFO FLW-0952] gate u_staged_queue.u_gate.gate: 420 registers, clock arrival mean 484.4 ps at SS
+    [INFO FLW-0952] ungated spine registers 1272: clock arrival mean 494.1 ps at SS
+
+That is the ECO's final report. The spine's registers spread over 74 ps,
+where the second pass had 40 ps, so matching the spine's mean to the banks'
+leaves more at each end (see flat timing below).
+
+``scripts/idle_power/idle_power.py`` on the ECO's netlist with sign-off's
+SPEF at SS (build/idle/top3-eco)::
+
+    full load 51.199 mW, idle 3.413 mW, idle at 6.7% of full load (limit 15%)
+    IDLE POWER PASS
+
+=======  ==========  ========  ========  ========
+Window   Length, ns  Spine mW  Banks mW  Total mW
+=======  ==========  ========  ========  ========
+load     3,640.5     19.017    32.182    51.199
+idle     1,820.2      3.184     0.229     3.413
+=======  ==========  ========  ========  ========
+
+Top layout
+----------
+
+The top was built again from synthesis on the new RTL and the new bank
+views (build/wsb_top), with the flow and RTL of commit d1d9752. The RTL's
+assertions changed during the run, which synthesis does not read.
+
+=========  =======  ========  ========  =====================================
+Top stage  Setup    Hold      Overflow  Notes
+           SS, ps   FF, ps
+=========  =======  ========  ========  =====================================
+cts        -6.7     +10.1               ``scan_in`` ports straight to the
+                                        north banks' pins, against a mean
+                                        arrival raised by the gated trees
+grt        +4.4     +10.0     0         19.4% of tracks
+final      +22.7    -1.2      0         one hold endpoint; detailed route
+                                        47 minutes, no violation
+eco        +3.7     +5.1      0         flow's extraction
+=========  =======  ========  ========  =====================================
+
+The ECO found the spine 15.0 ps early against the banks and kept one BUFx4
+ahead of the spine's tree (difference then -8.4 ps), the case that left a
+net open in the first pass. The incremental route now started before the
+edit, and its new check found no net without wire or guides. It rerouted
+4,957 nets in 35 minutes with no violation. Sign-off's timing checks on the
+ECO's database (``--only slack,parasitics,electrical,clocks``,
+build/signoff/top3-eco-timing) passed: setup +6.0 ps at SS and hold
++4.3 ps at FF in sign-off's own extraction, against -0.25 ps of hold in the
+second pass, with the ECO's hold margin at 11 ps.
+
+Scan shift through all 20 chains passed on the ECO's database
+(build/scan_shift/wsb_top_p3), and both floorplan checks pass on the routed
+databases.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` on both levels with sign-off's SPEF
+(build/flat/top3-eco-b). Shift mode in flat timing gave ``scan_en`` an input
+delay on ``clk`` only, and 62 flops of chain 19 on ``reg_clk`` were timed
+against the crossing bound of 888.8 ps (-5,353 ps in the first run,
+build/flat/top3-eco). ``scan_en`` is now timed against each chain's clock
+and not across the two asynchronous clocks.
+
+==========================  ======================  ======================
+Figure                      Second pass (top2-eco)  Third pass (top3-eco-b)
+==========================  ======================  ======================
+setup at SS, functional     +5.8 ps                 -119.5 ps, 55 endpoints
+hold at FF, functional      +4.1 ps                 +7.1 ps
+setup at SS, shift          -4,946.8 ps             +221.7 ps
+hold at FF, shift           -0.3 ps                 +8.8 ps
+hop skew at SS              36.4 ps                 58.6 ps
+sensor pin checks           met                     met
+==========================  ======================  ======================
+
+The scan enable trees closed shift mode. Functional mode now fails at SS on
+55 bank inputs, every one of them a hop into a bank whose first cell is a
+hold cell::
+
+    55.7   26.6   64.0  726.8 v place9002/Y (BUFx5_ASAP7_75t_R)
+          840.4  277.6 1004.4 v u_bank0/hold3710/A (HB4xp67_ASAP7_75t_R)
+     0.7   69.7  357.5 1361.9 v u_bank0/hold3710/Y (HB4xp67_ASAP7_75t_R)
+          69.7    0.1 1362.0 v u_bank0/input458/A (BUFx2_ASAP7_75t_R)
+                     1411.6   data arrival time
+                     -119.5   slack (VIOLATED)
+
+The spine drives about 250 um of wire to the bank's pin with no repeater,
+so the pin sees 840 ps of slew. Hold repair in the bank put an HB4xp67
+between the pin and its input buffer, and that cell's delay grows steeply
+with its input slew (357.5 ps here). The bank's timing model gives each
+input a scalar setup taken with a sharp edge, and its pins carry no
+transition limit, so neither the top's repair nor its sign-off saw it: the
+top's sign-off reads +6.0 ps. In the second pass a BUFx2 stood there, which
+tolerates the same slew. The fix has two parts, for the next pass: hold cells
+in the bank go behind the input buffer, so that a pin always drives a
+plain buffer, and the bank's input pins get a transition limit in its view,
+so that the spine repeats these wires.
+
+The hop skew rose to 58.6 ps (``u_bank3/completion.tag_tag[15]`` to
+``u_return_mux.done_tag[15]``), because the spine's registers now spread
+over 74 ps. The gated trees need their own balance against the free tree.
+
+Checks run and not run
+----------------------
+
+=============================  =========================================
+Check                          Result
+=============================  =========================================
+``wsb_bank`` whole run         SIGNOFF PASS, recorded (build/signoff/wsb_bank)
+``wsb_top`` timing checks      slack, clocks, electrical and parasitics
+                               pass (build/signoff/top3-eco-timing)
+``wsb_top`` whole run          see below
+flat timing                    FAIL: functional setup at SS and hop skew
+idle power                     PASS, 6.7%
+scan shift                     PASS, 4 and 20 chains
+four-state reset check         PASS
+floorplan checks               PASS, bank 54.0% routed
+landing checks (``.ci/run``)   PASS on a clean clone of 72a7a7c, 13 min
+=============================  =========================================
+
+``make signoff`` did not run from a clean checkout on this pass. Both levels
+were built in this session's build folder, stage by stage.

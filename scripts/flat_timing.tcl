@@ -135,6 +135,14 @@ if {[present $root/flow/wsb_top/$mode.sdc]} { source $root/flow/wsb_top/$mode.sd
 # free instead, which times every path at the shift period.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  # scan_en also enables chain 19 on reg_clk, so it is timed against that
+  # clock as well, with the same half-period budget. Neither copy is timed
+  # into the other clock's flops: the two clocks are asynchronous, and the
+  # tester sets scan_en against the clock of each chain.
+  set_input_delay {*}[at_mean_arrival reg_clk] -max 5000 -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival reg_clk] -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 set_propagated_clock [all_clocks]
 foreach chosen [array names ::clock_arrival::chosen] { puts "flat_timing: port delays of $chosen" }
