@@ -106,7 +106,7 @@ The plan was reviewed before design work from the statement of work and the plan
      - serious
      - The five spine gates stayed on the clock net, where the tree builder hangs a gate on a leaf, so the gated data registers would be a gate and a subtree later than the valid bits of the same hop on the free tree, against 36.4 ps of measured hop skew and a 40 ps limit. Moved beside the root instead, the balance of spine against banks counted every ICG on the root net as bank side, so each delay buffer closed the gap by a third of its delay and opened the same skew inside the spine.
      - The flow places the spine gates at the root, the balance finds the bank side by instance name, and the tree report gives the gated and the free spine registers' mean arrival apart.
-     - the top's clock tree report and flat timing's hop skew on the third pass
+     - the top's tree report on the third pass: gated groups at 466 to 495 ps against 494 ps for the free spine registers at SS; flat timing's hop skew read 58.6 ps against 40 ps (``top3-eco-b``), so this finding is open
    * - G2
      - minor
      - With the response gate's history bit stuck at 0, ``mc_rsp_data`` and ``mc_rsp_entry`` kept the last coded beat while ``mc_rsp_valid`` was low, which no bench check read. From a random power-up state the gate never opened in reset, so the same fields held random bits afterwards.
@@ -116,4 +116,4 @@ The plan was reviewed before design work from the statement of work and the plan
      - minor
      - The response gate's enable was the OR of the banks' ``rsp_valid``, which reaches the spine about 630 ps into the cycle at SS and already fans out to the return mux select, against about 970 ps needed at a gate clocked from the root.
      - The enable is registered a cycle ahead from a valid bit beside the drain issue's entry delay line, since every issued beat returns as ``rsp_valid`` exactly four edges later.
-     - the top's timing at the gate's enable on the third pass
+     - sign-off's slack check on the third pass's routed top, gate enables included (``top3-eco-timing``, +6.0 ps setup at SS)
