@@ -1,12 +1,12 @@
 Bikaner-WSB integration notes
 =============================
 
-Bikaner-WSB goes into the chip as one hard macro, ``wsb_top``. It holds the spine logic, four placed copies of the hardened bank ``wsb_bank`` with ten SRAMs each, and the thermal sensor macro ``tsdm`` at its centre. Ports and behaviour are in the interface specification, and the reasons behind the figures here are in the specification. The top is not signed off yet, so the figures on this page are those of the second pass's routed top after its timing ECO, each with the run that measured it, and they will change with the next layout.
+Bikaner-WSB goes into the chip as one hard macro, ``wsb_top``. It holds the spine logic, four placed copies of the hardened bank ``wsb_bank`` with ten SRAMs each, and the thermal sensor macro ``tsdm`` at its centre. Ports and behaviour are in the interface specification, and the reasons behind the figures here are in the specification. The design is not signed off yet (README). The outline, pins, power, scan and open items on this page come from the third pass's routed top after its timing ECO. The clock and port budget tables still give the second pass's flat timing (``top2-eco-budgets``), each with its run, until they are measured again.
 
 Outline
 -------
 
-The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, from the spine width, the channel between the north and south banks and the end margins, so a new bank outline changes the top's too. The outlines below are those of the specification, Floorplan, and the placements come from the DEF of the routed top after its timing ECO (second pass). Coordinates are in um from the top's lower left corner.
+The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, from the spine width, the channel between the north and south banks and the end margins, so a new bank outline changes the top's too. The outlines below are those of the specification, Floorplan, and the placements come from the floorplan of the routed top (third pass). Coordinates are in um from the top's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ The chip must meet the outside share of each port budget. Budgets count from the
      - 751.4, 826.7
      -
 
-Sign-off's own extraction reads the link's hold at FF as -0.25 ps on ``lnk_done_ready`` (``wsb_top``), where flat timing reads +4.1 ps. That miss is open.
+On the third pass sign-off's own extraction reads +6.0 ps of setup at SS and +4.3 ps of hold at FF at the top (``top3-eco-timing``), and flat timing meets hold at FF (+7.1 ps, ``top3-eco-b``) but not setup at SS (open items).
 
 Resets
 ------
@@ -235,7 +235,7 @@ There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100
      - 62
      - north
 
-A shift through all 20 chains passed on the routed top (``scripts/scan_shift.py``, ``wsb_top_eco2``). ``scan_en`` (north, M5, x = 91.12) reaches its last loads about 6.3 ns after the pin through a chain of buffers, which the shift mode's 5 ns does not cover. That is open (below).
+A shift through all 20 chains passed on the third pass's routed top (``scripts/scan_shift.py``, ``wsb_top_p3``). ``scan_en`` (north edge, M5) reaches the spine's scan flops, the clock gates' test enables and the banks' pins through a balanced tree of 147 buffers, and in each bank through a tree of 147 more that reaches its flops 257 to 308 ps after the bank's pin at SS. Flat timing meets shift mode at both corners (``top3-eco-b``).
 
 Hand-off views
 --------------
@@ -308,10 +308,10 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
      - Value
      - Rests on
    * - bank hold at FF, alone and flat
-     - 10.5 ps, at an SRAM data input (``wsb_bank``, ``top2-eco``)
+     - 12.1 ps alone (``wsb_bank``, third pass), 7.1 ps flat (``top3-eco-b``)
      - the SRAM's typical-only view
    * - sensor pin checks, flat
-     - ``sample_req`` setup 304.2 ps and hold 226.8 ps at SS, 480.7 ps and 116.1 ps at FF, outputs met (``top2-eco``)
+     - ``sample_req`` setup 373.6 ps and hold 163.1 ps at SS, 536.8 ps and 66.3 ps at FF, outputs met (``top3-eco-b``)
      - the sensor's Liberty views
    * - sensor clock insertion and output delay
      - 90 ps and 320 ps
@@ -326,7 +326,7 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
 Open items
 ----------
 
-The open items of sign-off and of the project's own checks stand in ``signoff/pending``, each with its figure and cause.
+The open items of the project's own checks stand in ``signoff/pending``, each with its figure and cause. Both levels pass their whole sign-off runs on the third pass.
 
 .. list-table::
    :header-rows: 1
@@ -334,18 +334,12 @@ The open items of sign-off and of the project's own checks stand in ``signoff/pe
    * - Item
      - Figure
      - Run
-   * - top hold at FF
-     - -0.25 ps on ``lnk_done_ready`` to ``u_done_queue.taken_valid`` in sign-off's extraction (+5.7 ps in the flow's)
-     - ``wsb_top``
-   * - flat timing, ``shift`` mode
-     - setup -4,946.8 ps at SS on ``scan_en``'s loads (4,247 endpoints), hold -0.3 ps at FF
-     - ``top2-eco``
-   * - idle power
-     - 15.9% of full load against 15%
-     - ``top2-eco`` (idle power)
-   * - bank utilization
-     - 55.4% routed against 54%
-     - ``wsb_bank``
+   * - flat timing, functional setup at SS
+     - -119.5 ps on 55 bank inputs, each a spine wire with no repeater (up to 840 ps of slew at the bank pin) into a hold cell ahead of the bank's input buffer
+     - ``top3-eco-b``
+   * - spine-to-bank hop skew
+     - 58.6 ps against 40 ps, the spine's registers spread over 74 ps behind the spine clock gates
+     - ``top3-eco-b``
    * - ``make signoff`` from a clean checkout
      - run whole on the first pass only
      - first pass
@@ -353,4 +347,4 @@ The open items of sign-off and of the project's own checks stand in ``signoff/pe
      - the spine's side takes up to 612.5 ps of its 500 ps at SS, and only flat timing closes the hop
      - ``top2-eco-budgets``
 
-The timing ECO keeps 5 ps of hold margin at FF in the flow's extraction, while sign-off's own extraction differs by up to 6 ps on port paths. A root buffer that the ECO's clock balance keeps has once had its output net left open, and its cause is not known.
+The bank's timing model gives each input a scalar setup taken with a sharp edge, and its input pins carry no transition limit. A chip that drives the bank directly must keep the slew at its pins small, or time the bank flat.
