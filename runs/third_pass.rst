@@ -247,3 +247,29 @@ landing checks (``.ci/run``)   PASS on a clean clone of 72a7a7c, 13 min
 
 ``make signoff`` did not run from a clean checkout on this pass. Both levels
 were built in this session's build folder, stage by stage.
+
+Hold cells behind the input buffers (tree stage only)
+-----------------------------------------------------
+
+After the flat miss, ``flow/wsb_bank/clock.tcl`` swaps the first hold cell
+on each input port's path with the input buffer behind it, then repairs
+hold again with plain buffers. It was run to the clock tree stage on a copy
+of the third pass's placed bank (bankC under /var/cache/wsb-exp), not
+routed, and none of the layouts above has it::
+
+    [INFO FLW-0924] Moved 595 hold cells behind the input buffers of their ports.
+
+==============================  ================  ================
+Bank, tree stage                Third pass        With the swap
+==============================  ================  ================
+setup at SS                     +43.1 ps          +20.1 ps
+hold at FF                      +15.1 ps          +15.1 ps
+HB4xp67 cells ahead of a        595               0
+port's input buffer
+utilization                     54.0% (routed)    53.9%
+==============================  ================  ================
+
+The pins then drive a BUFx2, as in the second pass, whose flat timing met
+the same hops. Giving the bank's input pins a transition limit, so that the
+spine repeats its long wires to them, is the second part of the fix and is
+not written yet.

@@ -90,6 +90,49 @@ if {![info exists ::bank_sram_clocks]} {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
   repair_timing_helper -hold
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+
+  # Hold cells behind the input buffers
+  # Hold repair puts its cells on the driving side of a net, so on an input
+  # port an HB4xp67 came to stand between the pin and the input buffer. The
+  # top drives the pin through up to 250 um of wire, and the hold cell's delay
+  # grows steeply with its input slew (357 ps at 840 ps of slew at SS), which
+  # the bank's timing model, with a scalar setup taken at a sharp edge, does
+  # not show. The first hold cell on such a path trades cells with the input
+  # buffer behind it, so the pin drives a plain buffer and the hold cell sees
+  # a sharp edge. Hold is then repaired again with plain buffers alone.
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set hold [[lindex $loads 0] getInst]
+    set hold_master [$hold getMaster]
+    if {![string match HB* [$hold_master getName]]} {
+      continue
+    }
+    set next $hold
+    while {[string match HB* [[$next getMaster] getName]]} {
+      set loads [lmap iterm [[[$next findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        set next ""
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+    }
+    if {$next eq "" || ![string match BUF* [[$next getMaster] getName]]} {
+      continue
+    }
+    set buffer_master [$next getMaster]
+    $hold swapMaster $buffer_master
+    $next swapMaster $hold_master
+    incr swapped
+  }
+  utl::info FLW 924 "Moved $swapped hold cells behind the input buffers of their ports."
+  repair_timing_helper -hold
   detailed_placement
   check_placement -verbose
 
