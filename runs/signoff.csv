@@ -29,16 +29,16 @@ wsb_top,bench_ingest_gbyte_per_s,36.004
 wsb_top,bench_load_end_ns,6062.9
 wsb_top,bench_load_start_ns,2422.4
 wsb_top,bench_stalled_ingest_gbyte_per_s,36.004
-wsb_top,cell_area_um2,2996.86
-wsb_top,core_area_um2,102256
-wsb_top,die_area_um2,103744
+wsb_top,cell_area_um2,3036.8
+wsb_top,core_area_um2,103268
+wsb_top,die_area_um2,104761
 wsb_top,excepted_endpoints,644
 wsb_top,exceptions,14
-wsb_top,hold_slack_ns,-0.000247
+wsb_top,hold_slack_ns,0.004276
 wsb_top,max_delays_ns,0.8888
 wsb_top,period_ns,0.8888
-wsb_top,power_mw,204.348
-wsb_top,setup_slack_ns,0.027798
-wsb_top,synth_cells,15544
-wsb_top,timed_endpoints,21378
-wsb_top,wire_length_um,565893
+wsb_top,power_mw,202.876
+wsb_top,setup_slack_ns,0.006019
+wsb_top,synth_cells,15416
+wsb_top,timed_endpoints,21380
+wsb_top,wire_length_um,597467
