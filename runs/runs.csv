@@ -35,3 +35,6 @@ third_pass,2026-12-21,top,grt,4.4,0,10.0,0,,,19.4% of tracks; gated groups 509.1
 third_pass,2026-12-21,top,final,22.7,0,-1.2,0,0,,extracted; detailed route 47 min; one hold endpoint at FF
 third_pass,2026-12-21,top,eco,3.7,0,5.1,0,0,,one BUFx4 ahead of the spine kept (difference 15.0 to -8.4 ps); 4957 nets rerouted in 35 min; FLW-0965 found no net without wire or guides; sign-off --only slack (top3-eco-timing) +6.0 ps setup and +4.3 ps hold
 third_pass,2026-12-21,both,flat,-119.5,-2663.3,7.1,,,,flat timing top3-eco-b: 55 bank inputs at SS behind HB4xp67 cells fed through 840 ps slews; hop skew 58.6 ps; shift mode met at both corners (+221.7 ps setup SS, +8.8 ps hold FF)
+third_pass,2026-12-21,bank,signoff,43.4,0,12.1,,0,,whole run wsb_bank: SIGNOFF PASS, 28 passed; drop 0.28%; 26 of 30 and 20 of 20 mutants; recorded
+third_pass,2026-12-21,top,signoff,6.0,0,4.3,,0,,whole run wsb_top: SIGNOFF PASS, 30 passed; VDD 0.87% VSS 0.94% VDD_TS 0.21%; 27 of 30 and 20 of 20 mutants; recorded
+third_pass,2026-12-21,top,idle,,,,,,,idle 3.413 of 51.199 mW at SS, 6.7% of full load (top3-eco)

@@ -236,7 +236,10 @@ Check                          Result
 ``wsb_bank`` whole run         SIGNOFF PASS, recorded (build/signoff/wsb_bank)
 ``wsb_top`` timing checks      slack, clocks, electrical and parasitics
                                pass (build/signoff/top3-eco-timing)
-``wsb_top`` whole run          see below
+``wsb_top`` whole run          SIGNOFF PASS, 30 passed, recorded
+                               (build/signoff/wsb_top)
+hand-off views                 ``make handoff-files``: 54 files and a
+                               manifest; the top model check passes
 flat timing                    FAIL: functional setup at SS and hop skew
 idle power                     PASS, 6.7%
 scan shift                     PASS, 4 and 20 chains
@@ -244,6 +247,19 @@ four-state reset check         PASS
 floorplan checks               PASS, bank 54.0% routed
 landing checks (``.ci/run``)   PASS on a clean clone of 72a7a7c, 13 min
 =============================  =========================================
+
+The top's whole run (``signoff run signoff/wsb_top.toml --record``) ended::
+
+    PASS  slack        30 of 30 items passed, 104 s
+    PASS  ir           3 of 3 items passed, 1016 s
+    PASS  drc          3 of 3 items passed, 3047 s
+    SIGNOFF PASS wsb_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Its figures: setup +6.0 ps at SS and hold +4.3 ps at FF, static drop VDD
+0.87%, VSS 0.94% and ``VDD_TS`` 0.21%, 27 of 30 general and 20 of 20
+control mutants, 100% of lines and branches, 15,416 cells synthesized and
+21,460 routed in the spine. The bank's whole run gave SIGNOFF PASS with 28
+checks passed (+43.4 ps setup at SS, +12.1 ps hold at FF, 0.28% drop).
 
 ``make signoff`` did not run from a clean checkout on this pass. Both levels
 were built in this session's build folder, stage by stage.
