@@ -15,17 +15,11 @@ read_spef $::env(VIEWS_SPEF)
 
 # Constraints
 # The port budgets are measured against the built tree, so the flag goes
-# ahead of the SDC. The SDC's 10 fF on every output is left out as well as
-# its driving cells. OpenSTA keeps a net's reduced parasitics, load included,
-# once the SDC has timed the design, and write_timing_model anchors each
-# clock-to-output table at the port's own load, so the chip's load would
-# come on top of the 10 fF (40 ps late at SS on lnk_done_valid).
+# ahead of the SDC. views_read_sdc leaves out the SDC's driving cells and its
+# 10 fF on every output, which would otherwise put the chip's load on top of
+# it (40 ps late at SS on lnk_done_valid).
 set ::clock_tree_built 1
-rename ::set_load ::top_views_set_load
-proc ::set_load {args} {}
 views_read_sdc $root/flow/wsb_top/func.sdc
-rename ::set_load {}
-rename ::top_views_set_load ::set_load
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
