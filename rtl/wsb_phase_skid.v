@@ -42,8 +42,9 @@ module wsb_phase_skid #(
   assign next_valid[3] = send & (send_bank == 2'd3);
 
   // The gate opens for the edge after any cycle with a beat at the input or
-  // in the skid. Its clock pin sits at the root, so the enable is the OR of
-  // two register outputs with nothing else on it.
+  // in the skid. Its clock pin sees the clock about 150 ps before its
+  // registers do, so the enable is the OR of two register outputs with
+  // nothing else on it.
   wire data_clk;
 
   wsb_clock_gate u_gate (

@@ -80,7 +80,7 @@ module wsb_return_mux (
   // response clock gate
   // The enable is registered a cycle ahead from the drain issue's count of the
   // bank latency, because rsp_valid reaches the spine centre too late for a
-  // gate that sees the clock 250 to 300 ps before the leaves. It stays on for
+  // gate that sees the clock about 150 ps before its registers. It stays on for
   // two edges after each coded beat, so that both stages load the zero fields
   // that follow it, and through the reset, which clears them.
   reg [1:0] response_seen;

@@ -100,27 +100,92 @@ proc top_clock_bank_buffer {index} {
   utl::info FLW 947 "Bank $index clock: gate, three BUFx12, then [llength $loads] loads."
 }
 
-# Mean register insertion of the bank, as its views' summary gives it
+# Mean insertion of the bank's port registers, as its views' summary gives it
 proc top_clock_bank_insertion {summary} {
   set channel [open $summary]
   set text [read $channel]
   close $channel
-  if {![regexp {register clock arrival \(\d+ registers\): min \S+ mean (\S+)} $text -> mean]} {
-    utl::error FLW 948 "No register clock arrival in $summary."
+  if {![regexp {port register clock arrival \(\d+ registers\): min \S+ mean (\S+)} $text -> mean]} {
+    utl::error FLW 948 "No port register clock arrival in $summary."
   }
   return $mean
 }
 
-# Mean clock arrival at SS in ps: the spine's registers, and each bank's
-# registers as its pin's arrival plus the bank's insertion
-proc top_clock_arrivals {bank_insertion} {
-  set spine {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    if {[string match u_bank_gate* [sta::get_full_name $pin]]} {
+# The spine's registers on the spine-to-bank hop: every register that a bank
+# output reaches, or that starts a path to a bank input, clock and reset
+# aside. The search walks the database through the logic between them,
+# because OpenROAD's get_fanin crashed on the banks' pins.
+proc top_clock_is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match DFF* $name] || [string match SDF* $name]}]
+}
+
+proc top_clock_walk {iterm forward depth} {
+  if {$depth > 40} {
+    return
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    return
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] == $forward || [[$inst getMaster] isBlock] ||
+        [string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    lappend spine [sta::time_sta_ui [dict get $corners slow]]
+    if {[top_clock_is_register $inst]} {
+      dict set ::top_clock_hop [string map {\\ {}} [$inst getName]] 1
+      continue
+    }
+    foreach next [$inst getITerms] {
+      if {($forward && [$next isOutputSignal]) || (!$forward && [$next isInputSignal])} {
+        set key "[$inst getName] $forward"
+        if {![dict exists $::top_clock_seen $key]} {
+          dict set ::top_clock_seen $key 1
+          top_clock_walk $next $forward [expr {$depth + 1}]
+        }
+      }
+    }
   }
+}
+
+proc top_clock_hop_registers {} {
+  if {[info exists ::top_clock_hop]} {
+    return $::top_clock_hop
+  }
+  set block [ord::get_db_block]
+  set ::top_clock_hop [dict create]
+  set ::top_clock_seen [dict create]
+  foreach index {0 1 2 3} {
+    foreach iterm [[$block findInst u_bank$index] getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rst_n} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      top_clock_walk $iterm [$iterm isOutputSignal] 0
+    }
+  }
+  unset ::top_clock_seen
+  utl::info FLW 952 "[dict size $::top_clock_hop] spine registers on the spine-to-bank hop."
+  return $::top_clock_hop
+}
+
+# Clock arrival at SS in ps of each spine register on the hop, by its clock pin
+proc top_clock_hop_arrivals {} {
+  set hop [top_clock_hop_registers]
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[dict exists $hop [sta::get_full_name [$pin instance]]]} {
+      dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+    }
+  }
+  return $arrivals
+}
+
+# Mean clock arrival at SS in ps: the spine's registers on the hop, and each
+# bank's port registers as its pin's arrival plus the bank's insertion
+proc top_clock_arrivals {bank_insertion} {
+  set spine [dict values [top_clock_hop_arrivals]]
   set spine_mean [expr {[tcl::mathop::+ {*}$spine] / [llength $spine]}]
   set spine_sorted [lsort -real $spine]
   set banks {}
@@ -257,8 +322,8 @@ proc top_clock_gate_lines {} {
 proc top_clock_report {file bank_insertion title} {
   lassign [top_clock_arrivals $bank_insertion] spine_mean spine_min spine_max count banks
   set lines [list $title \
-    [format "spine registers %d: clock arrival min %.1f mean %.1f max %.1f ps at SS" $count $spine_min $spine_mean $spine_max] \
-    [format "bank registers by pin arrival plus %.1f ps: %s ps" $bank_insertion [join [lmap value $banks {format %.1f $value}] " "]] \
+    [format "spine hop registers %d: clock arrival min %.1f mean %.1f max %.1f ps at SS" $count $spine_min $spine_mean $spine_max] \
+    [format "bank port registers by pin arrival plus %.1f ps: %s ps" $bank_insertion [join [lmap value $banks {format %.1f $value}] " "]] \
     {*}[top_clock_gate_lines] {*}[bank_slack_lines]]
   set channel [open $file w]
   puts $channel [join $lines \n]
@@ -273,4 +338,142 @@ proc top_clock_report {file bank_insertion title} {
   report_design_area
   sta::redirect_file_end
   return $lines
+}
+
+# Clock pin arrival at SS in ps of bank INDEX
+proc top_clock_bank_pin {index} {
+  sta::worst_slack_cmd max
+  set pin [sta::get_port_pin_error pin u_bank$index/clk]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+  return [sta::time_sta_ui $arrival]
+}
+
+# Each bank's port registers at the spine's hop registers
+# A bank's branch gets BUFx4 cells ahead of its middle buffer, about 15 ps
+# each at SS, while its port registers are early by more than 10 ps, and
+# then the middle buffer's size that brings them nearest is kept. A buffer
+# ahead of all four gates moved them by about 50 ps, and the branches differ
+# by up to 13 ps anyway.
+proc top_clock_banks_to_spine {bank_insertion} {
+  set block [ord::get_db_block]
+  set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
+             BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  estimate_parasitics -placement
+  set spine [dict values [top_clock_hop_arrivals]]
+  set target [expr {[tcl::mathop::+ {*}$spine] / [llength $spine]}]
+  foreach index {0 1 2 3} {
+    set buffer [$block findInst clkmid_bank$index]
+    set gap [expr {$target - [top_clock_bank_pin $index] - $bank_insertion}]
+    set added 0
+    while {$gap > 10.0 && $added < 8} {
+      set input [$buffer findITerm A]
+      set net [$input getNet]
+      lassign [$buffer getLocation] x y
+      set output [top_clock_buffer clkdelay_bank${index}_$added BUFx4_ASAP7_75t_L $net $x $y]
+      $input disconnect
+      $input connect $output
+      incr added
+      estimate_parasitics -placement
+      set gap [expr {$target - [top_clock_bank_pin $index] - $bank_insertion}]
+    }
+    set best [[$buffer getMaster] getName]
+    set best_gap $gap
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set gap [expr {$target - [top_clock_bank_pin $index] - $bank_insertion}]
+      if {abs($gap) < abs($best_gap)} {
+        set best $size
+        set best_gap $gap
+      }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best]
+    utl::info FLW 953 [format "Bank %d clock: %d BUFx4 and a %s in its branch, port registers %.1f ps before the spine's." \
+      $index $added $best $best_gap]
+  }
+  estimate_parasitics -placement
+}
+
+# A chain of COUNT BUFx2 ahead of the clock input of INST, at its place
+proc top_clock_delay_ahead {inst count} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set net [top_clock_buffer clktrim_[incr ::top_clock_trims] BUFx2_ASAP7_75t_L $net $x $y]
+  }
+  $input disconnect
+  $input connect $net
+}
+
+# Hop registers' leaves at one arrival
+# Below the spine's clock gates the leaves of the hop registers spread over
+# about 65 ps, against the 40 ps of hop skew allowed for the spine and bank
+# sides together. Each leaf whose hop registers arrive early gets BUFx2
+# cells ahead of its input, about 17 ps each at SS, until its mean comes
+# within about half a step of the latest leaf's mean less 5 ps. The first
+# pass takes 18 ps a step, so that it falls short rather than beyond, and the
+# later ones the step that the first measured.
+proc top_clock_leaf_means {} {
+  set hop [top_clock_hop_registers]
+  set leaves [dict create]
+  set ::top_clock_drivers [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {![dict exists $hop [sta::get_full_name [$pin instance]]]} {
+      continue
+    }
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    set leaf [$driver instance]
+    dict set ::top_clock_drivers [get_full_name $leaf] $leaf
+    dict lappend leaves [get_full_name $leaf] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set means [dict create]
+  dict for {leaf values} $leaves {
+    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+proc top_clock_trim_leaves {} {
+  set ::top_clock_trims 0
+  estimate_parasitics -placement
+  set means [top_clock_leaf_means]
+  set sorted [lsort -real [dict values $means]]
+  set target [expr {[lindex $sorted end] - 5.0}]
+  set step 18.0
+  set added [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    utl::info FLW 954 [format "Hop leaves %d: mean arrival %.1f to %.1f ps, target %.1f ps." \
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
+    set count 0
+    set before $means
+    dict for {leaf mean} $means {
+      set buffers [expr {round(($target - $mean) / $step)}]
+      if {$buffers < 1} {
+        continue
+      }
+      top_clock_delay_ahead [sta::sta_to_db_inst [dict get $::top_clock_drivers $leaf]] $buffers
+      dict incr added $leaf $buffers
+      incr count $buffers
+    }
+    utl::info FLW 955 [format "Pass %d: %d BUFx2 ahead of early hop leaves at %.1f ps a step." $pass $count $step]
+    if {$count == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set means [top_clock_leaf_means]
+    set sorted [lsort -real [dict values $means]]
+    if {$pass == 0} {
+      set moved 0.0
+      dict for {leaf buffers} $added {
+        set moved [expr {$moved + [dict get $means $leaf] - [dict get $before $leaf]}]
+      }
+      set step [expr {max(5.0, $moved / $count)}]
+    }
+  }
+  utl::info FLW 954 [format "Hop leaves %d: mean arrival %.1f to %.1f ps, target %.1f ps." \
+    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
 }

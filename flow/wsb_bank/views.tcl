@@ -37,6 +37,36 @@ file mkdir $::env(VIEWS_DIR)
 write_timing_model -library_name wsb_bank_$corner -cell_name wsb_bank \
   $::env(VIEWS_DIR)/wsb_bank_$corner.lib
 
+# Input slew limit
+# The model's setups hold for the SDC's 150 ps at an input, so every input
+# but the clock gets that limit, and the top must repeat its wires to meet it.
+# write_timing_model writes no limit of its own.
+set channel [open $::env(VIEWS_DIR)/wsb_bank_$corner.lib]
+set text [read $channel]
+close $channel
+set limited 0
+set pattern {\n(\s*)pin\("([^"]+)"\) \{\n\s*direction : input;\n}
+set pieces {}
+set start 0
+foreach {whole indent name} [regexp -all -inline -indices $pattern $text] {
+  lassign $whole from to
+  set pin [string range $text {*}$name]
+  if {$pin eq "clk"} {
+    continue
+  }
+  lappend pieces [string range $text $start $to]
+  lappend pieces "[string range $text {*}$indent]  max_transition : 150.0;\n"
+  set start [expr {$to + 1}]
+  incr limited
+}
+lappend pieces [string range $text $start end]
+set channel [open $::env(VIEWS_DIR)/wsb_bank_$corner.lib w]
+puts -nonewline $channel [join $pieces ""]
+close $channel
+if {$limited == 0} {
+  error "No input pin found in wsb_bank_$corner.lib for the slew limit."
+}
+
 # Insertion and skew as the top sees them
 # The top drives the clock pin from a BUFx12 beside it, with about 25 ps of
 # slew at SS, and the bank's first clock buffers are 9 ps slower with that
@@ -60,6 +90,36 @@ if {$::clock_tree_built} {
   exec echo [format "register clock arrival (%d registers): min %.1f mean %.1f max %.1f, spread %.1f ps" \
     [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] >> $summary
+
+  # The registers on the spine-to-bank hop: every register that an input
+  # reaches or an output starts from, clock and reset aside. The top balances
+  # its own hop registers against these.
+  set ports [get_ports -quiet {ing_* drn_* cmp_* dne_* ack_* rsp_* tag_* stg_* scan_in* scan_out* scan_en}]
+  set registers {}
+  foreach port $ports {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  set port_arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    if {[dict exists $registers [get_full_name [$pin instance]]]} {
+      lappend port_arrivals [sta::time_sta_ui [lindex $corners 1]]
+    }
+  }
+  if {$port_arrivals eq ""} {
+    error "No port register found for the hop's clock arrival."
+  }
+  set port_arrivals [lsort -real $port_arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+  exec echo [format "port register clock arrival (%d registers): min %.1f mean %.1f max %.1f, spread %.1f ps" \
+    [llength $port_arrivals] [lindex $port_arrivals 0] $mean [lindex $port_arrivals end] \
+    [expr {[lindex $port_arrivals end] - [lindex $port_arrivals 0]}]] >> $summary
 }
 
 # Scan enable latency from the pin to every scan flop, for the top's shift

@@ -2,9 +2,10 @@
 # Sourced before and after the tree. Before it the four bank clock gates are
 # placed at the root beside the sensor and taken off the clock net, so that
 # the tree builder does not hang them on its leaves. After it each gate joins
-# the root net, a buffer drives each bank's clock pin, and the spine's tree
-# gets a delay chain at its root until the spine registers and the banks'
-# registers meet within the hop skew that the specification allows.
+# the root net, a buffer drives each bank's clock pin, the early leaves of
+# the spine's hop registers are delayed, and the spine's tree gets a delay
+# chain at its root until the registers on both sides of the hop meet within
+# the hop skew that the specification allows.
 
 source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
 
@@ -91,16 +92,22 @@ if {![info exists ::top_bank_gates]} {
   }
 
   # Balance the spine against the banks
-  # The spine's registers take the mean clock arrival of their own, and a
-  # bank's registers its clock pin's arrival plus the mean insertion that the
-  # bank's timing view reports. A chain of buffers at the root of the spine's
-  # tree delays the spine until the two are within 10 ps, or a chain on the
-  # gates' side delays the banks.
+  # The hop skew is judged between the spine's registers on the hop and the
+  # banks' port registers, so only those count: the spine's hop registers
+  # take their mean clock arrival, and a bank's port registers its clock
+  # pin's arrival plus the mean insertion that the bank's view reports for
+  # them. The early leaves of the spine's hop registers are delayed to the
+  # late ones, and each bank's branch is then delayed to the spine. Should
+  # the spine still be early, a chain of buffers at the root of the spine's
+  # tree delays it until the two are within 10 ps.
   set ::clock_tree_built 1
   source $::env(WSB_ROOT)/flow/wsb_top/func.sdc
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set bank_insertion [top_clock_bank_insertion $::env(TOP_BANK_VIEWS)/wsb_bank_slow.txt]
+  top_clock_hop_registers
+  top_clock_trim_leaves
+  top_clock_banks_to_spine $bank_insertion
   top_clock_balance $root $bank_insertion 10.0
 
   # Placement of the new buffers, then the constraints again with the port
