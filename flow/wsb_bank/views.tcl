@@ -91,10 +91,11 @@ if {$::clock_tree_built} {
     [llength $arrivals] [lindex $arrivals 0] $mean [lindex $arrivals end] \
     [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]] >> $summary
 
-  # The registers on the spine-to-bank hop: every register that an input
-  # reaches or an output starts from, clock and reset aside. The top balances
-  # its own hop registers against these.
-  set ports [get_ports -quiet {ing_* drn_* cmp_* dne_* ack_* rsp_* tag_* stg_* scan_in* scan_out* scan_en}]
+  # The registers on the spine-to-bank hop: every register that a functional
+  # input reaches or a functional output starts from. The top balances its
+  # own hop registers against these. Clock, reset and the scan ports stay
+  # out, since scan_en alone reaches every scan flop.
+  set ports [get_ports {ing_* drn_* cmp_* dne_* ack_* rsp_* tag_* stg_*}]
   set registers {}
   foreach port $ports {
     if {[get_property $port direction] eq "input"} {
