@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+"""Hop budgets across the bank boundary, from flat timing of both levels.
+
+    python3 scripts/flat_budgets.py REPORTS TOP BANK [--mode func|shift]
+
+TOP and BANK are sign-off output folders, as for scripts/flat_timing.py.
+Each corner's session writes its reports under REPORTS, and budgets.txt
+gives the worst figures of each port group at each corner.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPT = Path(__file__).resolve().with_name("flat_budgets.tcl")
+CORNERS = ("slow", "fast")
+NAMES = ["flat_setup", "out_setup", "in_setup", "flat_hold", "out_hold", "in_hold",
+         "outside_max", "inside_max", "outside_min", "inside_min"]
+
+
+def number(text):
+    return None if text == "NA" else float(text)
+
+
+def summary(pins):
+    """Lines with the worst figure of each group and direction."""
+    rows = {}
+    lines = pins.read_text().splitlines()
+    if len(lines) < 2:
+        raise ValueError(f"{pins} has no pin")
+    for line in lines[1:]:
+        fields = line.split()
+        if len(fields) != 15:
+            raise ValueError(f"{pins}: unparsed line: {line}")
+        group, direction, pin, budget = fields[1:5]
+        rows.setdefault((group, direction), []).append((pin, float(budget), [number(v) for v in fields[5:]]))
+    text = [f"{'group':12} {'dir':3} {'pins':>5} {'budget':>6} " + " ".join(f"{name:>11}" for name in NAMES)]
+    for (group, direction), items in rows.items():
+        worst = []
+        for index, name in enumerate(NAMES):
+            values = [item[2][index] for item in items if item[2][index] is not None]
+            if not values:
+                worst.append(f"{'NA':>11}")
+            else:
+                worst.append(f"{(max(values) if name in ('outside_max', 'inside_max') else min(values)):11.1f}")
+        text.append(f"{group:12} {direction:3} {len(items):5d} {items[0][1]:6.0f} " + " ".join(worst))
+        for index, check in ((0, "setup"), (3, "hold")):
+            values = [(item[2][index], item[0]) for item in items if item[2][index] is not None]
+            if values:
+                slack, pin = min(values)
+                text.append(f"    worst flat {check}: {slack:.1f} at {pin}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("reports", type=Path)
+    parser.add_argument("top", type=Path, help="the top's sign-off output folder")
+    parser.add_argument("bank", type=Path, help="the bank's sign-off output folder")
+    parser.add_argument("--mode", default="func", choices=("func", "shift"))
+    args = parser.parse_args()
+    runs = []
+    for corner in CORNERS:
+        out = args.reports.resolve() / f"{corner}_{args.mode}"
+        out.mkdir(parents=True, exist_ok=True)
+        env = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=args.mode, FLAT_TOP=str(args.top.resolve()),
+                   FLAT_BANK=str(args.bank.resolve()), FLAT_OUT=str(out))
+        env.setdefault("FLOW_HOME", "/opt/orfs/flow")
+        log = open(out / "session.log", "w")
+        process = subprocess.Popen([os.environ.get("STA", "sta"), "-exit", "-no_splash", str(SCRIPT)],
+                                   stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, env=env)
+        runs.append((corner, out, process))
+    problems = []
+    text = []
+    for corner, out, process in runs:
+        code = process.wait()
+        log = (out / "session.log").read_text(errors="replace")
+        if code != 0 or "budget: done" not in log:
+            problems.append(f"{corner}: the session did not finish (exit {code}, {out / 'session.log'})")
+            continue
+        try:
+            text += [f"corner {corner}, mode {args.mode}"] + summary(out / "budget_pins.txt") + [""]
+        except (OSError, ValueError) as error:
+            problems.append(f"{corner}: {error}")
+    (args.reports / "budgets.txt").write_text("\n".join(text) + "\n")
+    print("\n".join(text))
+    for problem in problems:
+        print(f"problem: {problem}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
