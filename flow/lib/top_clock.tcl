@@ -394,14 +394,40 @@ proc top_clock_banks_to_spine {bank_insertion} {
   estimate_parasitics -placement
 }
 
-# A chain of COUNT BUFx2 ahead of the clock input of INST, at its place
+# A chain of COUNT BUFx2 that delays the registers clocked by INST
+# Where INST is a buffer that clocks registers alone, the chain goes ahead of
+# its input. A clock gate or a buffer that also drives the tree further down
+# would pass the delay to every leaf below it, so there the first buffer of
+# the chain takes over INST's registers and the rest go ahead of that one.
 proc top_clock_delay_ahead {inst count} {
-  set input [$inst findITerm A]
-  if {$input eq "NULL"} {
-    set input [$inst findITerm CLK]
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
   }
-  set net [$input getNet]
+  set registers {}
+  set others 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[top_clock_is_register [$iterm getInst]]} {
+      lappend registers $iterm
+    } else {
+      incr others
+    }
+  }
   lassign [$inst getLocation] x y
+  if {$others > 0 || ![string match BUF* [[$inst getMaster] getName]]} {
+    set net [top_clock_buffer clktrim_[incr ::top_clock_trims] BUFx2_ASAP7_75t_L [$output getNet] $x $y]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set inst [[$net getFirstOutput] getInst]
+    incr count -1
+  }
+  set input [$inst findITerm A]
+  set net [$input getNet]
   for {set step 0} {$step < $count} {incr step} {
     set net [top_clock_buffer clktrim_[incr ::top_clock_trims] BUFx2_ASAP7_75t_L $net $x $y]
   }
