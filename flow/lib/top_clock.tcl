@@ -492,12 +492,20 @@ proc top_clock_trim_leaves {} {
     estimate_parasitics -placement
     set means [top_clock_leaf_means]
     set sorted [lsort -real [dict values $means]]
+    # The step, from the leaves that kept their driver. A leaf whose first
+    # trim buffer took over its registers is a new leaf now.
     if {$pass == 0} {
       set moved 0.0
+      set moved_buffers 0
       dict for {leaf buffers} $added {
-        set moved [expr {$moved + [dict get $means $leaf] - [dict get $before $leaf]}]
+        if {[dict exists $means $leaf]} {
+          set moved [expr {$moved + [dict get $means $leaf] - [dict get $before $leaf]}]
+          incr moved_buffers $buffers
+        }
       }
-      set step [expr {max(5.0, $moved / $count)}]
+      if {$moved_buffers > 0} {
+        set step [expr {max(5.0, $moved / $moved_buffers)}]
+      }
     }
   }
   utl::info FLW 954 [format "Hop leaves %d: mean arrival %.1f to %.1f ps, target %.1f ps." \
