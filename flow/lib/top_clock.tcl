@@ -397,8 +397,10 @@ proc top_clock_banks_to_spine {bank_insertion} {
 # A chain of COUNT BUFx2 that delays the registers clocked by INST
 # Where INST is a buffer that clocks registers alone, the chain goes ahead of
 # its input. A clock gate or a buffer that also drives the tree further down
-# would pass the delay to every leaf below it, so there the first buffer of
-# the chain takes over INST's registers and the rest go ahead of that one.
+# would pass the delay to every leaf below it, so there a BUFx12 takes over
+# INST's registers instead, and the next pass puts its chain ahead of that.
+# A BUFx2 there, with the whole leaf's wire to drive, added up to 40 ps more
+# than a step.
 proc top_clock_delay_ahead {inst count} {
   set output [$inst findITerm Y]
   if {$output eq "NULL"} {
@@ -418,13 +420,12 @@ proc top_clock_delay_ahead {inst count} {
   }
   lassign [$inst getLocation] x y
   if {$others > 0 || ![string match BUF* [[$inst getMaster] getName]]} {
-    set net [top_clock_buffer clktrim_[incr ::top_clock_trims] BUFx2_ASAP7_75t_L [$output getNet] $x $y]
+    set net [top_clock_buffer clktrim_[incr ::top_clock_trims] BUFx12_ASAP7_75t_L [$output getNet] $x $y]
     foreach iterm $registers {
       $iterm disconnect
       $iterm connect $net
     }
-    set inst [[$net getFirstOutput] getInst]
-    incr count -1
+    return 1
   }
   set input [$inst findITerm A]
   set net [$input getNet]
@@ -433,6 +434,7 @@ proc top_clock_delay_ahead {inst count} {
   }
   $input disconnect
   $input connect $net
+  return $count
 }
 
 # Hop registers' leaves at one arrival
@@ -471,7 +473,7 @@ proc top_clock_trim_leaves {} {
   set target [expr {[lindex $sorted end] - 5.0}]
   set step 18.0
   set added [dict create]
-  for {set pass 0} {$pass < 3} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     utl::info FLW 954 [format "Hop leaves %d: mean arrival %.1f to %.1f ps, target %.1f ps." \
       [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
     set count 0
@@ -481,11 +483,11 @@ proc top_clock_trim_leaves {} {
       if {$buffers < 1} {
         continue
       }
-      top_clock_delay_ahead [sta::sta_to_db_inst [dict get $::top_clock_drivers $leaf]] $buffers
+      set buffers [top_clock_delay_ahead [sta::sta_to_db_inst [dict get $::top_clock_drivers $leaf]] $buffers]
       dict incr added $leaf $buffers
       incr count $buffers
     }
-    utl::info FLW 955 [format "Pass %d: %d BUFx2 ahead of early hop leaves at %.1f ps a step." $pass $count $step]
+    utl::info FLW 955 [format "Pass %d: %d trim buffers for early hop leaves at %.1f ps a step." $pass $count $step]
     if {$count == 0} {
       break
     }
