@@ -97,7 +97,12 @@ while {abs($difference) > 10.0 && $step < 4} {
 # Clock sinks far from their leaf buffer
 # The tree builder left a few registers on leaf buffers 80 um away, and their
 # clock pins saw 92 ps of slew at TT against 60 ps. Each moves to the nearest
-# leaf buffer of the same tree, and both nets are routed again.
+# leaf buffer of the same tree whose output sees the clock within 10 ps of
+# its own leaf's, so that the trim of the hop registers' leaves holds, and
+# both nets are routed again.
+proc eco_leaf_arrival {leaf} {
+  return [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+}
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
@@ -120,10 +125,11 @@ dict for {tree buffers} $leaves {
       }
       set nearest $leaf
       set nearest_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      set arrival [eco_leaf_arrival $leaf]
       foreach other $buffers {
         lassign [$other getLocation] other_x other_y
         set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$distance < $nearest_distance} {
+        if {$distance < $nearest_distance && abs([eco_leaf_arrival $other] - $arrival) <= 10.0} {
           set nearest $other
           set nearest_distance $distance
         }
