@@ -371,7 +371,7 @@ The measured figures come from flat timing of both levels with their extracted p
 Spine-to-bank hop
 ~~~~~~~~~~~~~~~~~
 
-Every bank input goes straight to a register at the bank edge and every output leaves from one, so a hop is one register-to-register path in one cycle, between a spine register and a bank's edge register. The bank's constraints give every signal port the same split each way: 500 ps outside with 0 ps least, and the rest of the cycle inside, 888.8 - 500 - 27 = 361.8 ps. The outside share also holds the edge at a bank input to at most 150 ps of slew at SS. The bank is timed for setup at that slew (hold at the sharp edge of a BUFx2), and its timing views give every input but ``clk`` that ``max_transition``, so the top's repair repeats each wire that would miss it. The model's setup at a pin is a single figure taken at that slew, and a slower edge would cost the bank's input buffer time that the top cannot see. On the third pass, without the limit, 909 bank inputs saw more than 320 ps and up to 866 ps, and flat timing missed setup at SS by 119.5 ps on 55 of them while the top's own sign-off passed. The outside share was planned as about 150 ps for 250 um of repeated wire at SS, about 130 ps for the spine register's clock to output with its port buffer, and the 40 ps of hop skew (Clocks and modes), which leaves 180 ps. The inside share holds the bank's input buffer and the edge register's setup, or the edge register's clock to output and its output buffer. For hold, the outside promises that a pin does not change before the bank's mean clock edge, and the bank covers the 8 ps, its registers' hold times and the spread of its own clock.
+Every bank input goes straight to a register at the bank edge and every output leaves from one, so a hop is one register-to-register path in one cycle, between a spine register and a bank's edge register. The bank's constraints give every signal port the same split each way: 500 ps outside with 0 ps least, and the rest of the cycle inside, 888.8 - 500 - 27 = 361.8 ps. The outside share also holds the edge at a bank input to at most 150 ps of slew at SS. The bank's flow and its timing views time setup at that slew and hold at the sharp edge of a BUFx2, and sign-off, whose port check asks for a driving cell on both edges, reads the bank with a BUFx2 at every input. The views give every input but ``clk`` that ``max_transition``, so the top's repair repeats each wire that would miss it. The model's setup at a pin is a single figure taken at that slew, and a slower edge would cost the bank's input buffer time that the top cannot see. On the third pass, without the limit, 909 bank inputs saw more than 320 ps and up to 866 ps, and flat timing missed setup at SS by 119.5 ps on 55 of them while the top's own sign-off passed. The outside share was planned as about 150 ps for 250 um of repeated wire at SS, about 130 ps for the spine register's clock to output with its port buffer, and the 40 ps of hop skew (Clocks and modes), which leaves 180 ps. The inside share holds the bank's input buffer and the edge register's setup, or the edge register's clock to output and its output buffer. For hold, the outside promises that a pin does not change before the bank's mean clock edge, and the bank covers the 8 ps, its registers' hold times and the spread of its own clock.
 
 The table takes the worst hop at SS each way apart. Into a bank it is an ingest mask bit from the ingest skid to bank 0, and out of a bank the response valid of bank 3 to the return mux. A clock that arrives later than the bank's mean costs a launching register and helps a capturing one.
 

@@ -28,13 +28,19 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 
 # Port environment
-# The top repeats each wire into a bank pin so that its slew stays within
-# 150 ps at SS, the limit that the bank's timing views give every input.
-# Setup is timed at that slew, and hold at the sharp edge of a BUFx2 beside
-# the pin.
+# Every input is driven by a BUFx2 beside the pin, as sign-off reads it. The
+# top repeats each wire into a bank pin so that its slew stays within 150 ps
+# at SS, the limit that the bank's timing views give every input, so the
+# flow (and the views, whose session drops driving cells) time setup at that
+# slew instead: OpenSTA takes a driving cell over an input transition, so
+# the flow sets the BUFx2 for hold only. Hold stays at the BUFx2's sharp edge.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-set_driving_cell -min -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_input_transition -max 150 [all_inputs -no_clocks]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -min -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_input_transition -max 150 [all_inputs -no_clocks]
+}
 set_load 10 [all_outputs]
 
 # Port budgets: the spine-to-bank hop
