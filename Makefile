@@ -56,6 +56,7 @@ help::
 	@echo "  bank-clean      remove the bank's build"
 	@echo "Both levels:"
 	@echo "  signoff         both levels to GDS, sign-off of each, flat timing and the own checks"
+	@echo "  release         the release runs of both levels, after signoff's record is committed"
 
 # ORFS stages
 # orfs runs ORFS steps for a config in a build folder. orfs_stage runs them
@@ -206,8 +207,13 @@ bank-views: bank-$(BANK_VIEWS_FROM)
 
 # Both levels to GDS, sign-off of each and the project's own checks. It
 # takes hours, so it stays out of the landing checks.
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	python3 scripts/sign_off.py
+
+# The release runs of both levels on the layouts that signoff built, once
+# the figures that it recorded in runs/signoff.csv are committed.
+release:
+	python3 scripts/sign_off.py --release
 
 endif

@@ -1,7 +1,12 @@
 #!/usr/bin/env python3
-"""Builds both levels to GDS, runs sign-off on each with the release bars, and the project's own checks.
+"""Builds both levels to GDS, runs sign-off on each, recording its figures, and the project's own checks.
+
+Sign-off writes its main figures to runs/signoff.csv (--record). A release
+run (make release) compares a run's figures with that file, so it cannot
+record, and it runs once the record is committed.
 
     python3 scripts/sign_off.py [WORD ...]    only the steps whose names hold a word
+    python3 scripts/sign_off.py --release     the release runs of both levels, on the built layouts
 """
 
 import os
@@ -23,16 +28,14 @@ GROUPS = [
 
     # Top layout beside the bank's sign-off and own checks
     [("top to GDS", ["make", "top-eco"]),
-     ("bank sign-off", ["signoff", "run", "signoff/wsb_bank.toml", "--out", BANK_SIGNOFF, "-j", "6",
-                        "--release", "--record"]),
+     ("bank sign-off", ["signoff", "run", "signoff/wsb_bank.toml", "--out", BANK_SIGNOFF, "-j", "6", "--record"]),
      ("bank scan shift", ["python3", "scripts/scan_shift.py", "--odb", f"{BANK}/6_final.odb", "--top", "wsb_bank",
                           "--chains", "4", "--work", "build/scan_shift/wsb_bank_final"]),
      ("bank floorplan", ["make", "BANK_STAGE=final", "bank-check"]),
      ("four-state reset check", ["bash", "tests/xcheck/run.sh"])],
 
     # Top sign-off, whose levels check reads the bank's run
-    [("top sign-off", ["signoff", "run", "signoff/wsb_top.toml", "--out", TOP_SIGNOFF, "-j", "8",
-                       "--release", "--record"]),
+    [("top sign-off", ["signoff", "run", "signoff/wsb_top.toml", "--out", TOP_SIGNOFF, "-j", "8", "--record"]),
      ("top scan shift", ["python3", "scripts/scan_shift.py", "--odb", f"{TOP}/6_final.odb", "--odb", f"{BANK}/6_final.odb",
                          "--top", "wsb_top", "--chains", "20", "--chain-clock", "19=reg_clk",
                          "--work", "build/scan_shift/wsb_top_final"]),
@@ -47,6 +50,15 @@ GROUPS = [
 
     # Hand-off views, with the check of the top's timing model against flat timing
     [("hand-off views", ["make", "handoff"])],
+]
+
+# Release runs, side by side, once the record of the runs above is committed.
+# The top's levels check reads the bank's run in BANK_SIGNOFF.
+RELEASE = [
+    [("bank release", ["signoff", "run", "signoff/wsb_bank.toml", "--out", f"{BANK_SIGNOFF}-release", "-j", "6",
+                       "--release"]),
+     ("top release", ["signoff", "run", "signoff/wsb_top.toml", "--out", f"{TOP_SIGNOFF}-release", "-j", "8",
+                      "--release"])],
 ]
 
 
@@ -67,9 +79,12 @@ def verdict(name, command, code):
 
 def main():
     chosen = sys.argv[1:]
+    groups = GROUPS
+    if chosen[:1] == ["--release"]:
+        groups, chosen = RELEASE, chosen[1:]
     os.makedirs("build/sign_off", exist_ok=True)
     results = []
-    for group in GROUPS:
+    for group in groups:
         running = []
         for name, command in group:
             if chosen and not any(word in name for word in chosen):
