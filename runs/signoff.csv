@@ -8,18 +8,18 @@ wsb_bank,bench_ingest_gbyte_per_s,36.004
 wsb_bank,bench_load_end_ns,6062.9
 wsb_bank,bench_load_start_ns,2422.4
 wsb_bank,bench_stalled_ingest_gbyte_per_s,36.004
-wsb_bank,cell_area_um2,2203.64
+wsb_bank,cell_area_um2,2203.24
 wsb_bank,core_area_um2,16644.5
 wsb_bank,die_area_um2,17453.3
 wsb_bank,excepted_endpoints,0
 wsb_bank,exceptions,2
-wsb_bank,hold_slack_ns,0.012072
+wsb_bank,hold_slack_ns,0.008954
 wsb_bank,period_ns,0.8888
-wsb_bank,power_mw,45.8432
-wsb_bank,setup_slack_ns,0.043383
+wsb_bank,power_mw,45.8522
+wsb_bank,setup_slack_ns,0.034958
 wsb_bank,synth_cells,14023
 wsb_bank,timed_endpoints,12680
-wsb_bank,wire_length_um,129812
+wsb_bank,wire_length_um,130417
 wsb_top,bench_credit_limited_gbyte_per_s,34.375
 wsb_top,bench_drain_gbyte_per_s,36.004
 wsb_top,bench_drain_latency_cycles,9
@@ -29,16 +29,16 @@ wsb_top,bench_ingest_gbyte_per_s,36.004
 wsb_top,bench_load_end_ns,6062.9
 wsb_top,bench_load_start_ns,2422.4
 wsb_top,bench_stalled_ingest_gbyte_per_s,36.004
-wsb_top,cell_area_um2,3036.8
+wsb_top,cell_area_um2,3296.67
 wsb_top,core_area_um2,103268
 wsb_top,die_area_um2,104761
 wsb_top,excepted_endpoints,644
 wsb_top,exceptions,14
-wsb_top,hold_slack_ns,0.004276
+wsb_top,hold_slack_ns,0.008174
 wsb_top,max_delays_ns,0.8888
 wsb_top,period_ns,0.8888
-wsb_top,power_mw,202.876
-wsb_top,setup_slack_ns,0.006019
+wsb_top,power_mw,204.78
+wsb_top,setup_slack_ns,0.004559
 wsb_top,synth_cells,15416
 wsb_top,timed_endpoints,21380
-wsb_top,wire_length_um,597467
+wsb_top,wire_length_um,597130
