@@ -35,6 +35,15 @@ GROUPS = ["lnk_wr_", "lnk_done_", "lnk_ack_", "reg_", "mc_stg_", "mc_drn_", "mc_
 # up to 13 ps at SS and 7 ps at FF, and the tolerance adds 2 ps to that.
 TOLERANCE_PS = {"slow": {"spine": 1.0, "bank": 15.0}, "fast": {"spine": 1.0, "bank": 9.0}}
 THROUGH_BANK = ["scan_"]
+# Since the fourth pass the bank's views take every input's setup at the
+# 150 ps of slew that they allow (specification, Spine-to-bank hop), while
+# the top drives the chain inputs with far sharper edges. The top's model is
+# then pessimistic on setup through a bank: on the fourth pass by 34.2 to
+# 40.3 ps at SS and 19.7 to 27.0 ps at FF, where the kit's BUFx2 alone is
+# 29 ps slower at SS and 12 ps at FF with a 150 ps edge than with a 20 ps
+# one. A setup that is that much larger in the model than flat is allowed;
+# one that is smaller still has the tolerance above.
+SETUP_PESSIMISM_PS = {"slow": 45.0, "fast": 30.0}
 
 CHECKS = {"setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
           "hold_rising": ("hold", "rise"), "hold_falling": ("hold", "fall")}
@@ -201,6 +210,14 @@ def allowed(corner, port):
     return TOLERANCE_PS[corner]["bank" if any(port.startswith(prefix) for prefix in THROUGH_BANK) else "spine"]
 
 
+def within(corner, key, difference):
+    """Whether a difference (model less flat) is allowed for the arc."""
+    if abs(difference) <= allowed(corner, key[1]):
+        return True
+    through_bank = any(key[1].startswith(prefix) for prefix in THROUGH_BANK)
+    return through_bank and key[0] == "setup" and 0 < difference <= SETUP_PESSIMISM_PS[corner]
+
+
 def compare(corner, model_path, flat_path):
     """Prints the worst difference of each group and check, and returns the problems."""
     model, tree = model_figures(model_path)
@@ -217,19 +234,20 @@ def compare(corner, model_path, flat_path):
         counts[entry] = counts.get(entry, 0) + 1
         if entry not in worst or abs(difference) > abs(worst[entry][0]):
             worst[entry] = (difference, key)
-        if abs(difference) > allowed(corner, key[1]):
+        if not within(corner, key, difference):
             problems.append(f"{' '.join(key)}: model {model[key]:.1f} ps, flat {flat[key]:.1f} ps, "
                             f"difference {difference:+.1f} ps")
 
     print(f"{corner}: {model_path} against {flat_path}, tolerance {TOLERANCE_PS[corner]['spine']:.1f} ps, "
-          f"{TOLERANCE_PS[corner]['bank']:.1f} ps for {', '.join(THROUGH_BANK)}")
+          f"{TOLERANCE_PS[corner]['bank']:.1f} ps for {', '.join(THROUGH_BANK)}, "
+          f"setup there up to {SETUP_PESSIMISM_PS[corner]:.1f} ps pessimistic")
     print(f"{'group':12} {'check':16} {'arcs':>5} {'worst':>8}  port")
     for group in GROUPS + ["other"]:
         for check in ("setup", "hold", "clock_to_output"):
             if (group, check) not in worst:
                 continue
             difference, key = worst[(group, check)]
-            mark = "" if abs(difference) <= allowed(corner, key[1]) else "  FAIL"
+            mark = "" if within(corner, key, difference) else "  FAIL"
             print(f"{group:12} {check:16} {counts[(group, check)]:5} {difference:+8.1f}  {key[1]} ({key[4]}){mark}")
     if tree:
         print(f"clock tree arcs not compared: {', '.join(sorted(set(tree)))}")

@@ -1,7 +1,8 @@
 #!/bin/bash
 # scripts/check_top_model.py on an excerpt of the top's FF model and the flat
 # figures of the same ports: it must pass on the excerpt as written and fail
-# on the hold arc cut by 10 ps, on a missing file and on unparsed lines.
+# on the hold arc cut by 10 ps, on a scan setup too pessimistic or too
+# optimistic, on a missing file and on unparsed lines.
 # Run from the repository's root: bash tests/cases/top_model/run.sh
 
 cd "$(dirname "$0")/../../.." || exit 1
@@ -31,6 +32,15 @@ expect "model as written" 0 "top model check: pass" \
   $check $case/wsb_top_ff.lib $case/flat_fast.txt
 expect "hold of lnk_done_ready cut by 10 ps" 1 "FAIL fast: hold lnk_done_ready clk rise rise" \
   $check $case/wsb_top_ff_hold_cut.lib $case/flat_fast.txt
+# Setup through a bank may be pessimistic in the model by up to 30 ps at FF
+# (the bank's views take it at 150 ps of input slew), and no more; optimism
+# keeps the 9 ps tolerance.
+sed 's/^setup scan_in\[12\] clk rise fall -141.274$/setup scan_in[12] clk rise fall -150.000/' $case/flat_fast.txt > "$scratch/flat.txt"
+expect "setup of scan_in[12] 35.8 ps pessimistic" 1 "FAIL fast: setup scan_in\[12\] clk rise fall" \
+  $check $case/wsb_top_ff.lib "$scratch/flat.txt"
+sed 's/^setup scan_in\[12\] clk rise rise -147.624$/setup scan_in[12] clk rise rise -114.800/' $case/flat_fast.txt > "$scratch/flat.txt"
+expect "setup of scan_in[12] 12.0 ps optimistic" 1 "FAIL fast: setup scan_in\[12\] clk rise rise" \
+  $check $case/wsb_top_ff.lib "$scratch/flat.txt"
 expect "missing model" 1 "missing" \
   $check $case/wsb_top_tt.lib $case/flat_fast.txt
 
