@@ -366,7 +366,7 @@ Budgets
 
 Each level is closed on its own, the bank against port budgets and the top against the bank's timing model. So every path that crosses the bank boundary is split into a share outside the bank, which the spine must meet, and a share inside, which the bank must meet. A budget counts from the mean clock arrival of the bank's registers, as sign-off's port check does, and every check carries 27 ps of setup and 8 ps of hold uncertainty. The bank's budgets are set in ``flow/wsb_bank/func.sdc`` and ``flow/wsb_bank/shift.sdc``, and the top's port budgets in ``flow/wsb_top/func.sdc`` and ``flow/wsb_top/shift.sdc``.
 
-The measured figures come from flat timing of both levels with their extracted parasitics (``scripts/flat_timing.py``), on the second pass's routed top after its timing ECO and the routed bank. Run ``top2-eco`` is the recorded run. Run ``top2-eco-budgets`` repeated its four sessions on the same netlists and parasitics, gave the same whole-design figures, and added a split of each boundary path. The outside share of a bank input ends at the first cell inside the bank, and the inside share of a bank output ends at the bank's last cell, so the short wire from a bank pin to that cell counts outside. The outside slack is the share less the delay measured from the bank's mean clock edge, and the inside slack is the flat slack less the outside slack. Every figure is given with its run, because each new layout is timed again.
+The measured figures come from flat timing of both levels with their extracted parasitics (``scripts/flat_timing.py``), on the second pass's routed top after its timing ECO and the routed bank. Run ``top2-eco`` is the recorded run. Run ``top2-eco-budgets`` repeated its four sessions on the same netlists and parasitics, gave the same whole-design figures, and added a split of each boundary path. The outside share of a bank input ends at the first cell inside the bank, and the inside share of a bank output ends at the bank's last cell, so the short wire from a bank pin to that cell counts outside. The outside slack is the share less the delay measured from the bank's mean clock edge, and the inside slack is the flat slack less the outside slack. Every figure is given with its run, because each new layout is timed again. On the fourth pass, ``make signoff`` ran flat timing as ``signoff`` (``build/flat/signoff``) on both levels' sign-off netlists and parasitics, and ``scripts/flat_budgets.py`` repeated it with the split as ``signoff-budgets``; the tables that name those runs give the fourth pass, and the others still give the second pass.
 
 Spine-to-bank hop
 ~~~~~~~~~~~~~~~~~
@@ -425,7 +425,7 @@ The table takes the worst hop at SS each way apart. Into a bank it is an ingest 
 
 Each column of the next table is the least over the group's pins in all four banks, so the outside and inside figures of a row may come from different pins.
 
-.. list-table:: Hop slack by port group, ps (``top2-eco-budgets``, flat slack as in ``top2-eco``)
+.. list-table:: Hop slack by port group, ps (``signoff-budgets``, flat slack as in ``signoff``, fourth pass)
    :header-rows: 1
 
    * - Group
@@ -438,78 +438,78 @@ Each column of the next table is the least over the group's pins in all four ban
      - flat
    * - ingest
      - ``ing_*`` in
-     - -112.5
-     - 69.9
-     - 76.3
-     - 20.6
-     - 4.6
-     - 51.5
+     - -141.4
+     - 131.3
+     - 50.1
+     - 26.0
+     - 1.1
+     - 43.4
    * - drain
      - ``drn_valid``, ``drn_last``, ``drn_index``, ``drn_old`` in
-     - -72.7
-     - 58.9
-     - 66.9
-     - 21.6
-     - 22.4
-     - 53.0
+     - -121.4
+     - 128.2
+     - 63.6
+     - 32.6
+     - 29.7
+     - 66.7
    * - drain
      - ``rsp_*``, ``drn_bad`` out
-     - -107.4
-     - 128.3
-     - 76.4
-     - -3.4
-     - 20.2
-     - 25.7
+     - -145.5
+     - 117.1
+     - 15.6
+     - -9.6
+     - 20.3
+     - 15.9
    * - completion
      - ``cmp_*`` in
-     - -11.5
-     - 146.1
-     - 158.8
-     - 26.8
-     - 26.4
-     - 57.7
+     - -16.0
+     - 130.8
+     - 165.2
+     - 41.1
+     - 31.4
+     - 81.3
    * - tag result
      - ``tag_*``, ``cmp_drop`` out
-     - -50.2
-     - 138.2
-     - 129.5
-     - -3.8
-     - 22.3
-     - 20.5
+     - -51.0
+     - 132.3
+     - 106.2
+     - -0.4
+     - 27.9
+     - 28.5
    * - staged
      - ``stg_*`` out
-     - -96.0
-     - 153.9
-     - 82.6
-     - 0.2
-     - 23.4
-     - 24.1
+     - -41.5
+     - 101.5
+     - 104.1
+     - -0.6
+     - 24.3
+     - 26.0
    * - done
      - ``dne_*`` in
-     - 61.2
-     - 117.2
-     - 180.3
-     - 20.5
-     - 27.9
-     - 52.7
+     - 19.5
+     - 167.6
+     - 202.8
+     - 28.3
+     - 39.3
+     - 68.5
    * - acknowledge
      - ``ack_valid``, ``ack_index`` in
-     - 1.2
-     - 85.1
-     - 87.3
-     - 21.5
-     - 28.6
-     - 55.2
+     - 25.2
+     - 169.3
+     - 209.4
+     - 27.8
+     - 38.4
+     - 68.2
    * - acknowledge
      - ``ack_ok``, ``ack_err`` out
-     - 90.2
-     - 156.0
-     - 250.0
-     - 0.9
-     - 27.4
-     - 30.8
+     - 78.4
+     - 153.9
+     - 235.6
+     - 12.5
+     - 26.7
+     - 44.3
 
-Every hop meets flat, by at least 66.9 ps of setup at SS and 20.5 ps of hold at FF. Setup at FF (344.4 ps or more) and hold at SS (75.9 ps or more) are far from limits. The split itself does not hold. The spine takes up to 612.5 ps of the cycle where it was given 500, on ingest, because the wire and its three repeaters take 374.2 ps on the worst path against the 150 ps planned, with about 90 to 100 ps of slew at each repeater. The bank gives that back, since it needs at most 302.9 ps of its 361.8. On ingest the largest outside delay (612.5 ps) and the largest inside need (291.9 ps) add up to 904.4 ps, more than the 861.8 ps that the cycle leaves after the uncertainty, so no single split is met by both sides, and the hops close only because the two fall on different pins. The bank's own sign-off therefore proves its side against a spine that meets 500 ps, which this spine does not. Flat timing is the check that closes a hop, and a change to either level must be timed flat again. At FF the outside hold slack of the bank outputs is slightly negative (-3.8 ps at worst), because the spine's capturing registers see the clock later than the bank's mean, and the bank's 20 ps or more of inside margin covers it. The input and hold buffers that the bank puts behind its input pins (174.9 ps on the path above) are the cost of the 0 ps least input delay.
+Every hop meets flat on the fourth pass, by at least 15.6 ps of setup at SS (``u_bank2/rsp_valid``) and 15.9 ps of hold at FF (``u_bank0/rsp_data[264]``). The worst flat setup at SS of any bank pin in functional mode is a chain input, 4.4 ps at ``u_bank1/scan_in[0]`` (Scan and reset). The split itself does not hold. The spine takes up to 641.4 ps of the cycle where it was given 500, on ingest (612.5 ps on the second pass), and the bank gives that back: its inside slack is at least 101.5 ps in every group. Flat timing is the check that closes a hop, and a change to either level must be timed flat again. The bank's own sign-off proves its side against a spine that meets 500 ps, which this spine does not. At FF the outside hold slack of the bank outputs is slightly negative (-9.6 ps at worst), because the spine's capturing registers see the clock later than the bank's mean, and the bank's 20 ps or more of inside margin covers it. The second pass's worst-hop table above gives the terms of the outside share; the terms of the fourth pass were not split again.
 
 Scan and reset
 ~~~~~~~~~~~~~~
@@ -617,7 +617,7 @@ The clock budget is the bank's insertion. The bank's timing model gives 176.2 ps
      - 36.4
      - 27.1
 
-The spine's mean is 4.8 to 14.9 ps ahead of the banks' at SS. Flat, a bank's tree is about 4 ps faster than its model.
+The spine's mean is 4.8 to 14.9 ps ahead of the banks' at SS. Flat, a bank's tree is about 4 ps faster than its model. Since the fourth pass the balance counts only the registers of the hop. The flow's extracted report after the top's ECO on that pass gives the spine's 979 hop registers 461.3 to 510.1 ps from the ``clk`` pin at SS (mean 487.5), and the banks' port registers 487.7 to 496.6 ps (each bank pin's arrival plus the 182.6 ps that the bank's views summary gives), and flat timing read 37.2 ps of hop skew over 5,200 register pairs at SS (``signoff``), at ``u_bank1/completion.tag_valid`` to ``u_return_mux.done_entry[7]``. Bank 1 is the latest, 9.1 ps after the spine's hop mean, which the tree stage had put within 1.2 ps before routing.
 
 Drop
 ~~~~
@@ -692,18 +692,24 @@ The statement of work estimated about 23,000 cells a bank and about 14,000 in th
      - not run
      -
      - trial below
-   * - routed
+   * - routed, second pass
      - 256
      - 17,466
      - 20,408
      - 90,272
      - ``wsb_bank``, ``wsb_top``, ``scripts/slvt_share.py``
+   * - routed, fourth pass
+     - 256
+     - 16,142
+     - 24,394
+     - 88,962
+     - ``scripts/slvt_share.py`` in ``make signoff``
 
 No count at 192 had been recorded, so we ran one. The bank flow's synthesis step (ORFS's Yosys script with the settings of ``flow/wsb_bank/config.mk``, ASAP7 at SS) was run outside the build on a copy of the frozen RTL with ``ENTRIES_PER_BANK`` set to 192 in ``rtl/wsb_params.vh``. The same step on the unchanged copy gave 14,023 cells, exactly the bank's run. At 192 the bank has 2,384 flops against 2,640, four fewer for each entry (three state bits and the mismatch flag), and 2,205 fewer cells in all. The bank's RTL has changed since the first trial synthesis only in code that synthesis skips, so its 11,452 cells and the flow's 14,023 differ by their synthesis settings, which that trial did not record, and not by the design.
 
 ``ENTRIES_PER_BANK`` is 256. The design at 256 already comes out under the estimate, so the largest count that is allowed is the one nearest it, and 192 would take another 8,820 cells from the four banks at synthesis. At 256 the 1,024 entries also carry full rate against 1.8 us of drain delay (Spine), where 192 would carry it against 1.37 us.
 
-The plan's size now follows the measured design: about 17,500 cells a bank and 20,400 in the spine, 90,272 in all, 15% under the estimate. Each bank is about 5,500 cells under its estimate and the spine about 6,400 over. Layout added 3,443 cells to a bank's synthesis and 4,859 to the spine's, among them 2,079 and 1,154 hold buffers after the clock tree. Nothing was added to reach the estimate, and nothing was cut to stay under it.
+The plan's size now follows the measured design: about 17,500 cells a bank and 20,400 in the spine, 90,272 in all, 15% under the estimate, on the second pass. On the fourth pass the bank's hold cells sit behind its input buffers and the bank routes with 16,142 cells, while the spine grew to 24,394 with the leaf trim of its clock tree and the repeaters that the bank's 150 ps input slew limit asks for, 88,962 in all. Each bank is about 5,500 cells under its estimate and the spine about 6,400 over. Layout added 3,443 cells to a bank's synthesis and 4,859 to the spine's, among them 2,079 and 1,154 hold buffers after the clock tree. Nothing was added to reach the estimate, and nothing was cut to stay under it.
 
 RTL freeze
 ----------

@@ -38,3 +38,13 @@ third_pass,2026-12-21,both,flat,-119.5,-2663.3,7.1,,,,flat timing top3-eco-b: 55
 third_pass,2026-12-21,bank,signoff,43.4,0,12.1,,0,,whole run wsb_bank: SIGNOFF PASS, 28 passed; drop 0.28%; 26 of 30 and 20 of 20 mutants; recorded
 third_pass,2026-12-21,top,signoff,6.0,0,4.3,,0,,whole run wsb_top: SIGNOFF PASS, 30 passed; VDD 0.87% VSS 0.94% VDD_TS 0.21%; 27 of 30 and 20 of 20 mutants; recorded
 third_pass,2026-12-21,top,idle,,,,,,,idle 3.413 of 51.199 mW at SS, 6.7% of full load (top3-eco)
+fourth_pass,2026-12-21,bank,cts,-11.8,-38.7,15.1,,,,make signoff from a clean checkout; first hold cell behind the input buffer; inputs timed at 150 ps of slew for setup
+fourth_pass,2026-12-21,bank,grt,47.6,0,15.0,0,,,14.6% of tracks
+fourth_pass,2026-12-21,bank,final,35.0,0,6.9,0,0,,extracted; detailed route 27 min; 53.9% routed (bank floorplan check)
+fourth_pass,2026-12-21,bank,signoff,35.0,0,9.0,,0,,whole run wsb_bank --record: SIGNOFF PASS, 27 passed; drop 0.28%; 26 of 30 and 20 of 20 mutants
+fourth_pass,2026-12-21,top,cts,7.1,0,9.6,,,,hop leaf trim: spine hop registers 504.9 to 526.7 ps, banks 514.5 to 516.8 ps at SS
+fourth_pass,2026-12-21,top,grt,-4.0,-4.0,8.4,0,,,19.4% of tracks; 26 slew violations repaired; spine hop registers 528.3 to 553.1 ps, banks 527.3 to 533.4 ps
+fourth_pass,2026-12-21,top,final,-13.6,-13.6,1.1,0,0,,extracted; detailed route 57 min; spine hop registers 466.2 to 508.8 ps, banks 487.4 to 496.4 ps
+fourth_pass,2026-12-21,top,eco,0.4,0,8.4,0,0,,7506 nets rerouted in 49 min; sign-off figure checks (wsb_top --record) +4.6 ps setup and +8.2 ps hold
+fourth_pass,2026-12-21,both,flat,4.4,0,-1.0,,,,flat timing signoff: functional met (+4.4 ps setup SS at u_bank1, +8.4 ps hold FF); hop skew 37.2 ps; shift setup +222.3 ps SS; shift hold -1.0 ps FF at mc_drn_old[110]
+fourth_pass,2026-12-21,top,idle,,,,,,,idle 3.703 of 53.123 mW at SS, 7.0% of full load
