@@ -516,7 +516,7 @@ Scan and reset
 
 The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. Inside a bank the chains keep the hop's 500 ps in functional mode. In shift mode they take 5,500 ps each way, the top's 5,000 ps and up to 500 ps of wire from the edge. The reset ports of the top reach only the first stage of their synchronizers, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
 
-.. list-table:: Scan and reset budgets, ps (flat, ``top2-eco-budgets``)
+.. list-table:: Scan and reset budgets at the bank, ps (flat, ``signoff-budgets`` and its shift-mode twin ``signoff-budgets-shift``, fourth pass)
    :header-rows: 1
 
    * - Path
@@ -524,68 +524,38 @@ The test ports at the top take half the period of their chain's clock, 444.4 ps 
      - Budget
      - Setup at SS
      - Hold at FF
-   * - top ``scan_in[18:0]`` to the first scan flop
-     - ``func``
-     - 444.4 in
-     - 5.8 (``scan_in[4]`` into bank 1)
-     - 13.6
-   * - last scan flop to top ``scan_out[18:0]``
-     - ``func``
-     - 444.4 out
-     - 100.5
-     - 70.5
-   * - top ``scan_in``, ``scan_out``
-     - ``shift``
-     - 5,000 each way
-     - 4,570.9 in, 4,646.6 out
-     - 9.2 in, 70.5 out
    * - bank ``scan_in``, outside, inside, flat
      - ``func``
      - 500 in
-     - -166.8, 166.0, 5.8
-     - 29.2, 16.6, 53.3
+     - -161.7, 141.7, 4.4
+     - 17.3, 21.3, 38.6
    * - bank ``scan_out``, outside, inside, flat
      - ``func``
      - 500 out
-     - -61.4, 130.2, 100.5
-     - 68.7, 23.7, 93.8
+     - -66.8, 117.8, 82.6
+     - 76.3, 23.1, 99.5
    * - bank ``scan_in``, outside, inside, flat
      - ``shift``
      - 5,500 in
-     - 287.2, 4,277.2, 4,570.9
-     - 24.8, 16.6, 48.9
+     - 282.7, 4,252.9, 4,560.0
+     - 17.3, 21.3, 38.6
    * - bank ``scan_out``, outside, inside, flat
      - ``shift``
      - 5,500 out
-     - 373.4, 4,241.4, 4,646.6
-     - 73.1, 23.7, 98.2
-   * - top ``rst_n`` to its synchronizer
-     - both
-     - 888.8, no hold
-     - 751.4
-     -
-   * - top ``reg_rst_n`` to its synchronizer
-     - both
-     - 888.8, no hold
-     - 826.7
-     -
+     - 377.6, 4,229.0, 4,638.2
+     - 76.3, 23.1, 99.5
    * - bank ``rst_n``, outside, inside, flat
      - ``func``
      - 500 in
-     - 210.9, 210.6, 435.7
-     - -25.4, 50.5, 25.1
-   * - top ``scan_en`` to its loads
-     - ``shift``
-     - 5,000 in
-     - -4,946.8 (open)
-     - 12.1
+     - 223.0, 194.5, 445.3
+     - -13.6, 49.2, 35.6
    * - bank ``scan_en``, flat
      - ``shift``
-     - 500 in
-     - -1,475.1 (open)
-     - 732.9
+     - case analysis in the bank
+     - 3,839.1
+     - 371.1
 
-The least setup slack of the whole functional mode at SS is the 5.8 ps of a test input, which only switches in shift mode but is timed as a port at 444.4 ps. ``scan_en`` has only a hold budget in functional mode, where sign-off holds it at 0 and the flow times only its hold. In shift mode it reaches the bank pins about 4.3 ns after the top's port, through the buffer chain that repair built for its 3,936 loads, so it arrives 9,261.2 ps after the bank's mean edge against the bank's 500 ps. This is the open shift-mode item of flat timing. At FF the bank's ``rst_n`` changes up to 25.4 ps ahead of the bank's mean edge, against the 0 ps least, and the bank's 50.5 ps of inside margin covers it.
+The least setup slack of the whole functional mode at SS is the 4.4 ps of a chain input into bank 1 (``u_bank1/scan_in[0]``), which only switches in shift mode but is timed as a port at 500 ps. ``scan_en`` has only a hold budget in functional mode, where sign-off holds it at 0 and the flow times only its hold. In shift mode the bank's sign-off holds ``scan_en`` at 1, so the bank gives it no budget there, and flat timing times it at the shift period: it reaches the bank pins about 5.7 ns after the bank's mean edge, the 5.0 ns that the top's port is given and its balanced tree, and meets setup by 3,839.1 ps. At FF the bank's ``rst_n`` changes up to 13.6 ps ahead of the bank's mean edge, against the 0 ps least, and the bank's 49.2 ps of inside margin covers it. The top's own test and reset ports are judged by the top's sign-off (``wsb_top-release``) and by flat timing as a whole (both modes met, ``signoff-b``); their split was not run again on the fourth pass. On the second pass (``top2-eco-budgets``) the top's ``rst_n`` and ``reg_rst_n`` met their 888.8 ps bound to the first synchronizer stage by 751.4 and 826.7 ps.
 
 Clock
 ~~~~~

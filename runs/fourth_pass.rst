@@ -211,3 +211,27 @@ is 29 ps slower at SS with a 150 ps edge than with a 20 ps one. ``f49b7b9``
 lets setup through a bank be pessimistic by up to 45 ps at SS and 30 ps
 at FF and keeps the old tolerance for optimism; its landing case now
 holds ``scan_in[12]`` of this model with two planted faults, which fail.
+
+``make handoff`` on ``f49b7b9``, in the same checkout, then passed
+(``runs/fourth_pass_top_model_check.txt``): every port group of the top's
+model agrees with flat timing to 0.0 ps at SS and FF, but for the chain
+ports (setup +40.3 ps at SS and +27.0 ps at FF, hold +2.4 and +1.1 ps,
+clock to output -4.8 and -2.7 ps). Its manifest lists, with their
+commands and that commit: for ``wsb_bank`` the GDS, abstract LEF, netlist,
+Liberty at SS, TT and FF, SPEF for each corner and SDC for ``func`` and
+``shift``; for ``wsb_top`` the same, with the banks merged into the GDS
+and a SPEF of each bank copy for each corner; for ``tsdm`` its LEF,
+Liberty at SS, TT and FF, Verilog stub and model with its package, and its
+generator. The parasitics are the flow's extraction, which the manifest
+found equal to sign-off's own but for the date line.
+
+Budgets
+-------
+
+``scripts/flat_budgets.py`` split every bank pin's flat slack at the
+boundary on the same sign-off netlists and parasitics, in functional mode
+(``signoff-budgets``, with the flat timing script of ``c9c95bc``) and in
+shift mode (``signoff-budgets-shift``, with that of ``f49b7b9``). The
+specification's Budgets tables give the figures. The spine's side of the
+hop still takes more than its 500 ps (641.4 ps at SS on ingest), and the
+bank's inside slack (101.5 ps or more in every group) gives it back.
