@@ -1,12 +1,12 @@
 Bikaner-WSB integration notes
 =============================
 
-Bikaner-WSB goes into the chip as one hard macro, ``wsb_top``. It holds the spine logic, four placed copies of the hardened bank ``wsb_bank`` with ten SRAMs each, and the thermal sensor macro ``tsdm`` at its centre. Ports and behaviour are in the interface specification, and the reasons behind the figures here are in the specification. The design is not signed off yet (README). The outline, pins, power, scan and open items on this page come from the third pass's routed top after its timing ECO. The clock and port budget tables still give the second pass's flat timing (``top2-eco-budgets``), each with its run, until they are measured again.
+Bikaner-WSB goes into the chip as one hard macro, ``wsb_top``. It holds the spine logic, four placed copies of the hardened bank ``wsb_bank`` with ten SRAMs each, and the thermal sensor macro ``tsdm`` at its centre. Ports and behaviour are in the interface specification, and the reasons behind the figures here are in the specification. Release 1.0 and the sign-off verdicts of both levels are in the README. The outline, pins, power, scan and open items on this page come from the fourth pass's routed top after its timing ECO, built by ``make signoff`` from a clean checkout. The clock and port budget tables still give the second pass's flat timing (``top2-eco-budgets``), each with its run, until they are measured again.
 
 Outline
 -------
 
-The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, from the spine width, the channel between the north and south banks and the end margins, so a new bank outline changes the top's too. The outlines below are those of the specification, Floorplan, and the placements come from the floorplan of the routed top (third pass). Coordinates are in um from the top's lower left corner.
+The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, from the spine width, the channel between the north and south banks and the end margins, so a new bank outline changes the top's too. The outlines below are those of the specification, Floorplan, and the placements come from the floorplan of the routed top (fourth pass, unchanged since the third). Coordinates are in um from the top's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -78,10 +78,10 @@ VDD and VSS bumps alternate on a 40 um pitch counted from the die centre, and ea
    * - Net
      - Bumps
      - Feed points on M9
-     - Drop at SS (``wsb_top``), limit 1.5%
+     - Drop at SS (``wsb_top-release``), limit 1.5%
    * - ``VDD``
      - 26
-     - 201
+     - 200
      - 0.87%
    * - ``VSS``
      - 28
@@ -90,7 +90,7 @@ VDD and VSS bumps alternate on a 40 um pitch counted from the die centre, and ea
    * - ``VDD_TS``
      - 1, at 110.16, 235.44
      - 2, at 104.16, 235.44 and 116.16, 235.44
-     - 0.19% (estimate)
+     - 0.21% (estimate)
 
 The drop is analysed at SS (0.63 V) with each bank loaded with its own run's power and each SRAM at 1.5 mW, and a bank adds at most 0.5% of its own (specification, Budgets). The chip's package and bumps outside the block are not part of these figures.
 
@@ -163,7 +163,7 @@ The chip must meet the outside share of each port budget. Budgets count from the
      - 751.4, 826.7
      -
 
-On the third pass sign-off's own extraction reads +6.0 ps of setup at SS and +4.3 ps of hold at FF at the top (``top3-eco-timing``), and flat timing meets hold at FF (+7.1 ps, ``top3-eco-b``) but not setup at SS (open items).
+On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. A chip that times this block in shift mode must read the shift constraints with ``scan_en`` free, since OpenSTA passes no edge through a clock gate whose test enable is held at 1: with ``scan_en`` at 1, only the ungated spine registers counted, the reference came out 9.2 ps early at FF, and hold read -1.0 ps on ``mc_drn_old[110]``.
 
 Resets
 ------
@@ -235,7 +235,7 @@ There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100
      - 62
      - north
 
-A shift through all 20 chains passed on the third pass's routed top (``scripts/scan_shift.py``, ``wsb_top_p3``). ``scan_en`` (north edge, M5) reaches the spine's scan flops, the clock gates' test enables and the banks' pins through a balanced tree of 147 buffers, and in each bank through a tree of 147 more that reaches its flops 257 to 308 ps after the bank's pin at SS. Flat timing meets shift mode at both corners (``top3-eco-b``).
+A shift through all 20 chains passed on the fourth pass's routed top (``scripts/scan_shift.py``, ``wsb_top_final``). ``scan_en`` (north edge, M5) reaches the spine's scan flops, the clock gates' test enables and the banks' pins through a balanced tree of 147 buffers, and in each bank through a tree of 147 more that reaches its flops 257 to 308 ps after the bank's pin at SS. Flat timing meets shift mode at both corners (``signoff-b``).
 
 Hand-off views
 --------------
@@ -308,10 +308,10 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
      - Value
      - Rests on
    * - bank hold at FF, alone and flat
-     - 12.1 ps alone (``wsb_bank``, third pass), 7.1 ps flat (``top3-eco-b``)
+     - 9.0 ps alone (``wsb_bank``, fourth pass), 8.4 ps flat in both modes (``signoff-b``)
      - the SRAM's typical-only view
    * - sensor pin checks, flat
-     - ``sample_req`` setup 373.6 ps and hold 163.1 ps at SS, 536.8 ps and 66.3 ps at FF, outputs met (``top3-eco-b``)
+     - ``sample_req`` setup 332.6 ps and hold 191.3 ps at SS, 517.9 ps and 74.1 ps at FF, outputs met (``signoff-b``)
      - the sensor's Liberty views
    * - sensor clock insertion and output delay
      - 90 ps and 320 ps
@@ -320,13 +320,13 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
      - 8 cycles, exact spacing from 11 cycles up
      - the sensor's behavioural model
    * - ``VDD_TS`` drop
-     - 0.19% (``wsb_top``)
+     - 0.21% (``wsb_top-release``)
      - the sensor's 0.5 mW in its black-box view
 
 Open items
 ----------
 
-The open items of the project's own checks stand in ``signoff/pending``, each with its figure and cause. Both levels pass their whole sign-off runs on the third pass.
+``signoff/pending`` holds no open item. What a chip team should know:
 
 .. list-table::
    :header-rows: 1
@@ -334,17 +334,14 @@ The open items of the project's own checks stand in ``signoff/pending``, each wi
    * - Item
      - Figure
      - Run
-   * - flat timing, functional setup at SS
-     - -119.5 ps on 55 bank inputs, each a spine wire with no repeater (up to 840 ps of slew at the bank pin) into a hold cell ahead of the bank's input buffer
-     - ``top3-eco-b``
-   * - spine-to-bank hop skew
-     - 58.6 ps against 40 ps, the spine's registers spread over 74 ps behind the spine clock gates
-     - ``top3-eco-b``
-   * - ``make signoff`` from a clean checkout
-     - run whole on the first pass only
-     - first pass
    * - spine-to-bank budget split
-     - the spine's side takes up to 612.5 ps of its 500 ps at SS, and only flat timing closes the hop
-     - ``top2-eco-budgets``
+     - the spine's side takes up to 641.4 ps of its 500 ps at SS, and only flat timing closes the hop
+     - ``signoff-budgets``
+   * - spine-to-bank hop skew
+     - 37.2 ps of 40 at SS, on bank 1, whose branch came out 9.1 ps after the spine's hop registers once extracted
+     - ``signoff-b``
+   * - top timing model, setup through a bank
+     - pessimistic by up to 40.3 ps at SS and 27.0 ps at FF on the ``scan_in`` ports, since the bank's views take setup at 150 ps of input slew
+     - ``make handoff``
 
-The bank's timing model gives each input a scalar setup taken with a sharp edge, and its input pins carry no transition limit. A chip that drives the bank directly must keep the slew at its pins small, or time the bank flat.
+Each input of the bank's timing model carries a ``max_transition`` of 150 ps, since the bank is timed for setup at that slew and its model gives each input a single setup figure taken there. A chip that drives the bank directly must keep the slew at its pins within that limit, or time the bank flat.

@@ -4,38 +4,38 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 
 ![Routed top: four banks beside the spine, the sensor at the centre](runs/top_routed.png)
 
-**The design is not signed off.** On the third pass both levels give SIGNOFF PASS in whole runs of `signoff`: the bank in its run `wsb_bank` (28 checks passed) and the top in its run `wsb_top` (30 checks passed), the top on its timing ECO's database. Flat timing across both levels, which `signoff` does not judge, still fails in functional mode at SS: 55 bank inputs miss setup by up to 119.5 ps, and the worst spine-to-bank hop has 58.6 ps of clock skew against 40 ps. `make signoff` has not yet run from a clean checkout on this pass. The table gives each target with its measured figure and the run that made it. Run names are output folders under `build/signoff` (sign-off), `build/flat` (flat timing) and `build/idle` (idle power), all run on this machine; `runs/third_pass.rst` records them, and both whole runs wrote their figures to `runs/signoff.csv`.
+**Both levels are signed off: release 1.0 is `a823a1b`.** On it, the release runs (`make release`, `signoff run --release`, with the lock compared and every figure within 2% of the committed record) gave SIGNOFF PASS at `wsb_bank` (29 passed) and at `wsb_top` (31 passed). They judged the layouts that `make signoff` built from a clean checkout (a fresh clone of `a396a4a` with an empty build folder under `/var/cache`); the steps after the top's layout ran in the same checkout at `c9c95bc`, which fixed only the step script's sign-off options, and `a823a1b` adds the figures that those runs recorded. The top's record came from a run of the checks that write the recorded figures, and its whole run is the release run. Every own check passes on those layouts: flat timing in both modes at both corners with 37.2 ps of hop skew (run `signoff-b`, after `ebaaa0f` fixed the flat timing script, whose first run in `make signoff` read a 1.0 ps shift-hold miss that the script itself caused), idle power, SLVT share, scan shift at both levels, the four-state check, both floorplan checks, and the hand-off views with the top model check (`make handoff` on `f49b7b9`, after its tolerance took in the bank's 150 ps input slew). `runs/fourth_pass.rst` records each run, its cause and its figures. Run names are output folders under `build/signoff` (sign-off) and `build/flat` (flat timing) of that checkout, all on this machine.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 888.8 ps (1.125 GHz) at SS, hold at FF | setup +43.4 ps at SS, hold +12.1 ps at FF, extracted | `wsb_bank` |
-| Core clock, top, on the bank's timing model | 888.8 ps at SS, hold at FF | setup +6.0 ps at SS, hold +4.3 ps at FF, in sign-off's own extraction | `wsb_top` |
-| Flat timing, both levels, with each level's SPEF, functional mode | setup and hold met at SS and FF | setup -119.5 ps at SS on 55 bank inputs (open); hold +7.1 ps at FF | `top3-eco-b` |
-| Flat timing, shift mode | setup and hold met at SS and FF | setup +221.7 ps at SS, hold +8.8 ps at FF | `top3-eco-b` |
-| Sensor pin checks, flat | met at SS and FF | `sample_req` setup +373.6 ps and hold +163.1 ps at SS, setup +536.8 ps and hold +66.3 ps at FF; outputs met | `top3-eco-b` |
-| Spine-to-bank hop skew (R10) | at most 40 ps at SS | 58.6 ps on the worst of 5,200 register pairs (open) | `top3-eco-b` |
+| Core clock, bank | 888.8 ps (1.125 GHz) at SS, hold at FF | setup +35.0 ps at SS, hold +9.0 ps at FF, extracted | `wsb_bank-release` |
+| Core clock, top, on the bank's timing model | 888.8 ps at SS, hold at FF | setup +4.6 ps at SS, hold +8.2 ps at FF, in sign-off's own extraction | `wsb_top-release` |
+| Flat timing, both levels, with each level's SPEF, functional mode | setup and hold met at SS and FF | setup +4.4 ps at SS (at `u_bank1`), hold +8.4 ps at FF | `signoff-b` |
+| Flat timing, shift mode | setup and hold met at SS and FF | setup +222.3 ps at SS, hold +8.4 ps at FF | `signoff-b` |
+| Sensor pin checks, flat | met at SS and FF | `sample_req` setup +332.6 ps and hold +191.3 ps at SS, setup +517.9 ps and hold +74.1 ps at FF; outputs met | `signoff-b` |
+| Spine-to-bank hop skew (R10) | at most 40 ps at SS | 37.2 ps on the worst of 5,200 register pairs | `signoff-b` |
 | Ingest throughput | at least 36.0 GB/s | 36.004 GB/s | bench `+test=workload` |
 | Drain throughput | at least 36.0 GB/s | 36.004 GB/s | bench `+test=workload` |
 | Drain latency, uncontended | at most 10 cycles | 9 cycles (8 without a phase wait) | bench `+test=latency` |
-| Bank utilization | 54% | 54.0% routed (53.1% placed) | `wsb_bank`, bank floorplan check |
-| Outline | bank at most 17,600 um2, top at most 105,800 um2 | bank 79.218 x 220.32 um (17,453 um2), top 222.48 x 470.88 um (104,760 um2) | `wsb_bank`, `wsb_top` |
-| Channels between partitions | at most 12 um | 8.74 um north to south | top floorplan check |
-| Cells | about 23,000 a bank and 14,000 in the spine | bank 14,023 synthesized and 16,145 routed; spine 15,416 synthesized and 21,460 routed; 86,040 in all as routed | `wsb_bank`, `wsb_top` |
-| SLVT share | at most 28% | 0.0% of 86,040 cells | `scripts/slvt_share.py` on the routed netlists |
-| Static IR drop, bank | at most 0.5% per rail | 0.28% | `wsb_bank` |
-| Static IR drop, top | at most 1.5% per rail, `VDD_TS` included | VDD 0.87%, VSS 0.94%, `VDD_TS` 0.21% | `wsb_top` |
-| Idle standard-cell power | at most 15% of full load at SS | 6.7% (3.41 of 51.20 mW) | `top3-eco` (idle power) |
-| DRC and LVS, bank | clean | clean (stock markers only, as a stock block has) | `wsb_bank` |
-| DRC and LVS, top | clean | clean; DRC on 221 of 1,104 windows, every marker in the 15 rules that stock blocks break too; LVS traced the metal to the cells' pins, the sensor a black box taken as its LEF pins | `wsb_top` |
-| Mutants and coverage | 85% general and 70% control mutants, 90% lines and branches | top: 90% (27 of 30) and 100% (20 of 20), 100% of lines and branches; bank: 87% and 100%, 100% of lines and branches | `wsb_top`, `wsb_bank` |
+| Bank utilization | 54% | 53.9% routed | `make bank-check` on the routed bank |
+| Outline | bank at most 17,600 um2, top at most 105,800 um2 | bank 79.218 x 220.32 um (17,453 um2), top 222.48 x 470.88 um (104,760 um2) | `wsb_bank-release`, `wsb_top-release` |
+| Channels between partitions | at most 12 um | 8.74 um north to south | `make top-check` on the routed top |
+| Cells | about 23,000 a bank and 14,000 in the spine | bank 14,023 synthesized and 16,142 routed; spine 15,416 synthesized and 24,394 routed; 88,962 in all as routed | `wsb_bank-release`, `wsb_top-release`, `scripts/slvt_share.py` |
+| SLVT share | at most 28% | 0.0% of 88,962 cells | `scripts/slvt_share.py` on the routed netlists |
+| Static IR drop, bank | at most 0.5% per rail | VDD 0.28%, VSS 0.27% | `wsb_bank-release` |
+| Static IR drop, top | at most 1.5% per rail, `VDD_TS` included | VDD 0.87%, VSS 0.87%, `VDD_TS` 0.21% | `wsb_top-release` |
+| Idle standard-cell power | at most 15% of full load at SS | 7.0% (3.70 of 53.12 mW) | `scripts/idle_power/idle_power.py` in `make signoff` |
+| DRC and LVS, bank | clean | clean (stock markers only, as a stock block has) | `wsb_bank-release` |
+| DRC and LVS, top | clean | clean; DRC on 221 of 1,104 windows, every marker in the 15 rules that stock blocks break too; LVS traced the metal to the cells' pins (0 of 26,136 nets open, 0 shorts), the sensor a black box taken as its LEF pins | `wsb_top-release` |
+| Mutants and coverage | 85% general and 70% control mutants, 90% lines and branches | top: 90% (27 of 30) and 100% (20 of 20), 100% of 761 lines and 308 branches; bank: 87% (26 of 30) and 100% (20 of 20), 100% of lines and branches | `wsb_top-release`, `wsb_bank-release` |
 
-Open items stand in `signoff/pending`, each with its figure and cause. Known weaknesses:
+Open items stand in `signoff/pending`; it holds no row. Known weaknesses:
 
-- The flat miss at SS comes from the hop into a bank. The spine drives about 250 um of wire to a bank pin with no repeater, so the pin sees up to 840 ps of slew, and hold repair in the bank put an HB4xp67 delay cell ahead of the bank's input buffer, whose delay grows steeply with its input slew. The bank's timing model gives each input a scalar setup taken with a sharp edge, and its pins carry no transition limit, so neither the top's repair nor its sign-off sees the miss. The bank's flow now moves those hold cells behind the input buffer, judged at the clock tree stage only, so the layouts above predate it. The bank's input pins still need a transition limit, so that the spine repeats its long wires to them.
-- The hop skew grew with the five spine clock gates: the spine's registers spread over 74 ps at SS, against 40 ps before. The tree builder took the gates as macro sinks and moved each near its registers, rather than leaving it at the root, and it balances the gated trees only coarsely.
+- The bank's port budgets give the spine 500 ps of each hop, and the spine's side takes up to 641.4 ps at SS on ingest (run `signoff-budgets`). The bank gives that back (at least 101.5 ps of inside slack in every group), so the hop closes only flat (specification, Budgets), and a change to either level must be timed flat again.
+- The hop skew has 2.8 ps to spare. Once extracted, bank 1's branch came out 9.1 ps after the spine's hop mean, which the tree stage had put within 1.2 ps, and the worst pair is on bank 1. The ECO balances at the root, which moves all four banks together.
+- The top's timing model is pessimistic on setup through a bank (the scan inputs) by up to 40.3 ps at SS, because the bank's views take every input's setup at the 150 ps of slew that they allow; the model check allows that (`scripts/check_top_model.py`).
 - Two mutants survive at the top, both of which change only power: the bank gates' `gate_force` stuck at 1 and the ingest skid gate's test enable inverted. Every bench run checks the gating rule with assertions in the gate modules, but sign-off's mutant runs leave assertions out. A third survivor, `old_load` of the drain issue stuck at 1, is proved invisible to every bank and to the return mux (`model/formal/old_load.sh`, in the landing tests).
-- The bank's port budgets give the spine 500 ps of each hop, and the spine's side takes up to 612.5 ps at SS. The hop is closed only flat (specification, Budgets).
-- The build folder of this pass was built stage by stage while some flow scripts changed, so its stamps do not match the committed inputs everywhere, and `make` there would rebuild the top from its clock tree. The figures above are those of the databases as built.
+- The top's layout takes about two hours here: detailed routing 57 minutes and the timing ECO's reroute of 7,506 nets 49 minutes. `make signoff` from nothing took about three and a half hours on this pass, with its steps side by side.
 
 ## Building and testing
 
@@ -44,7 +44,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 | Command | What it does |
 |---|---|
 | `make test` | The landing checks that CI runs (`.ci/run`, about 13 minutes): sensor views, four-state reset check, the top model check on its cases, the `old_load` proof, sign-off of lock, design, bench, mutants and coverage at the top and of lock, design and bench at the bank, the bank flow through global placement with its early sign-off, floorplan and scan-shift checks, and the top's synthesis with its early sign-off |
-| `make signoff` | Both levels to GDS (the top's timing ECO included), sign-off of each, then the project's own checks: flat timing, idle power, SLVT share, scan shift, four-state check, floorplan checks, and the hand-off views with the top model check. On the first pass's commit it took about five and a half hours on 8 threads from a clean checkout |
+| `make signoff` | Both levels to GDS (the top's timing ECO included), sign-off of each with `--record` (its figures into `runs/signoff.csv`), then the project's own checks: flat timing, idle power, SLVT share, scan shift, four-state check, floorplan checks, and the hand-off views with the top model check. Steps that do not depend on each other run side by side (`scripts/sign_off.py`); the logs are in `build/sign_off` |
+| `make release` | The release runs of both levels (`signoff run --release`) on the layouts that `make signoff` built, once its record is committed: a release compares each figure with that record, so it cannot write it |
 | `make handoff` | The hand-off views for chip integration in `build/handoff`, with a manifest and a check of the top's timing model against flat timing at its ports (`doc/integration.rst`) |
 | `make bank-final`, `make bank-views` | The routed bank, its GDS and its views (abstract LEF, Liberty at SS, TT and FF, each written in a session of its own) |
 | `make top-final`, `make top-eco` | The routed top and its GDS, then the timing ECO on it with its own final database, netlist, SPEF and GDS |
