@@ -206,16 +206,19 @@ def group_of(port):
     return next((prefix for prefix in GROUPS if port.startswith(prefix)), "other")
 
 
+def through_bank(port):
+    return any(port.startswith(prefix) for prefix in THROUGH_BANK)
+
+
 def allowed(corner, port):
-    return TOLERANCE_PS[corner]["bank" if any(port.startswith(prefix) for prefix in THROUGH_BANK) else "spine"]
+    return TOLERANCE_PS[corner]["bank" if through_bank(port) else "spine"]
 
 
 def within(corner, key, difference):
     """Whether a difference (model less flat) is allowed for the arc."""
     if abs(difference) <= allowed(corner, key[1]):
         return True
-    through_bank = any(key[1].startswith(prefix) for prefix in THROUGH_BANK)
-    return through_bank and key[0] == "setup" and 0 < difference <= SETUP_PESSIMISM_PS[corner]
+    return through_bank(key[1]) and key[0] == "setup" and 0 < difference <= SETUP_PESSIMISM_PS[corner]
 
 
 def compare(corner, model_path, flat_path):

@@ -19,6 +19,12 @@ TOP = "build/wsb_top/results/asap7/wsb_top/eco"
 BANK_SIGNOFF = "build/signoff/wsb_bank"
 TOP_SIGNOFF = "build/signoff/wsb_top"
 
+
+def sign_off(level, out, threads, option):
+    """A whole signoff run of one level, with --record or --release."""
+    return ["signoff", "run", f"signoff/{level}.toml", "--out", out, "-j", str(threads), option]
+
+
 # Each group's steps run side by side, and a group starts once the one
 # before it has ended. The bank's sign-off runs beside the top's layout,
 # which takes 8 threads.
@@ -28,14 +34,14 @@ GROUPS = [
 
     # Top layout beside the bank's sign-off and own checks
     [("top to GDS", ["make", "top-eco"]),
-     ("bank sign-off", ["signoff", "run", "signoff/wsb_bank.toml", "--out", BANK_SIGNOFF, "-j", "6", "--record"]),
+     ("bank sign-off", sign_off("wsb_bank", BANK_SIGNOFF, 6, "--record")),
      ("bank scan shift", ["python3", "scripts/scan_shift.py", "--odb", f"{BANK}/6_final.odb", "--top", "wsb_bank",
                           "--chains", "4", "--work", "build/scan_shift/wsb_bank_final"]),
      ("bank floorplan", ["make", "BANK_STAGE=final", "bank-check"]),
      ("four-state reset check", ["bash", "tests/xcheck/run.sh"])],
 
     # Top sign-off, whose levels check reads the bank's run
-    [("top sign-off", ["signoff", "run", "signoff/wsb_top.toml", "--out", TOP_SIGNOFF, "-j", "8", "--record"]),
+    [("top sign-off", sign_off("wsb_top", TOP_SIGNOFF, 8, "--record")),
      ("top scan shift", ["python3", "scripts/scan_shift.py", "--odb", f"{TOP}/6_final.odb", "--odb", f"{BANK}/6_final.odb",
                          "--top", "wsb_top", "--chains", "20", "--chain-clock", "19=reg_clk",
                          "--work", "build/scan_shift/wsb_top_final"]),
@@ -55,10 +61,8 @@ GROUPS = [
 # Release runs, side by side, once the record of the runs above is committed.
 # The top's levels check reads the bank's run in BANK_SIGNOFF.
 RELEASE = [
-    [("bank release", ["signoff", "run", "signoff/wsb_bank.toml", "--out", f"{BANK_SIGNOFF}-release", "-j", "6",
-                       "--release"]),
-     ("top release", ["signoff", "run", "signoff/wsb_top.toml", "--out", f"{TOP_SIGNOFF}-release", "-j", "8",
-                      "--release"])],
+    [("bank release", sign_off("wsb_bank", f"{BANK_SIGNOFF}-release", 6, "--release")),
+     ("top release", sign_off("wsb_top", f"{TOP_SIGNOFF}-release", 8, "--release"))],
 ]
 
 
