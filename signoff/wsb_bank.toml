@@ -26,6 +26,16 @@ name = "fakeram7_256x32"
 name = "tsdm"
 model = ["views/tsdm/tsdm_model.v"]
 
+# Scan chains in shift: half the shift period at the top's ports, plus wire.
+# The first entry that matches a port binds, so this one stands ahead of "*".
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.50]
+output_ns = [0.0, 5.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # Every port, both modes: the spine-to-bank hop
 [[timing.port]]
 name = ["*"]
@@ -34,13 +44,6 @@ input_ns = [0.0, 0.50]
 output_ns = [0.0, 0.50]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
-
-# Scan chains in shift: half the shift period at the top's ports, plus wire
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 5.50]
-output_ns = [0.0, 5.50]
 
 [[inserted]]
 hold = { scan_en = 0 }
