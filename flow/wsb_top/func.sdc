@@ -20,6 +20,28 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# Hop budget of the bank outputs, flow only
+# The bank promises only that an output does not change before its mean
+# clock edge, and its own clock-to-output, which the timing model adds, is
+# the inside share. The capture registers get 30 ps more hold uncertainty,
+# the most that the bank's outputs take after that edge at FF (35.9 ps on
+# tag_* less the 8 ps of uncertainty that the bank covers), so that the
+# repair closes hold on the spine's side alone. Sign-off times the real bank.
+if {![info exists ::env(SIGNOFF_MODE)] && [get_cells -quiet u_bank0] ne ""} {
+  set bank_outputs [get_pins -quiet {u_bank*/rsp_* u_bank*/drn_bad u_bank*/tag_* u_bank*/cmp_drop u_bank*/stg_* u_bank*/ack_ok u_bank*/ack_err}]
+  set capture_cells {}
+  foreach end [all_fanout -from $bank_outputs -endpoints_only -flat] {
+    dict set capture_cells [get_full_name [get_cells -of_objects $end]] 1
+  }
+  set capture_clocks {}
+  foreach clock_pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $clock_pin]]]} {
+      lappend capture_clocks $clock_pin
+    }
+  }
+  set_clock_uncertainty -hold 38 $capture_clocks
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

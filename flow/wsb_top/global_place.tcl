@@ -1,6 +1,11 @@
 # wsb_top after global placement: scan stitching, then the port buffers of
 # the late handshake inputs
 
+# Hop registers beside their bank pins, ahead of the chains, which are
+# stitched by location
+source $::env(WSB_ROOT)/flow/lib/hop_place.tcl
+hop_place
+
 source $::env(WSB_ROOT)/flow/wsb_top/scan.tcl
 
 # The placer pulls these buffers towards their loads, leaving a long wire on

@@ -3,7 +3,8 @@
 TOP_CONFIG := $(ROOT)/flow/wsb_top/config.mk
 TOP_WORK ?= $(ROOT)/build/wsb_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/wsb_top/base
-TOP_LIB := $(ROOT)/flow/lib/scan.tcl $(ROOT)/flow/lib/top_scan.tcl $(ROOT)/flow/lib/scan_enable.tcl
+TOP_LIB := $(ROOT)/flow/lib/scan.tcl $(ROOT)/flow/lib/top_scan.tcl $(ROOT)/flow/lib/scan_enable.tcl \
+  $(ROOT)/flow/lib/hop_place.tcl
 TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 
 # Bank abstract, as bank-views writes it. The config reads the same variable,
@@ -96,6 +97,21 @@ top_db_eco = $(TOP_WORK)/results/asap7/wsb_top/eco/6_final.odb
 top-check: top-$(TOP_STAGE)
 	$(OPENROAD) -python -exit -no_splash scripts/check_top_floorplan.py \
 	  $(top_db_$(TOP_STAGE)) flow/wsb_top/config.mk signoff/wsb_top.toml
+
+# Spine-to-bank hops on a database that top-hops judges: grt (estimated
+# wires), final or eco (extracted), into reports/hops_STAGE
+HOP_STAGE ?= eco
+hop_db_grt = $(TOP_RESULTS)/5_1_grt.odb
+hop_db_final = $(top_db_final)
+hop_db_eco = $(top_db_eco)
+hop_spef_final = $(TOP_RESULTS)/6_final.spef
+hop_spef_eco = $(TOP_ECO)/6_final.spef
+
+.PHONY: top-hops
+top-hops:
+	HOP_DB=$(hop_db_$(HOP_STAGE)) HOP_SPEF=$(hop_spef_$(HOP_STAGE)) HOP_OUT=$(TOP_WORK)/reports/hops_$(HOP_STAGE) \
+	  $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) TOP_TREE=1 run RUN_SCRIPT=$(ROOT)/scripts/hop_diagnosis.tcl \
+	  RUN_LOG_NAME_STEM=hops_$(HOP_STAGE) | grep '^hop:'
 
 top-report: top-place
 	REPORT_DB=$(TOP_PLACED) REPORT_SDC=$(ROOT)/flow/wsb_top/func.sdc REPORT_DIR=$(TOP_WORK)/reports/placed \
