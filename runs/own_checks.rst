@@ -38,6 +38,14 @@ them after the two sign-off runs (``scripts/sign_off.py``).
    * - Four-state reset check
      - ``tests/xcheck/run.sh``
      - ``tests/faults/xcheck_unreset_online.patch``, a sign-off ``[[fault]]``
+   * - Every port of ``wsb_top`` cycle by cycle against release 1.0
+     - ``tests/lockstep/run.py``
+     - ``tests/faults/lockstep_bank3_old_bits_swapped.patch`` gives bank 3
+       bits 0 and 1 of ``mc_drn_old`` swapped. Each of the three seeds
+       printed a ``MISMATCH`` on ``mc_rsp_data`` (seed 1 at cycle 73) and
+       the script exited 1 with ``lockstep: FAIL, 0 of 3 seeds``. A commit
+       that does not exist and a seed past its time limit also exited 1.
+       The landing tests run the check.
    * - Floorplan, utilization, channels, pins, chains, layers
      - ``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py``
      - kept from the first pass

@@ -8,6 +8,7 @@ import time
 STEPS = [
     ("sensor views", ["python3", "tests/check_tsdm_views.py"]),
     ("four-state reset check", ["bash", "tests/xcheck/run.sh"]),
+    ("lockstep against release 1.0", ["python3", "tests/lockstep/run.py"]),
     ("top model check on its cases", ["bash", "tests/cases/top_model/run.sh"]),
     ("old_load proof", ["bash", "model/formal/old_load.sh", "1"]),
     ("top sources and bench", ["signoff", "run", "signoff/wsb_top.toml", "--only", "lock,design,bench,mutants,coverage",

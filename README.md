@@ -43,7 +43,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make test` | The landing checks that CI runs (`.ci/run`, about 13 minutes): sensor views, four-state reset check, the top model check on its cases, the `old_load` proof, sign-off of lock, design, bench, mutants and coverage at the top and of lock, design and bench at the bank, the bank flow through global placement with its early sign-off, floorplan and scan-shift checks, and the top's synthesis with its early sign-off |
+| `make test` | The landing checks that CI runs (`.ci/run`, about 15 minutes): sensor views, four-state reset check, lockstep of the top's ports against release 1.0 (`tests/lockstep`), the top model check on its cases, the `old_load` proof, sign-off of lock, design, bench, mutants and coverage at the top and of lock, design and bench at the bank, the bank flow through global placement with its early sign-off, floorplan and scan-shift checks, and the top's synthesis with its early sign-off |
 | `make signoff` | Both levels to GDS (the top's timing ECO included), sign-off of each with `--record` (its figures into `runs/signoff.csv`), then the project's own checks: flat timing, idle power, SLVT share, scan shift, four-state check, floorplan checks, and the hand-off views with the top model check. Steps that do not depend on each other run side by side (`scripts/sign_off.py`); the logs are in `build/sign_off` |
 | `make release` | The release runs of both levels (`signoff run --release`) on the layouts that `make signoff` built, once its record is committed: a release compares each figure with that record, so it cannot write it |
 | `make handoff` | The hand-off views for chip integration in `build/handoff`, with a manifest and a check of the top's timing model against flat timing at its ports (`doc/integration.rst`) |
