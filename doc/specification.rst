@@ -24,11 +24,11 @@ Clocks and modes
 
 The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and every clock gate is open.
 
-The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree balances the registers at the two ends of every spine-to-bank hop, so that they are within 40 ps of each other at SS. Only those registers count: the spine's 979 registers that start a path to a bank input or end one from a bank output, and the bank's 947 port registers, whose mean insertion the bank's views summary gives apart from that of all its registers (182.6 against 186.8 ps at SS on the fourth pass's bank). The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
+The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree balances the registers at the two ends of every spine-to-bank hop, so that they are within 40 ps of each other at SS. Only those registers count: the spine's registers that start a path to a bank input or end one from a bank output (979 on the fourth pass, before the pair registers of Spine), and the bank's 947 port registers, whose mean insertion the bank's views summary gives apart from that of all its registers (182.6 against 186.8 ps at SS on the fourth pass's bank). The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
 
 The spine enables a bank's gate from its own view of the traffic to that bank, one cycle ahead of the first edge that the bank needs, and keeps it on for 8 cycles after the last event reaches the bank, which covers the bank's deepest pipeline (coded beat 1 leaves 4 cycles after drain beat 0) and the edge that clears each output pulse. Test enable of every gate is ``scan_en``.
 
-Five more gates stop the spine's wide data registers between transfers: the ingest skid and steering register (612 registers), the drain skid and issue register (534), the entry and data of the return and response output stages (596), and the staged notice and done queue stores (420 and 405). A gated clock gives an edge at the end of every cycle in which its enable is high and none at the end of a cycle in which it is low. The ingest and drain enables are the input register's valid or the skid valid, and a queue store's is its push (``notice_valid`` or ``done_valid`` of the return mux), so these gates run at exactly the edges where the old load enables were set. The response enable is high in every cycle in which a bank's ``rsp_valid`` is high or was high in one of the two cycles before, so that both stages load the zero fields after the last coded beat, and in every cycle that follows a cycle of spine reset. It is registered a cycle ahead from a valid bit that runs beside the drain issue's entry delay line (a beat in the drain issue register in cycle n comes back as ``rsp_valid`` in cycle n + 4), because the banks' outputs reach the spine centre too late for a gate that sees the clock well before the registers behind it. The other enables are a register output or an OR of two. The valid, last, error and reset registers stay on the free-running clock, and so do the ingest and drain input registers, which load whenever the port is ready and therefore in every cycle of an idle link that is online. Test enable is ``scan_en``, as for the bank gates.
+Five more gates stop the spine's wide data registers between transfers: the ingest skid and both copies of the steering register (917 registers), the drain skid and both copies of the issue register (799), the entry and data of the pair return registers and the response output stage (894), and the staged notice and done queue stores (420 and 405). A gated clock gives an edge at the end of every cycle in which its enable is high and none at the end of a cycle in which it is low. The ingest and drain enables are the input register's valid or the skid valid, and a queue store's is its push (``notice_valid`` or ``done_valid`` of the return mux), so these gates run at exactly the edges where the old load enables were set. The response enable is high in every cycle in which a bank's ``rsp_valid`` is high or was high in one of the two cycles before, so that both stages load the zero fields after the last coded beat, and in every cycle that follows a cycle of spine reset. It is registered a cycle ahead from a valid bit that runs beside the drain issue's entry delay line (a beat in the drain issue register in cycle n comes back as ``rsp_valid`` in cycle n + 4), because the banks' outputs reach the spine centre too late for a gate that sees the clock well before the registers behind it. The other enables are a register output or an OR of two. The valid, last, error and reset registers stay on the free-running clock, and so do the ingest and drain input registers, which load whenever the port is ready and therefore in every cycle of an idle link that is online. Test enable is ``scan_en``, as for the bank gates.
 
 The flow places the five gates beside the sensor before the clock tree is built and leaves them on the clock net. The tree builder takes them as macro sinks, builds a tree below each gated clock and moves each gate near its registers, so on the third pass's routed top they take the clock 378 to 436 ps after the pin at SS. Below each gate the tree stops when the gate is closed, and only the few buffers above it run. On the third pass the gated groups' mean arrivals came out 466 to 495 ps at SS against 494 ps for the free spine registers, and the hop registers' leaves spread over 67 ps, so flat timing read 58.6 ps of hop skew. Since the fourth pass the flow evens the leaves out once the tree is built (``flow/lib/top_clock.tcl``). A leaf buffer whose hop registers arrive early gets BUFx2 cells ahead of its input, about 17 ps each at SS, until their mean is within about half a step of the latest leaf's less 5 ps. Each bank's branch then gets BUFx4 cells ahead of its middle buffer, and that buffer the size that brings the bank's port registers nearest the spine's hop registers. On a trial at the tree stage this took the leaves' means from 450 to 517 ps to 504 to 521 ps with 488 BUFx2, and put every bank within 3 ps of the spine.
 
@@ -50,7 +50,7 @@ Every path between a port and a bank SRAM is a fixed sequence of registers, so t
      - spine, at the south pins
    * - 2
      - drain issue (one more on a phase wait)
-     - spine centre
+     - spine, a copy beside each bank pair
    * - 3
      - bank input
      - bank, at its pins
@@ -65,12 +65,12 @@ Every path between a port and a bank SRAM is a fixed sequence of registers, so t
      - bank, at its pins
    * - 7
      - return mux
-     - spine centre
+     - spine, a register beside each bank pair
    * - 8
      - response output
      - spine, at the south pins
 
-A drain whose beat 0 is taken in cycle 0 gives coded beat 0 at ``mc_rsp`` in cycle 8, or in cycle 9 when beat 0 reaches the issue stage on the wrong phase and waits one cycle in the skid register. The bound is 10 cycles. Ingest has the same shape from the north pins: input register, steering register at the centre (with its own phase skid), bank input, SRAM write. Completions, done handshakes and acknowledges take the same two spine registers to a bank. The spine-to-bank hop is one cycle of about 250 um of repeated wire.
+A drain whose beat 0 is taken in cycle 0 gives coded beat 0 at ``mc_rsp`` in cycle 8, or in cycle 9 when beat 0 reaches the issue stage on the wrong phase and waits one cycle in the skid register. The bound is 10 cycles. Ingest has the same shape from the north pins: input register, steering register (with its own phase skid), bank input, SRAM write. Completions, done handshakes and acknowledges take the same two spine registers to a bank. The spine-to-bank hop is one cycle of about 250 um of repeated wire.
 
 SRAM slots
 ~~~~~~~~~~
@@ -274,7 +274,7 @@ The sensor controller requests a sample every ``SAMPLE_INTERVAL`` cycles, exactl
 Spine
 -----
 
-The spine holds the port registers, the steering and issue registers at its centre, the queues and the register block. Every path to a bank is the two-register shape of the drain path.
+The spine holds the port registers, the bank-facing and return registers, the queues and the register block. Every path to a bank is the two-register shape of the drain path.
 
 .. list-table:: Spine paths, edges counted from the port handshake
    :header-rows: 1
@@ -283,27 +283,65 @@ The spine holds the port registers, the steering and issue registers at its cent
      - Registers
      - Port to port
    * - ingest
-     - north input (1), steering at the centre (2, or 3 after a skid wait), bank input (3)
+     - north input (1), steering (2, or 3 after a skid wait), bank input (3)
      - beat 0 to ``mc_stg_valid`` in 8 cycles, 9 after a skid wait
    * - staged notice
-     - bank ``stg`` output, centre return register (7), head of the notice queue, which drives ``mc_stg_*`` (8)
+     - bank ``stg`` output, pair return register (7), head of the notice queue, which drives ``mc_stg_*`` (8)
      -
    * - drain
-     - south input (1), issue (2, or 3 after a skid wait), bank (3 to 6), return mux (7), ``mc_rsp`` (8)
+     - south input (1), issue (2, or 3 after a skid wait), bank (3 to 6), pair return register (7), ``mc_rsp`` (8)
      - 8 cycles, 9 after a skid wait
    * - completion
-     - south input (1), queue head (2), issue at the centre (3), bank (4), tag result (6), return register (7), head of the done queue, which drives ``lnk_done_*`` (8)
+     - south input (1), queue head (2), issue (3), bank (4), tag result (6), pair return register (7), head of the done queue, which drives ``lnk_done_*`` (8)
      - 8 cycles
    * - done taken
-     - north register (1), centre register (2), bank (3)
+     - north register (1), bank-facing register (2), bank (3)
      -
    * - acknowledge
-     - north register (1), centre register (2), bank (3), ``ack_ok`` (4), return register (5), ``lnk_crd_valid`` (6)
+     - north register (1), bank-facing register (2), bank (3), ``ack_ok`` (4), return register (5), ``lnk_crd_valid`` (6)
      - 6 cycles
 
 The done-taken and acknowledge paths are equally long, so a done event reaches its bank at least one cycle before an acknowledge sent after the done handshake.
 
 The buffer's own part of a line's residence is therefore about 8 cycles from beat 0 to the staged notice, 8 from completion to done response, and 6 from acknowledge to credit, 22 cycles in all. At 256 entries a bank a line may hold its entry for 2,048 cycles (1.82 us) at full rate, so the partners have 2,026 cycles (1.80 us) for their own part.
+
+The pins of banks 0 and 1 sit at the same heights, and so do those of banks 2 and 3, but the two pairs are about 230 um apart, so no one register can sit close to the pins of all four banks. Every bank-facing field that goes to more than one bank is therefore held twice at the same stage, in a south copy that drives banks 0 and 1 and a north copy that drives banks 2 and 3, and the flow places each copy beside its pair's pins. The two copies load the same value and are kept apart in synthesis. The valids (``ing_valid``, ``drn_valid``, ``cmp_valid``, ``dne_valid`` and ``ack_valid``) already have a bit for each bank and are not copied. The drain issue's entry delay line reads the south copy, because the response leaves at the south pins.
+
+Bank outputs come back the same way. Every return register that collects from more than one bank is split into a south register for banks 0 and 1 and a north register for banks 2 and 3. Each is the AND-OR of its two banks' outputs qualified by their valids, and every consumer takes the OR of the two. Only one bank drives a coded beat, a tag result or a staged notice in any cycle, so the OR is exactly the value that a single register would hold. For example, a tag result from bank 3 loads the north register with its odd-bank bit set, and the done queue sees entry bits 9 and 8 as 1 and 1 (bit 9 is the north register's valid). The response entry comes from the drain issue but is split as well, because it is zeroed by the banks' ``rsp_valid``. The response output at the south pins loads the OR of the two coded beat registers. ``returned_ack_ok`` has a bit for each bank and stays one register.
+
+.. list-table:: Registers held once for each bank pair
+   :header-rows: 1
+
+   * - Register
+     - Fields
+     - Flops in each copy
+   * - ingest steering
+     - ``ing_last``, ``ing_data``, ``ing_mask``, ``ing_tag``
+     - 305
+   * - drain issue
+     - ``drn_last``, ``drn_index``, ``drn_old``
+     - 267 south, with the entry's bank bits for the delay line, and 265 north
+   * - completion issue
+     - ``cmp_index``
+     - 8
+   * - done taken
+     - ``dne_index``
+     - 8
+   * - acknowledge
+     - ``ack_index``
+     - 8
+   * - coded beat return
+     - valid, last, error, entry and data
+     - 301
+   * - staged notice return
+     - valid, odd bank, index, tag, full and error
+     - 28
+   * - tag result return
+     - valid, odd bank, index, tag and error
+     - 27
+   * - drain error, completion drop and acknowledge error returns
+     - one bit each
+     - 3
 
 .. list-table:: Queues
    :header-rows: 1
@@ -687,4 +725,6 @@ RTL freeze
 The RTL is frozen from the first full pass on, with the done queue's count at the spine centre as its last change. At the freeze, coverage over all twelve bench runs was 100% of lines and 99.7% of branches (sign-off's coverage check, 665 lines and 290 of 291 branches). The branch not reached was the one that keeps a beat 0's tag when the link leaves the cycle after beat 0 empty (``wsb_ingest_steer``), since no bench run paused the link between the two beats of a line. The ``masks`` run now puts random bubbles on every valid and random stalls on every ready, and reaches it. A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with it.
 
 The spine's wide data registers were put behind five clock gates (see Clocks and modes). The reason is the idle power report on the second pass's routed top, which read 15.9% of full load at SS (8.48 of 53.47 mW, 8.23 mW of it in the spine) against the 15% limit, because the spine's 3,841 registers were all clocked while the link was idle. The gates hold 2,567 of them, and the ports should see the same values at every edge as before (the response fields included, which stay zero while ``mc_rsp_valid`` is low). A lockstep simulation of the old and new RTL under random traffic found no difference at any port (three seeds of about 16,000 cycles, each with a core reset). A per-instance estimate on the old routed netlist with its idle activity put the saving at 3.8 to 5.0 mW. The idle power check on the third pass's routed top read 3.41 mW idle against 51.20 mW at full load, 6.7% (run ``top3-eco``). With the bench as it stands, every run passes, 27 of 30 general and 20 of 20 control mutants are caught, and 100% of lines and branches are covered (697 lines, 299 branches). The one new survivor is a clock gate's test enable inverted (the ingest skid's gate held open), which changes only power, like the bank gate's survivor before it.
+
+The spine's bank-facing and return registers were split by bank pair (see Spine). The reason is flat timing of the fourth pass with the split at the bank boundary (run ``signoff-budgets``), in which the spine's outside share of the hop at SS was missed by up to 145.5 ps, because single registers at the spine centre served pins in all four banks, and the pins of the two pairs are about 230 um apart. Run ``top5-diagnosis`` records the diagnosis. Each copy is at the same stage as the register it replaces, so no cycle changes at any port. Synthesis keeps every copy and takes the spine from 3,925 to 4,876 flops. A lockstep simulation of the old and new RTL under random traffic found no difference at any port (three seeds of 12,000 cycles, each with a core reset and a register port reset). Every bench run passes with the same figures as before (36.004 GB/s each way, drain latency 9 cycles), 27 of 30 general and 20 of 20 control mutants are caught, with the same three survivors, and 100% of lines and branches are covered (810 lines, 316 branches). Verilator lint (``-Wall``) gives no new warning, and the four-state reset check and the ``old_load`` proof pass. The layout has not been run on the new RTL, so the gain in hop timing is not yet measured.
 

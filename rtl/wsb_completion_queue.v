@@ -2,9 +2,10 @@
 //
 // Completions are taken into the input register at the south pins and queued,
 // and the oldest is issued into the register that drives the banks' completion
-// pins. It waits while the done queue has no place for its tag result, and
-// for one cycle when an ingest beat 1 of the same bank is in the steering
-// register, because the bank writes its tag SRAM in the cycle after that beat.
+// pins, whose index has one copy for banks 0 and 1 and one for banks 2 and 3.
+// It waits while the done queue has no place for its tag result, and for one
+// cycle when an ingest beat 1 of the same bank is in the steering register,
+// because the bank writes its tag SRAM in the cycle after that beat.
 module wsb_completion_queue (
   input  wire       clk,
   input  wire       reset,
@@ -17,7 +18,8 @@ module wsb_completion_queue (
   output wire       issue,
   output wire [3:0] next_valid,
   output reg  [3:0] cmp_valid,
-  output reg  [7:0] cmp_index
+  output reg  [7:0] cmp_index_south,
+  output reg  [7:0] cmp_index_north
 );
 
   localparam integer PLACES = 8;
@@ -93,9 +95,18 @@ module wsb_completion_queue (
     end
   end
 
+  // index copies for the two bank pairs
+  (* keep *)
   always @(posedge clk) begin
     if (issue) begin
-      cmp_index <= head_entry[7:0];
+      cmp_index_south <= head_entry[7:0];
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (issue) begin
+      cmp_index_north <= head_entry[7:0];
     end
   end
 

@@ -4,8 +4,9 @@
 // every completion when it issues, and given back when its done response is
 // taken or when the bank drops it, so every tag read in flight always has a
 // place. Each done handshake and each acknowledge goes to its bank through a
-// register at the north pins and one at the spine centre, both paths the same
-// length, so the done-taken event always reaches the bank first.
+// register at the north pins and then the bank-facing register, both paths the
+// same length, so the done-taken event always reaches the bank first. The
+// bank-facing index has one copy for banks 0 and 1 and one for banks 2 and 3.
 module wsb_done_queue (
   input  wire        clk,
   input  wire        reset,
@@ -27,10 +28,12 @@ module wsb_done_queue (
   input  wire [9:0]  lnk_ack_entry,
   output wire [3:0]  dne_next_valid,
   output reg  [3:0]  dne_valid,
-  output reg  [7:0]  dne_index,
+  output reg  [7:0]  dne_index_south,
+  output reg  [7:0]  dne_index_north,
   output wire [3:0]  ack_next_valid,
   output reg  [3:0]  ack_valid,
-  output reg  [7:0]  ack_index
+  output reg  [7:0]  ack_index_south,
+  output reg  [7:0]  ack_index_north
 );
 
   localparam integer PLACES = 16;
@@ -45,8 +48,8 @@ module wsb_done_queue (
 
   wire pop = lnk_done_valid & lnk_done_ready;
 
-  // The array writes only on a push, so its clock is gated by the push, a
-  // register output of the return mux.
+  // The array writes only on a push, so its clock is gated by the push, the
+  // OR of two register outputs of the return mux.
   wire store_clk;
 
   wsb_clock_gate u_gate (
@@ -86,7 +89,7 @@ module wsb_done_queue (
 
   assign done_room = ~counted[4];
 
-  // done taken, north pins then spine centre
+  // done taken, north pins then bank-facing register
   always @(posedge clk) begin
     if (reset) begin
       taken_valid <= 1'b0;
@@ -121,9 +124,18 @@ module wsb_done_queue (
     end
   end
 
+  // index copies for the two bank pairs
+  (* keep *)
   always @(posedge clk) begin
     if (taken_valid) begin
-      dne_index <= taken_entry[7:0];
+      dne_index_south <= taken_entry[7:0];
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (taken_valid) begin
+      dne_index_north <= taken_entry[7:0];
     end
   end
 
@@ -154,9 +166,18 @@ module wsb_done_queue (
     end
   end
 
+  // index copies for the two bank pairs
+  (* keep *)
   always @(posedge clk) begin
     if (acknowledge_valid) begin
-      ack_index <= acknowledge_entry[7:0];
+      ack_index_south <= acknowledge_entry[7:0];
+    end
+  end
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (acknowledge_valid) begin
+      ack_index_north <= acknowledge_entry[7:0];
     end
   end
 

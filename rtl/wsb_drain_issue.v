@@ -1,11 +1,12 @@
 // Drain requests: input register, beat tracking, issue and entry delay line
 //
 // Beats are taken into the input register at the south pins and pass the phase
-// skid into the issue register at the spine centre, which drives every bank's
-// drain pins. As on ingest, the cycle after a beat 0 is the beat 1 slot and a
-// stray beat 1 is dropped. The entry of each issued beat is delayed to meet
-// the coded beat that the bank returns for it, and a valid bit beside it tells
-// the return mux a cycle ahead when a coded beat will arrive.
+// skid into the issue register, whose fields have a south copy for the drain
+// pins of banks 0 and 1 and a north copy for those of banks 2 and 3. As on
+// ingest, the cycle after a beat 0 is the beat 1 slot and a stray beat 1 is
+// dropped. The entry of each issued beat is delayed to meet the coded beat
+// that the bank returns for it, and a valid bit beside it tells the return mux
+// a cycle ahead when a coded beat will arrive.
 module wsb_drain_issue (
   input  wire         clk,
   input  wire         reset,
@@ -19,9 +20,12 @@ module wsb_drain_issue (
   output reg          mc_drn_ready,
   output wire [3:0]   next_valid,
   output wire [3:0]   drn_valid,
-  output wire         drn_last,
-  output wire [7:0]   drn_index,
-  output wire [255:0] drn_old,
+  output wire         drn_last_south,
+  output wire [7:0]   drn_index_south,
+  output wire [255:0] drn_old_south,
+  output wire         drn_last_north,
+  output wire [7:0]   drn_index_north,
+  output wire [255:0] drn_old_north,
   output wire [9:0]   response_entry,
   output wire         response_next
 );
@@ -39,7 +43,8 @@ module wsb_drain_issue (
   reg [255:0] beat_old;
   reg [9:0] entry_delay [0:BANK_DELAY-1];
   reg [BANK_DELAY-2:0] issued;
-  wire [9:0] issue_entry;
+  wire [9:0] issue_entry_south;
+  wire [9:0] issue_entry_north;
 
   // port handshake
   wire take = mc_drn_valid & port_ready;
@@ -114,17 +119,24 @@ module wsb_drain_issue (
     .in_data({beat_entry, beat_old}),
     .next_valid(next_valid),
     .out_valid(drn_valid),
-    .out_last(drn_last),
-    .out_data({issue_entry, drn_old})
+    .out_last_south(drn_last_south),
+    .out_data_south({issue_entry_south, drn_old_south}),
+    .out_last_north(drn_last_north),
+    .out_data_north({issue_entry_north, drn_old_north})
   );
 
-  assign drn_index = issue_entry[7:0];
+  assign drn_index_south = issue_entry_south[7:0];
+  assign drn_index_north = issue_entry_north[7:0];
 
-  // entry delay line
+  // Synthesis drops the north copy's bank bits, which nothing reads.
+  wire unused_north_bank = |issue_entry_north[9:8];
+
+  // Entry delay line, fed from the south copy because the response leaves at
+  // the south pins
   integer stage;
 
   always @(posedge clk) begin
-    entry_delay[0] <= issue_entry;
+    entry_delay[0] <= issue_entry_south;
     for (stage = 1; stage < BANK_DELAY; stage = stage + 1) begin
       entry_delay[stage] <= entry_delay[stage - 1];
     end

@@ -2,10 +2,11 @@
 //
 // Beats are taken into the input register at the north pins, where a beat 0
 // gets its bank from the allocator, and then pass the phase skid into the
-// steering register that drives every bank's ingest pins. The cycle after a
-// beat 0 is always the beat 1 slot, and a beat 1 offered anywhere else is
-// dropped. If the link leaves the slot empty, the line is closed with an empty
-// beat 1 (no mask bits) so that the bank always sees both beats.
+// steering register. Its fields have a south copy for the ingest pins of banks
+// 0 and 1 and a north copy for those of banks 2 and 3. The cycle after a beat 0
+// is always the beat 1 slot, and a beat 1 offered anywhere else is dropped. If
+// the link leaves the slot empty, the line is closed with an empty beat 1 (no
+// mask bits) so that the bank always sees both beats.
 module wsb_ingest_steer (
   input  wire         clk,
   input  wire         reset,
@@ -25,10 +26,14 @@ module wsb_ingest_steer (
   output wire         line_take,
   output wire [3:0]   next_valid,
   output wire [3:0]   ing_valid,
-  output wire         ing_last,
-  output wire [255:0] ing_data,
-  output wire [31:0]  ing_mask,
-  output wire [15:0]  ing_tag
+  output wire         ing_last_south,
+  output wire [255:0] ing_data_south,
+  output wire [31:0]  ing_mask_south,
+  output wire [15:0]  ing_tag_south,
+  output wire         ing_last_north,
+  output wire [255:0] ing_data_north,
+  output wire [31:0]  ing_mask_north,
+  output wire [15:0]  ing_tag_north
 );
 
   reg expect_beat1;
@@ -125,8 +130,10 @@ module wsb_ingest_steer (
     .in_data({beat_tag, beat_mask, beat_data}),
     .next_valid(next_valid),
     .out_valid(ing_valid),
-    .out_last(ing_last),
-    .out_data({ing_tag, ing_mask, ing_data})
+    .out_last_south(ing_last_south),
+    .out_data_south({ing_tag_south, ing_mask_south, ing_data_south}),
+    .out_last_north(ing_last_north),
+    .out_data_north({ing_tag_north, ing_mask_north, ing_data_north})
   );
 
 endmodule

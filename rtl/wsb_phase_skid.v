@@ -4,9 +4,11 @@
 // high, so that it reaches the bank input on its SRAM phase. A beat 0 that
 // comes a cycle early waits in the skid register, and every beat after it then
 // passes through the skid until the stream has a gap. The output register holds
-// a valid bit for each bank, and next_valid is its next state. The skid and the
-// output fields run on a clock gated by in_valid or skid_valid, so they stand
-// still between streams.
+// a valid bit for each bank, and next_valid is its next state. Its last and
+// data fields are held twice, one copy for banks 0 and 1 (south) and one for
+// banks 2 and 3 (north), so that each copy can sit beside its pair's pins. The
+// skid and the output fields run on a clock gated by in_valid or skid_valid, so
+// they stand still between streams.
 module wsb_phase_skid #(
   parameter integer WIDTH = 8
 ) (
@@ -20,8 +22,10 @@ module wsb_phase_skid #(
   input  wire [WIDTH-1:0] in_data,
   output wire [3:0]       next_valid,
   output reg  [3:0]       out_valid,
-  output reg              out_last,
-  output reg  [WIDTH-1:0] out_data
+  output reg              out_last_south,
+  output reg  [WIDTH-1:0] out_data_south,
+  output reg              out_last_north,
+  output reg  [WIDTH-1:0] out_data_north
 );
 
   reg skid_valid;
@@ -84,9 +88,17 @@ module wsb_phase_skid #(
 
   // A beat 0 about to wait in the skid also loads here, harmlessly. The gate's
   // enable is exactly this register's load condition, so it needs no other.
+  // The two pair copies load the same value and are kept apart in synthesis.
+  (* keep *)
   always @(posedge data_clk) begin
-    out_last <= send_last;
-    out_data <= send_data;
+    out_last_south <= send_last;
+    out_data_south <= send_data;
+  end
+
+  (* keep *)
+  always @(posedge data_clk) begin
+    out_last_north <= send_last;
+    out_data_north <= send_data;
   end
 
 `ifndef SYNTHESIS

@@ -1,12 +1,15 @@
 // Bank outputs into the spine: return registers and the response output
 //
-// Every bank output is registered once at the spine centre. Only one bank can
-// drive a coded beat, a tag result or a staged notice in any cycle, so each
-// group is an AND-OR of the banks' outputs qualified by their valids. The
-// coded beat is registered again at the south pins with its entry, which comes
-// from the drain issue delay line. The entry and data of both response stages
-// run on a gated clock, opened for each coded beat that the drain issue has
-// sent to a bank and through every core reset.
+// Every bank output is registered once for its bank pair, in a south register
+// for banks 0 and 1 and a north register for banks 2 and 3, so that each can
+// sit beside its own pair's pins. Only one bank can drive a coded beat, a tag
+// result or a staged notice in any cycle, so each pair register is an AND-OR
+// of its two banks' outputs qualified by their valids, and every consumer
+// takes the OR of the two pair registers. The coded beat is registered again
+// at the south pins with its entry, which comes from the drain issue delay
+// line. The entry and data of both response stages run on a gated clock,
+// opened for each coded beat that the drain issue has sent to a bank and
+// through every core reset.
 module wsb_return_mux (
   input  wire          clk,
   input  wire          reset,
@@ -35,54 +38,68 @@ module wsb_return_mux (
   output reg           mc_rsp_err,
   output reg  [9:0]    mc_rsp_entry,
   output reg  [287:0]  mc_rsp_data,
-  output reg           notice_valid,
-  output reg  [9:0]    notice_entry,
-  output reg  [15:0]   notice_tag,
-  output reg           notice_full,
-  output reg           notice_err,
-  output reg           done_valid,
-  output reg  [9:0]    done_entry,
-  output reg  [15:0]   done_tag,
-  output reg           done_err,
-  output reg           returned_drn_bad,
-  output reg           returned_cmp_drop,
+  output wire          notice_valid,
+  output wire [9:0]    notice_entry,
+  output wire [15:0]   notice_tag,
+  output wire          notice_full,
+  output wire          notice_err,
+  output wire          done_valid,
+  output wire [9:0]    done_entry,
+  output wire [15:0]   done_tag,
+  output wire          done_err,
+  output wire          returned_drn_bad,
+  output wire          returned_cmp_drop,
   output reg  [3:0]    returned_ack_ok,
-  output reg           returned_ack_err
+  output wire          returned_ack_err
 );
 
-  reg [287:0] rsp_data_any;
-  reg [7:0] tag_index_any;
-  reg [15:0] tag_tag_any;
-  reg [7:0] stg_index_any;
-  reg [15:0] stg_tag_any;
+  reg [287:0] rsp_data_south;
+  reg [287:0] rsp_data_north;
+  reg [7:0] tag_index_south;
+  reg [7:0] tag_index_north;
+  reg [15:0] tag_tag_south;
+  reg [15:0] tag_tag_north;
+  reg [7:0] stg_index_south;
+  reg [7:0] stg_index_north;
+  reg [15:0] stg_tag_south;
+  reg [15:0] stg_tag_north;
   integer bank;
 
-  // AND-OR of the banks
+  // AND-OR of the banks of each pair
   always @(*) begin
-    rsp_data_any = 288'd0;
-    tag_index_any = 8'd0;
-    tag_tag_any = 16'd0;
-    stg_index_any = 8'd0;
-    stg_tag_any = 16'd0;
-    for (bank = 0; bank < 4; bank = bank + 1) begin
-      rsp_data_any = rsp_data_any | (rsp_data[bank*288 +: 288] & {288{rsp_valid[bank]}});
-      tag_index_any = tag_index_any | (tag_index[bank*8 +: 8] & {8{tag_valid[bank]}});
-      tag_tag_any = tag_tag_any | (tag_tag[bank*16 +: 16] & {16{tag_valid[bank]}});
-      stg_index_any = stg_index_any | (stg_index[bank*8 +: 8] & {8{stg_valid[bank]}});
-      stg_tag_any = stg_tag_any | (stg_tag[bank*16 +: 16] & {16{stg_valid[bank]}});
+    rsp_data_south = 288'd0;
+    rsp_data_north = 288'd0;
+    tag_index_south = 8'd0;
+    tag_index_north = 8'd0;
+    tag_tag_south = 16'd0;
+    tag_tag_north = 16'd0;
+    stg_index_south = 8'd0;
+    stg_index_north = 8'd0;
+    stg_tag_south = 16'd0;
+    stg_tag_north = 16'd0;
+    for (bank = 0; bank < 2; bank = bank + 1) begin
+      rsp_data_south = rsp_data_south | (rsp_data[bank*288 +: 288] & {288{rsp_valid[bank]}});
+      rsp_data_north = rsp_data_north | (rsp_data[(bank+2)*288 +: 288] & {288{rsp_valid[bank+2]}});
+      tag_index_south = tag_index_south | (tag_index[bank*8 +: 8] & {8{tag_valid[bank]}});
+      tag_index_north = tag_index_north | (tag_index[(bank+2)*8 +: 8] & {8{tag_valid[bank+2]}});
+      tag_tag_south = tag_tag_south | (tag_tag[bank*16 +: 16] & {16{tag_valid[bank]}});
+      tag_tag_north = tag_tag_north | (tag_tag[(bank+2)*16 +: 16] & {16{tag_valid[bank+2]}});
+      stg_index_south = stg_index_south | (stg_index[bank*8 +: 8] & {8{stg_valid[bank]}});
+      stg_index_north = stg_index_north | (stg_index[(bank+2)*8 +: 8] & {8{stg_valid[bank+2]}});
+      stg_tag_south = stg_tag_south | (stg_tag[bank*16 +: 16] & {16{stg_valid[bank]}});
+      stg_tag_north = stg_tag_north | (stg_tag[(bank+2)*16 +: 16] & {16{stg_valid[bank+2]}});
     end
   end
 
-  wire [1:0] tag_bank = {tag_valid[3] | tag_valid[2], tag_valid[3] | tag_valid[1]};
-  wire [1:0] stg_bank = {stg_valid[3] | stg_valid[2], stg_valid[3] | stg_valid[1]};
-  wire rsp_any = |rsp_valid;
+  wire rsp_any_south = rsp_valid[0] | rsp_valid[1];
+  wire rsp_any_north = rsp_valid[2] | rsp_valid[3];
 
   // response clock gate
   // The enable is registered a cycle ahead from the drain issue's count of the
-  // bank latency, because rsp_valid reaches the spine centre too late for a
-  // gate that sees the clock about 150 ps before its registers. It stays on for
-  // two edges after each coded beat, so that both stages load the zero fields
-  // that follow it, and through the reset, which clears them.
+  // bank latency, because rsp_valid reaches the spine too late for a gate that
+  // sees the clock about 150 ps before its registers. It stays on for two edges
+  // after each coded beat, so that both stages load the zero fields that
+  // follow it, and through the reset, which clears them.
   reg [1:0] response_seen;
   reg response_enable;
   wire response_clk;
@@ -99,93 +116,180 @@ module wsb_return_mux (
     .gated_clk(response_clk)
   );
 
-  // return registers at the spine centre
-  reg return_rsp_valid;
-  reg return_rsp_last;
-  reg return_rsp_err;
-  reg [9:0] return_rsp_entry;
-  reg [287:0] return_rsp_data;
+  // coded beat return registers
+  reg return_rsp_valid_south;
+  reg return_rsp_valid_north;
+  reg return_rsp_last_south;
+  reg return_rsp_last_north;
+  reg return_rsp_err_south;
+  reg return_rsp_err_north;
+  reg [9:0] return_rsp_entry_south;
+  reg [9:0] return_rsp_entry_north;
+  reg [287:0] return_rsp_data_south;
+  reg [287:0] return_rsp_data_north;
 
   always @(posedge clk) begin
     if (reset) begin
-      return_rsp_valid <= 1'b0;
+      return_rsp_valid_south <= 1'b0;
+      return_rsp_valid_north <= 1'b0;
     end else begin
-      return_rsp_valid <= rsp_any;
+      return_rsp_valid_south <= rsp_any_south;
+      return_rsp_valid_north <= rsp_any_north;
     end
   end
 
   // Fields are zero between responses, because every bank output is
   // qualified by its valid, so they need no reset.
   always @(posedge clk) begin
-    return_rsp_last <= |(rsp_valid & rsp_last);
-    return_rsp_err <= |(rsp_valid & rsp_err);
+    return_rsp_last_south <= |(rsp_valid[1:0] & rsp_last[1:0]);
+    return_rsp_last_north <= |(rsp_valid[3:2] & rsp_last[3:2]);
+    return_rsp_err_south <= |(rsp_valid[1:0] & rsp_err[1:0]);
+    return_rsp_err_north <= |(rsp_valid[3:2] & rsp_err[3:2]);
   end
 
+  // The entry comes from the drain issue, but it is zeroed by the banks'
+  // valids, so it is split by pair as well. One register would collect
+  // rsp_valid from all four banks again.
   always @(posedge response_clk) begin
-    return_rsp_entry <= rsp_any ? response_entry : 10'd0;
-    return_rsp_data <= rsp_data_any;
+    return_rsp_entry_south <= rsp_any_south ? response_entry : 10'd0;
+    return_rsp_entry_north <= rsp_any_north ? response_entry : 10'd0;
+    return_rsp_data_south <= rsp_data_south;
+    return_rsp_data_north <= rsp_data_north;
   end
+
+  // staged notice
+  reg notice_valid_south;
+  reg notice_valid_north;
+  reg notice_odd_south;
+  reg notice_odd_north;
+  reg [7:0] notice_index_south;
+  reg [7:0] notice_index_north;
+  reg [15:0] notice_tag_south;
+  reg [15:0] notice_tag_north;
+  reg notice_full_south;
+  reg notice_full_north;
+  reg notice_err_south;
+  reg notice_err_north;
 
   always @(posedge clk) begin
     if (reset) begin
-      notice_valid <= 1'b0;
+      notice_valid_south <= 1'b0;
+      notice_valid_north <= 1'b0;
     end else begin
-      notice_valid <= |stg_valid;
+      notice_valid_south <= |stg_valid[1:0];
+      notice_valid_north <= |stg_valid[3:2];
     end
   end
 
   always @(posedge clk) begin
-    notice_entry <= {stg_bank, stg_index_any};
-    notice_tag <= stg_tag_any;
-    notice_full <= |(stg_valid & stg_full);
-    notice_err <= |(stg_valid & stg_err);
+    notice_odd_south <= stg_valid[1];
+    notice_odd_north <= stg_valid[3];
+    notice_index_south <= stg_index_south;
+    notice_index_north <= stg_index_north;
+    notice_tag_south <= stg_tag_south;
+    notice_tag_north <= stg_tag_north;
+    notice_full_south <= |(stg_valid[1:0] & stg_full[1:0]);
+    notice_full_north <= |(stg_valid[3:2] & stg_full[3:2]);
+    notice_err_south <= |(stg_valid[1:0] & stg_err[1:0]);
+    notice_err_north <= |(stg_valid[3:2] & stg_err[3:2]);
   end
+
+  // Entry bit 9 is the north valid and bit 8 the odd bank of either pair.
+  // The entry is read only with notice_valid, so the valid's reset does not
+  // matter there.
+  assign notice_valid = notice_valid_south | notice_valid_north;
+  assign notice_entry = {notice_valid_north, notice_odd_south | notice_odd_north, notice_index_south | notice_index_north};
+  assign notice_tag = notice_tag_south | notice_tag_north;
+  assign notice_full = notice_full_south | notice_full_north;
+  assign notice_err = notice_err_south | notice_err_north;
+
+  // tag result
+  reg done_valid_south;
+  reg done_valid_north;
+  reg done_odd_south;
+  reg done_odd_north;
+  reg [7:0] done_index_south;
+  reg [7:0] done_index_north;
+  reg [15:0] done_tag_south;
+  reg [15:0] done_tag_north;
+  reg done_err_south;
+  reg done_err_north;
 
   always @(posedge clk) begin
     if (reset) begin
-      done_valid <= 1'b0;
+      done_valid_south <= 1'b0;
+      done_valid_north <= 1'b0;
     end else begin
-      done_valid <= |tag_valid;
+      done_valid_south <= |tag_valid[1:0];
+      done_valid_north <= |tag_valid[3:2];
     end
   end
 
   always @(posedge clk) begin
-    done_entry <= {tag_bank, tag_index_any};
-    done_tag <= tag_tag_any;
-    done_err <= |(tag_valid & tag_err);
+    done_odd_south <= tag_valid[1];
+    done_odd_north <= tag_valid[3];
+    done_index_south <= tag_index_south;
+    done_index_north <= tag_index_north;
+    done_tag_south <= tag_tag_south;
+    done_tag_north <= tag_tag_north;
+    done_err_south <= |(tag_valid[1:0] & tag_err[1:0]);
+    done_err_north <= |(tag_valid[3:2] & tag_err[3:2]);
   end
+
+  assign done_valid = done_valid_south | done_valid_north;
+  assign done_entry = {done_valid_north, done_odd_south | done_odd_north, done_index_south | done_index_north};
+  assign done_tag = done_tag_south | done_tag_north;
+  assign done_err = done_err_south | done_err_north;
+
+  // error and acknowledge events
+  reg returned_drn_bad_south;
+  reg returned_drn_bad_north;
+  reg returned_cmp_drop_south;
+  reg returned_cmp_drop_north;
+  reg returned_ack_err_south;
+  reg returned_ack_err_north;
 
   always @(posedge clk) begin
     if (reset) begin
-      returned_drn_bad <= 1'b0;
-      returned_cmp_drop <= 1'b0;
+      returned_drn_bad_south <= 1'b0;
+      returned_drn_bad_north <= 1'b0;
+      returned_cmp_drop_south <= 1'b0;
+      returned_cmp_drop_north <= 1'b0;
       returned_ack_ok <= 4'd0;
-      returned_ack_err <= 1'b0;
+      returned_ack_err_south <= 1'b0;
+      returned_ack_err_north <= 1'b0;
     end else begin
-      returned_drn_bad <= |drn_bad;
-      returned_cmp_drop <= |cmp_drop;
+      returned_drn_bad_south <= |drn_bad[1:0];
+      returned_drn_bad_north <= |drn_bad[3:2];
+      returned_cmp_drop_south <= |cmp_drop[1:0];
+      returned_cmp_drop_north <= |cmp_drop[3:2];
       returned_ack_ok <= ack_ok;
-      returned_ack_err <= |ack_err;
+      returned_ack_err_south <= |ack_err[1:0];
+      returned_ack_err_north <= |ack_err[3:2];
     end
   end
+
+  assign returned_drn_bad = returned_drn_bad_south | returned_drn_bad_north;
+  assign returned_cmp_drop = returned_cmp_drop_south | returned_cmp_drop_north;
+  assign returned_ack_err = returned_ack_err_south | returned_ack_err_north;
 
   // response output at the south pins
   always @(posedge clk) begin
     if (reset) begin
       mc_rsp_valid <= 1'b0;
     end else begin
-      mc_rsp_valid <= return_rsp_valid;
+      mc_rsp_valid <= return_rsp_valid_south | return_rsp_valid_north;
     end
   end
 
   always @(posedge clk) begin
-    mc_rsp_last <= return_rsp_last;
-    mc_rsp_err <= return_rsp_err;
+    mc_rsp_last <= return_rsp_last_south | return_rsp_last_north;
+    mc_rsp_err <= return_rsp_err_south | return_rsp_err_north;
   end
 
   always @(posedge response_clk) begin
-    mc_rsp_entry <= return_rsp_entry;
-    mc_rsp_data <= return_rsp_data;
+    mc_rsp_entry <= return_rsp_entry_south | return_rsp_entry_north;
+    mc_rsp_data <= return_rsp_data_south | return_rsp_data_north;
   end
 
 `ifndef SYNTHESIS

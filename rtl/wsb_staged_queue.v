@@ -31,8 +31,8 @@ module wsb_staged_queue (
   wire [4:0] reserved;
   wire pop = mc_stg_valid & mc_stg_ready;
 
-  // The array writes only on a push, so its clock is gated by the push, a
-  // register output of the return mux.
+  // The array writes only on a push, so its clock is gated by the push, the
+  // OR of two register outputs of the return mux.
   wire store_clk;
 
   wsb_clock_gate u_gate (

@@ -100,26 +100,38 @@ module wsb_top (
   end
 
   // bank-facing registers
+  // Fields that reach more than one bank come in a south copy for banks 0 and
+  // 1 and a north copy for banks 2 and 3.
   wire [3:0] ing_next_valid;
   wire [3:0] ing_valid;
-  wire ing_last;
-  wire [255:0] ing_data;
-  wire [31:0] ing_mask;
-  wire [15:0] ing_tag;
+  wire ing_last_south;
+  wire ing_last_north;
+  wire [255:0] ing_data_south;
+  wire [255:0] ing_data_north;
+  wire [31:0] ing_mask_south;
+  wire [31:0] ing_mask_north;
+  wire [15:0] ing_tag_south;
+  wire [15:0] ing_tag_north;
   wire [3:0] drn_next_valid;
   wire [3:0] drn_valid;
-  wire drn_last;
-  wire [7:0] drn_index;
-  wire [255:0] drn_old;
+  wire drn_last_south;
+  wire drn_last_north;
+  wire [7:0] drn_index_south;
+  wire [7:0] drn_index_north;
+  wire [255:0] drn_old_south;
+  wire [255:0] drn_old_north;
   wire [3:0] cmp_next_valid;
   wire [3:0] cmp_valid;
-  wire [7:0] cmp_index;
+  wire [7:0] cmp_index_south;
+  wire [7:0] cmp_index_north;
   wire [3:0] dne_next_valid;
   wire [3:0] dne_valid;
-  wire [7:0] dne_index;
+  wire [7:0] dne_index_south;
+  wire [7:0] dne_index_north;
   wire [3:0] ack_next_valid;
   wire [3:0] ack_valid;
-  wire [7:0] ack_index;
+  wire [7:0] ack_index_south;
+  wire [7:0] ack_index_north;
 
   // bank outputs
   wire [3:0] rsp_valid;
@@ -237,10 +249,14 @@ module wsb_top (
     .line_take(line_take),
     .next_valid(ing_next_valid),
     .ing_valid(ing_valid),
-    .ing_last(ing_last),
-    .ing_data(ing_data),
-    .ing_mask(ing_mask),
-    .ing_tag(ing_tag)
+    .ing_last_south(ing_last_south),
+    .ing_data_south(ing_data_south),
+    .ing_mask_south(ing_mask_south),
+    .ing_tag_south(ing_tag_south),
+    .ing_last_north(ing_last_north),
+    .ing_data_north(ing_data_north),
+    .ing_mask_north(ing_mask_north),
+    .ing_tag_north(ing_tag_north)
   );
 
   // staged notices
@@ -277,9 +293,12 @@ module wsb_top (
     .mc_drn_ready(mc_drn_ready),
     .next_valid(drn_next_valid),
     .drn_valid(drn_valid),
-    .drn_last(drn_last),
-    .drn_index(drn_index),
-    .drn_old(drn_old),
+    .drn_last_south(drn_last_south),
+    .drn_index_south(drn_index_south),
+    .drn_old_south(drn_old_south),
+    .drn_last_north(drn_last_north),
+    .drn_index_north(drn_index_north),
+    .drn_old_north(drn_old_north),
     .response_entry(response_entry),
     .response_next(response_next)
   );
@@ -296,11 +315,12 @@ module wsb_top (
     .mc_cmp_entry(mc_cmp_entry),
     .mc_cmp_ready(mc_cmp_ready),
     .done_room(done_room),
-    .ingest_beat1(ing_valid & {4{ing_last}}),
+    .ingest_beat1(ing_valid & {ing_last_north, ing_last_north, ing_last_south, ing_last_south}),
     .issue(issue),
     .next_valid(cmp_next_valid),
     .cmp_valid(cmp_valid),
-    .cmp_index(cmp_index)
+    .cmp_index_south(cmp_index_south),
+    .cmp_index_north(cmp_index_north)
   );
 
   wsb_done_queue u_done_queue (
@@ -324,10 +344,12 @@ module wsb_top (
     .lnk_ack_entry(lnk_ack_entry),
     .dne_next_valid(dne_next_valid),
     .dne_valid(dne_valid),
-    .dne_index(dne_index),
+    .dne_index_south(dne_index_south),
+    .dne_index_north(dne_index_north),
     .ack_next_valid(ack_next_valid),
     .ack_valid(ack_valid),
-    .ack_index(ack_index)
+    .ack_index_south(ack_index_south),
+    .ack_index_north(ack_index_north)
   );
 
   // credits
@@ -442,21 +464,21 @@ module wsb_top (
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
     .ing_valid(ing_valid[0]),
-    .ing_last(ing_last),
-    .ing_data(ing_data),
-    .ing_mask(ing_mask),
-    .ing_tag(ing_tag),
+    .ing_last(ing_last_south),
+    .ing_data(ing_data_south),
+    .ing_mask(ing_mask_south),
+    .ing_tag(ing_tag_south),
     .drn_valid(drn_valid[0]),
-    .drn_last(drn_last),
-    .drn_index(drn_index),
-    .drn_old(drn_old),
+    .drn_last(drn_last_south),
+    .drn_index(drn_index_south),
+    .drn_old(drn_old_south),
     .rsp_valid(rsp_valid[0]),
     .rsp_last(rsp_last[0]),
     .rsp_err(rsp_err[0]),
     .rsp_data(rsp_data[287:0]),
     .drn_bad(drn_bad[0]),
     .cmp_valid(cmp_valid[0]),
-    .cmp_index(cmp_index),
+    .cmp_index(cmp_index_south),
     .tag_valid(tag_valid[0]),
     .tag_index(tag_index[7:0]),
     .tag_tag(tag_tag[15:0]),
@@ -468,9 +490,9 @@ module wsb_top (
     .stg_full(stg_full[0]),
     .stg_err(stg_err[0]),
     .dne_valid(dne_valid[0]),
-    .dne_index(dne_index),
+    .dne_index(dne_index_south),
     .ack_valid(ack_valid[0]),
-    .ack_index(ack_index),
+    .ack_index(ack_index_south),
     .ack_ok(ack_ok[0]),
     .ack_err(ack_err[0])
   );
@@ -482,21 +504,21 @@ module wsb_top (
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
     .ing_valid(ing_valid[1]),
-    .ing_last(ing_last),
-    .ing_data(ing_data),
-    .ing_mask(ing_mask),
-    .ing_tag(ing_tag),
+    .ing_last(ing_last_south),
+    .ing_data(ing_data_south),
+    .ing_mask(ing_mask_south),
+    .ing_tag(ing_tag_south),
     .drn_valid(drn_valid[1]),
-    .drn_last(drn_last),
-    .drn_index(drn_index),
-    .drn_old(drn_old),
+    .drn_last(drn_last_south),
+    .drn_index(drn_index_south),
+    .drn_old(drn_old_south),
     .rsp_valid(rsp_valid[1]),
     .rsp_last(rsp_last[1]),
     .rsp_err(rsp_err[1]),
     .rsp_data(rsp_data[575:288]),
     .drn_bad(drn_bad[1]),
     .cmp_valid(cmp_valid[1]),
-    .cmp_index(cmp_index),
+    .cmp_index(cmp_index_south),
     .tag_valid(tag_valid[1]),
     .tag_index(tag_index[15:8]),
     .tag_tag(tag_tag[31:16]),
@@ -508,9 +530,9 @@ module wsb_top (
     .stg_full(stg_full[1]),
     .stg_err(stg_err[1]),
     .dne_valid(dne_valid[1]),
-    .dne_index(dne_index),
+    .dne_index(dne_index_south),
     .ack_valid(ack_valid[1]),
-    .ack_index(ack_index),
+    .ack_index(ack_index_south),
     .ack_ok(ack_ok[1]),
     .ack_err(ack_err[1])
   );
@@ -522,21 +544,21 @@ module wsb_top (
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
     .ing_valid(ing_valid[2]),
-    .ing_last(ing_last),
-    .ing_data(ing_data),
-    .ing_mask(ing_mask),
-    .ing_tag(ing_tag),
+    .ing_last(ing_last_north),
+    .ing_data(ing_data_north),
+    .ing_mask(ing_mask_north),
+    .ing_tag(ing_tag_north),
     .drn_valid(drn_valid[2]),
-    .drn_last(drn_last),
-    .drn_index(drn_index),
-    .drn_old(drn_old),
+    .drn_last(drn_last_north),
+    .drn_index(drn_index_north),
+    .drn_old(drn_old_north),
     .rsp_valid(rsp_valid[2]),
     .rsp_last(rsp_last[2]),
     .rsp_err(rsp_err[2]),
     .rsp_data(rsp_data[863:576]),
     .drn_bad(drn_bad[2]),
     .cmp_valid(cmp_valid[2]),
-    .cmp_index(cmp_index),
+    .cmp_index(cmp_index_north),
     .tag_valid(tag_valid[2]),
     .tag_index(tag_index[23:16]),
     .tag_tag(tag_tag[47:32]),
@@ -548,9 +570,9 @@ module wsb_top (
     .stg_full(stg_full[2]),
     .stg_err(stg_err[2]),
     .dne_valid(dne_valid[2]),
-    .dne_index(dne_index),
+    .dne_index(dne_index_north),
     .ack_valid(ack_valid[2]),
-    .ack_index(ack_index),
+    .ack_index(ack_index_north),
     .ack_ok(ack_ok[2]),
     .ack_err(ack_err[2])
   );
@@ -562,21 +584,21 @@ module wsb_top (
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),
     .ing_valid(ing_valid[3]),
-    .ing_last(ing_last),
-    .ing_data(ing_data),
-    .ing_mask(ing_mask),
-    .ing_tag(ing_tag),
+    .ing_last(ing_last_north),
+    .ing_data(ing_data_north),
+    .ing_mask(ing_mask_north),
+    .ing_tag(ing_tag_north),
     .drn_valid(drn_valid[3]),
-    .drn_last(drn_last),
-    .drn_index(drn_index),
-    .drn_old(drn_old),
+    .drn_last(drn_last_north),
+    .drn_index(drn_index_north),
+    .drn_old(drn_old_north),
     .rsp_valid(rsp_valid[3]),
     .rsp_last(rsp_last[3]),
     .rsp_err(rsp_err[3]),
     .rsp_data(rsp_data[1151:864]),
     .drn_bad(drn_bad[3]),
     .cmp_valid(cmp_valid[3]),
-    .cmp_index(cmp_index),
+    .cmp_index(cmp_index_north),
     .tag_valid(tag_valid[3]),
     .tag_index(tag_index[31:24]),
     .tag_tag(tag_tag[63:48]),
@@ -588,9 +610,9 @@ module wsb_top (
     .stg_full(stg_full[3]),
     .stg_err(stg_err[3]),
     .dne_valid(dne_valid[3]),
-    .dne_index(dne_index),
+    .dne_index(dne_index_north),
     .ack_valid(ack_valid[3]),
-    .ack_index(ack_index),
+    .ack_index(ack_index_north),
     .ack_ok(ack_ok[3]),
     .ack_err(ack_err[3])
   );
