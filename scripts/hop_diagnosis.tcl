@@ -15,7 +15,7 @@ if {$::env(HOP_SPEF) ne ""} {
   }
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
 }
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func

@@ -513,3 +513,26 @@ proc top_clock_trim_leaves {} {
   utl::info FLW 954 [format "Hop leaves %d: mean arrival %.1f to %.1f ps, target %.1f ps." \
     [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
 }
+
+# Clock pins of the spine registers that capture bank outputs
+proc top_clock_capture_pins {} {
+  set block [ord::get_db_block]
+  set ::top_clock_hop [dict create]
+  set ::top_clock_seen [dict create]
+  foreach index {0 1 2 3} {
+    foreach iterm [[$block findInst u_bank$index] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        top_clock_walk $iterm 1 0
+      }
+    }
+  }
+  set capture $::top_clock_hop
+  unset ::top_clock_hop ::top_clock_seen
+  set pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $capture [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}

@@ -27,19 +27,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # the most that the bank's outputs take after that edge at FF (35.9 ps on
 # tag_* less the 8 ps of uncertainty that the bank covers), so that the
 # repair closes hold on the spine's side alone. Sign-off times the real bank.
-if {![info exists ::env(SIGNOFF_MODE)] && [get_cells -quiet u_bank0] ne ""} {
-  set bank_outputs [get_pins -quiet {u_bank*/rsp_* u_bank*/drn_bad u_bank*/tag_* u_bank*/cmp_drop u_bank*/stg_* u_bank*/ack_ok u_bank*/ack_err}]
-  set capture_cells {}
-  foreach end [all_fanout -from $bank_outputs -endpoints_only -flat] {
-    dict set capture_cells [get_full_name [get_cells -of_objects $end]] 1
-  }
-  set capture_clocks {}
-  foreach clock_pin [all_registers -edge_triggered -clock_pins] {
-    if {[dict exists $capture_cells [get_full_name [get_cells -of_objects $clock_pin]]]} {
-      lappend capture_clocks $clock_pin
-    }
-  }
-  set_clock_uncertainty -hold 38 $capture_clocks
+if {![info exists ::env(SIGNOFF_MODE)] && [llength [info commands ord::get_db_block]]
+    && [ord::get_db_block] ne "NULL" && [get_cells -quiet u_bank0] ne ""} {
+  source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
+  set_clock_uncertainty -hold 38 [top_clock_capture_pins]
 }
 
 # Drivers and loads

@@ -98,9 +98,12 @@ top-check: top-$(TOP_STAGE)
 	$(OPENROAD) -python -exit -no_splash scripts/check_top_floorplan.py \
 	  $(top_db_$(TOP_STAGE)) flow/wsb_top/config.mk signoff/wsb_top.toml
 
-# Spine-to-bank hops on a database that top-hops judges: grt (estimated
-# wires), final or eco (extracted), into reports/hops_STAGE
+# Spine-to-bank hops on a database that top-hops judges: place, cts or grt
+# (wires estimated from placement), final or eco (extracted), into
+# reports/hops_STAGE
 HOP_STAGE ?= eco
+hop_db_place = $(TOP_PLACED)
+hop_db_cts = $(TOP_RESULTS)/4_cts.odb
 hop_db_grt = $(TOP_RESULTS)/5_1_grt.odb
 hop_db_final = $(top_db_final)
 hop_db_eco = $(top_db_eco)
