@@ -24,6 +24,15 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Database instances by their timing names, which drop the escapes
+set database_names [dict create]
+foreach inst [$block getInsts] {
+  dict set database_names [string map {\\ {}} [$inst getName]] $inst
+}
+proc database_inst {name} {
+  return [dict get $::database_names $name]
+}
 set period 888.8
 set setup_unc 27.0
 set hold_unc 8.0
@@ -78,6 +87,50 @@ proc bank_mean {bank corner} {
   set scene [expr {$corner eq "slow" ? "max" : "min"}]
   set arrival [value $pin arrival_${scene}_rise]
   return [expr {$arrival + $::insertion($corner)}]
+}
+
+# Banks within the logic cone of a register, forward from its output or
+# back from its data input
+proc hop_banks {inst forward} {
+  set banks {}
+  set seen [dict create]
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {$forward ? [$iterm isOutputSignal] : ([$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D")} {
+      lappend front $iterm
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach iterm $front {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] == $forward} {
+          continue
+        }
+        set cell [$other getInst]
+        set name [$cell getName]
+        if {[regexp {^u_bank\d$} $name]} {
+          lappend banks $name
+          continue
+        }
+        if {[top_clock_is_register $cell] || [dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        foreach pin [$cell getITerms] {
+          if {$forward ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+            lappend next $pin
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $banks]
 }
 
 # Outside slack of every pin of a group, from the top's timing with the model
@@ -139,7 +192,7 @@ set summary [open $out/hop_diagnosis.txt w]
 foreach {group direction slack pin} $worst_pins {
   set name [get_full_name $pin]
   set bank [lindex [split $name /] 0]
-  set bank_pin [[$block findInst $bank] findITerm [lindex [split $name /] 1]]
+  set bank_pin [[database_inst $bank] findITerm [lindex [split $name /] 1]]
   lassign [pin_location $bank_pin] pin_x pin_y
   puts $summary [format "== %s %s: worst outside setup slack %.1f ps at %s (pin at %.1f, %.1f um)" \
     $group $direction $slack $name $pin_x $pin_y]
@@ -148,35 +201,38 @@ foreach {group direction slack pin} $worst_pins {
     -fields {slew cap fanout input_pins} -digits 1 > $file
 
   set path_end [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
-  set path_pins [[$path_end path] pins]
+  # The path's pins come from the end back to the clock port. The data path
+  # starts at the launching register's clock pin, or at the bank.
+  set path_pins {}
+  foreach path_pin [lreverse [[$path_end path] pins]] {
+    if {[get_property $path_pin is_port]} {
+      continue
+    }
+    set cell_name [get_full_name [get_cells -of_objects $path_pin]]
+    if {![llength $path_pins]} {
+      set inst [database_inst $cell_name]
+      if {!([top_clock_is_register $inst] && [string match */CLK [get_full_name $path_pin]]) && ![$inst isBlock]} {
+        continue
+      }
+    }
+    lappend path_pins $path_pin
+  }
   set path_nets {}
 
   # Banks that the launching register reaches, or that reach the capturing one
-  if {$direction eq "in"} {
-    set ends [all_fanout -from [lindex $path_pins 0] -endpoints_only -flat]
-  } else {
-    set ends [all_fanin -to [lindex $path_pins end] -startpoints_only -flat]
-  }
-  set reached {}
-  foreach end $ends {
-    if {[regexp {^(u_bank\d)/} [get_full_name $end] -> which]} {
-      dict incr reached $which
-    }
-  }
-  puts $summary "  [expr {$direction eq "in" ? "launching register reaches" : "capturing register is reached from"}]: [dict keys $reached]"
+  set end_pin [expr {$direction eq "in" ? [lindex $path_pins 0] : [lindex $path_pins end]}]
+  set end_inst [database_inst [get_full_name [get_cells -of_objects $end_pin]]]
+  puts $summary "  [expr {$direction eq "in" ? "launching register reaches" : "capturing register is reached from"}]: [hop_banks $end_inst [expr {$direction eq "in"}]]"
 
   set previous ""
   set buffers 0
-  foreach path_pin [[$path_end path] pins] {
+  foreach path_pin $path_pins {
     set inst_name [get_full_name [get_cells -of_objects $path_pin]]
     if {$inst_name eq $previous} {
       continue
     }
     set previous $inst_name
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      continue
-    }
+    set inst [database_inst $inst_name]
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|INV|HB)} $master]} {
       incr buffers
@@ -212,45 +268,39 @@ foreach {group direction slack pin} $worst_pins {
   }
   puts $summary "  buffers and inverters on the path: $buffers"
   if {[llength $path_nets]} {
-    report_wire_length -net [get_nets $path_nets] -detailed_route -verbose -file $out/hop_wires_${group}_$direction.txt
+    report_wire_length -net $path_nets -detailed_route -verbose -file $out/hop_wires_${group}_$direction.txt
   }
 }
 close $summary
 puts [exec cat $out/hop_diagnosis.txt]
 
-# Picture with the hop registers highlighted: launching into the banks in
-# the first colour, capturing from them in the second
-set bank_inputs {}
-set bank_outputs {}
-foreach {group direction patterns} $groups {
-  foreach pattern $patterns {
-    if {$direction eq "in"} {
-      lappend bank_inputs {*}[get_pins -quiet u_bank*/$pattern]
-    } else {
-      lappend bank_outputs {*}[get_pins -quiet u_bank*/$pattern]
-    }
-  }
+# Hop registers, launching into the banks or capturing from them
+set capturing [dict create]
+foreach pin [top_clock_capture_pins] {
+  dict set capturing [get_full_name [get_cells -of_objects $pin]] 1
 }
 set launching [dict create]
-foreach start [all_fanin -to $bank_inputs -startpoints_only -flat] {
-  set inst_name [get_full_name [get_cells -of_objects $start]]
-  if {![string match u_bank* $inst_name]} {
+foreach inst_name [dict keys [top_clock_hop_registers]] {
+  if {![dict exists $capturing $inst_name]} {
     dict set launching $inst_name 1
   }
 }
-set capturing [dict create]
-foreach end [all_fanout -from $bank_outputs -endpoints_only -flat] {
-  set inst_name [get_full_name [get_cells -of_objects $end]]
-  if {![string match u_bank* $inst_name]} {
-    dict set capturing $inst_name 1
+# Positions for scripts/hop_picture.py, which draws them
+set positions [open $out/hop_registers.csv w]
+set die [$block getDieArea]
+puts $positions "kind,name,x0,y0,x1,y1"
+puts $positions "die,die,[expr {[$die xMin] / $dbu}],[expr {[$die yMin] / $dbu}],[expr {[$die xMax] / $dbu}],[expr {[$die yMax] / $dbu}]"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts $positions "macro,[$inst getName],[expr {[$box xMin] / $dbu}],[expr {[$box yMin] / $dbu}],[expr {[$box xMax] / $dbu}],[expr {[$box yMax] / $dbu}]"
   }
 }
-foreach inst_name [dict keys $launching] {
-  gui::highlight_inst $inst_name 0
+foreach {kind registers} [list launching $launching capturing $capturing] {
+  foreach inst_name [dict keys $registers] {
+    set box [[database_inst $inst_name] getBBox]
+    puts $positions "$kind,$inst_name,[expr {[$box xMin] / $dbu}],[expr {[$box yMin] / $dbu}],[expr {[$box xMax] / $dbu}],[expr {[$box yMax] / $dbu}]"
+  }
 }
-foreach inst_name [dict keys $capturing] {
-  gui::highlight_inst $inst_name 1
-}
-puts "hop: [dict size $launching] launching and [dict size $capturing] capturing registers highlighted"
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} $out/hop_registers.png
+close $positions
+puts "hop: [dict size $launching] launching and [dict size $capturing] capturing registers in hop_registers.csv"

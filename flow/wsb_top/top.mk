@@ -115,6 +115,8 @@ top-hops:
 	HOP_DB=$(hop_db_$(HOP_STAGE)) HOP_SPEF=$(hop_spef_$(HOP_STAGE)) HOP_OUT=$(TOP_WORK)/reports/hops_$(HOP_STAGE) \
 	  $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) TOP_TREE=1 run RUN_SCRIPT=$(ROOT)/scripts/hop_diagnosis.tcl \
 	  RUN_LOG_NAME_STEM=hops_$(HOP_STAGE) | grep '^hop:'
+	python3 scripts/hop_picture.py $(TOP_WORK)/reports/hops_$(HOP_STAGE)/hop_registers.csv \
+	  $(TOP_WORK)/reports/hops_$(HOP_STAGE)/hop_registers.png
 
 top-report: top-place
 	REPORT_DB=$(TOP_PLACED) REPORT_SDC=$(ROOT)/flow/wsb_top/func.sdc REPORT_DIR=$(TOP_WORK)/reports/placed \
