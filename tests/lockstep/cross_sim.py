@@ -15,22 +15,14 @@ import run as lockstep  # noqa: E402
 
 ROOT = lockstep.ROOT
 RESET_CYCLES = 20
-WIDE_AS_WRITTEN = "return {draw(), draw(), draw(), draw()};"
-WIDE_IN_ORDER = """logic [63:0] first, second, third, fourth;
-    first = draw();
-    second = draw();
-    third = draw();
-    fourth = draw();
-    return {first, second, third, fourth};"""
-
 
 def fail(text):
     print(f"cross_sim: FAIL {text}", flush=True)
     sys.exit(1)
 
 
-def harness(folder, in_order):
-    """lockstep_tb.sv, printing the release's ports at every sample, and with wide() drawing in order if asked."""
+def harness(folder):
+    """lockstep_tb.sv, printing the release's ports at every sample."""
     text = (HERE / "lockstep_tb.sv").read_text()
     ports = re.findall(r"^\s*`COMPARE\((\w+)\)", text, re.M)
     line = (f'    $display("sample %0d %s{" %h" * len(ports)}", cycle, domain, '
@@ -39,10 +31,6 @@ def harness(folder, in_order):
     if task not in text:
         fail("lockstep_tb.sv has no compare_outputs task to print from")
     text = text.replace(task, task + line)
-    if in_order:
-        if WIDE_AS_WRITTEN not in text:
-            fail("wide() in lockstep_tb.sv is no longer the four-draw concatenation")
-        text = text.replace(WIDE_AS_WRITTEN, WIDE_IN_ORDER)
     path = folder / "cross_sim_tb.sv"
     path.write_text(text.replace("module lockstep_tb;", "module cross_sim_tb;"))
     return path, ports
@@ -84,8 +72,6 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cycles", type=int, default=3000, help="clk cycles (default 3000)")
     parser.add_argument("--limit", type=int, default=600, help="seconds a run may take (default 600)")
-    parser.add_argument("--as-written", action="store_true",
-                        help="keep wide() as the harness has it, whose four draws each simulator orders its own way")
     args = parser.parse_args()
     start = time.time()
 
@@ -94,7 +80,7 @@ def main():
             fail(f"missing tool {tool}")
     commit = lockstep.git("rev-parse", "--verify", "--quiet", f"{args.ref}^{{commit}}").strip()
 
-    work = ROOT / "build" / "lockstep" / ("cross_sim_as_written" if args.as_written else "cross_sim")
+    work = ROOT / "build" / "lockstep" / "cross_sim"
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
 
@@ -102,7 +88,7 @@ def main():
     lockstep.write_copy(lockstep.rtl_set(lockstep.reference_sources(commit)), work / "ref", lockstep.PREFIX)
     lockstep.write_copy(lockstep.rtl_set(lockstep.working_sources()), work / "new")
     rtl = [*sorted((work / "ref" / "rtl").glob("*.v")), *sorted((work / "new" / "rtl").glob("*.v"))]
-    bench, ports = harness(work, not args.as_written)
+    bench, ports = harness(work)
 
     # SRAM models, and a copy without the specify blocks, which Icarus rejects
     memories = lockstep.sram_models(work / "models")
@@ -120,8 +106,7 @@ def main():
            *map(str, [*shared, *memories, *rtl, bench])], work / "verilator_build.log", "Verilator")
     build(["iverilog", "-g2012", "-s", "cross_sim_tb", "-o", str(work / "cross_sim.vvp"), "-DFUNCTIONAL", "-DUNIT_DELAY=",
            *map(str, [*shared, *icarus_memories, *rtl, bench])], work / "icarus_build.log", "Icarus")
-    print(f"cross_sim: built in {time.time() - start:.0f} s, wide() {'as written' if args.as_written else 'drawing in order'}",
-          flush=True)
+    print(f"cross_sim: built in {time.time() - start:.0f} s", flush=True)
 
     # runs
     plusargs = [f"+seed={args.seed}", f"+cycles={args.cycles}"]

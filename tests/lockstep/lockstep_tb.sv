@@ -136,8 +136,15 @@ module lockstep_tb;
     return int'(draw() % count);
   endfunction
 
+  // The words are drawn one by one, because the order in which a
+  // concatenation's operands are evaluated is left to the simulator.
   function automatic logic [255:0] wide();
-    return {draw(), draw(), draw(), draw()};
+    logic [63:0] first, second, third, fourth;
+    first = draw();
+    second = draw();
+    third = draw();
+    fourth = draw();
+    return {first, second, third, fourth};
   endfunction
 
   // comparison

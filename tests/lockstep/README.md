@@ -61,19 +61,18 @@ lockstep: FAIL, 0 of 3 seeds of 200000 cycles in 54 s
 `cross_sim.py` builds the same harness under Verilator and under Icarus Verilog and compares the release's 24 ports between the two simulators at every sample after the power-up reset. Each run takes about two and a half minutes.
 
 ```
-python3 tests/lockstep/cross_sim.py
-python3 tests/lockstep/cross_sim.py --as-written --seed 1 --cycles 3000
+python3 tests/lockstep/cross_sim.py --seed 1 --cycles 3000
 ```
 
-The harness's `wide()` builds `lnk_wr_data` and `mc_drn_old` from four calls of `draw()` in one concatenation, and the language leaves the order in which those operands are evaluated to the simulator. Icarus takes them left to right. Verilator 5.046 passes the first two calls to one C++ function, whose arguments GCC evaluates right to left, so the top two 64-bit words come out swapped against Icarus in every value. The designs are then given other data, and `mc_rsp_data` differs in code words 2 and 3 while every control port agrees. The beats whose mask bytes differ between those two words show merged data rather than a clean swap. The lockstep check itself is not affected, because both tops see the same inputs in one simulator.
-
-By default the script draws the four words into variables in order, in its own copy of the harness.
+The harness's `wide()` first built `lnk_wr_data` and `mc_drn_old` from four calls of `draw()` in one concatenation, and the language leaves the order in which those operands are evaluated to the simulator. Icarus takes them left to right. Verilator 5.046 passes the first two calls to one C++ function, whose arguments GCC evaluates right to left, so the top two 64-bit words came out swapped against Icarus in every value. The designs were then given other data, and `mc_rsp_data` differed in code words 2 and 3 while every control port agreed. The lockstep check itself was not affected, because both tops see the same inputs in one simulator. `wide()` now draws its four words one by one. These runs were made on the release's ports before that change, with `wide()` as written and with a copy drawing in order:
 
 | Seed, 3,000 cycles | `wide()` | Samples compared | Samples differing |
 |---|---|---|---|
 | 1 | as written | 3,972 | 2,614, all on `mc_rsp_data`, first at cycle 68 |
 | 1 | in order | 3,972 | 0 |
 | 2 | in order | 3,972 | 0 |
+
+The locked testbench builds its random masks the same way (two calls in one concatenation), so a seed's traffic there also depends on the simulator. It checks itself against the reference model, so this cannot make it pass or fail wrongly.
 
 ## Limits
 
