@@ -5,7 +5,9 @@
 
 TOP and BANK are sign-off output folders, as for scripts/flat_timing.py.
 Each corner's session writes its reports under REPORTS, and budgets.txt
-gives the worst figures of each port group at each corner.
+gives the worst figures of each port group at each corner. It fails when
+an outside or inside slack of any group is below 0: setup at the slow
+corner, hold at the fast one.
 """
 
 import argparse
@@ -24,8 +26,10 @@ def number(text):
     return None if text == "NA" else float(text)
 
 
-def summary(pins):
-    """Lines with the worst figure of each group and direction."""
+def summary(pins, corner, misses):
+    """Lines with the worst figure of each group and direction. Adds to misses
+    every split slack below 0 that the corner judges: setup at the slow corner
+    and hold at the fast one."""
     rows = {}
     lines = pins.read_text().splitlines()
     if len(lines) < 2:
@@ -46,6 +50,11 @@ def summary(pins):
             else:
                 worst.append(f"{(max(values) if name in ('outside_max', 'inside_max') else min(values)):11.1f}")
         text.append(f"{group:12} {direction:3} {len(items):5d} {items[0][1]:6.0f} " + " ".join(worst))
+        judged = ("out_setup", "in_setup") if corner == "slow" else ("out_hold", "in_hold")
+        for name in judged:
+            values = [(item[2][NAMES.index(name)], item[0]) for item in items if item[2][NAMES.index(name)] is not None]
+            if values and min(values)[0] < 0:
+                misses.append(f"{corner}: {group} {direction} {name} {min(values)[0]:.1f} ps at {min(values)[1]}")
         for index, check in ((0, "setup"), (3, "hold")):
             values = [(item[2][index], item[0]) for item in items if item[2][index] is not None]
             if values:
@@ -73,6 +82,7 @@ def main():
                                    stdout=log, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL, env=env)
         runs.append((corner, out, process))
     problems = []
+    misses = []
     text = []
     for corner, out, process in runs:
         code = process.wait()
@@ -81,14 +91,17 @@ def main():
             problems.append(f"{corner}: the session did not finish (exit {code}, {out / 'session.log'})")
             continue
         try:
-            text += [f"corner {corner}, mode {args.mode}"] + summary(out / "budget_pins.txt") + [""]
+            text += [f"corner {corner}, mode {args.mode}"] + summary(out / "budget_pins.txt", corner, misses) + [""]
         except (OSError, ValueError) as error:
             problems.append(f"{corner}: {error}")
     (args.reports / "budgets.txt").write_text("\n".join(text) + "\n")
     print("\n".join(text))
     for problem in problems:
         print(f"problem: {problem}")
-    return 1 if problems else 0
+    for miss in misses:
+        print(f"budget miss: {miss}")
+    print(f"flat_budgets: {'FAIL' if problems or misses else 'PASS'}, {len(misses)} split slacks below 0")
+    return 1 if problems or misses else 0
 
 
 if __name__ == "__main__":

@@ -49,6 +49,9 @@ GROUPS = [
 
     # Checks on both sign-off runs' netlists and parasitics
     [("flat timing", ["python3", "scripts/flat_timing.py", "build/flat/signoff", TOP_SIGNOFF, BANK_SIGNOFF]),
+     ("hop budgets", ["python3", "scripts/flat_budgets.py", "build/flat/signoff-budgets", TOP_SIGNOFF, BANK_SIGNOFF]),
+     ("hop budgets in shift", ["python3", "scripts/flat_budgets.py", "build/flat/signoff-budgets-shift", TOP_SIGNOFF,
+                               BANK_SIGNOFF, "--mode", "shift"]),
      ("SLVT share", ["python3", "scripts/slvt_share.py", f"{TOP_SIGNOFF}/layout/final.v", f"{BANK_SIGNOFF}/layout/final.v"]),
      ("idle power ratio", ["python3", "scripts/idle_power/idle_power.py", "--top", f"{TOP_SIGNOFF}/layout/final.v",
                            "--top-spef", f"{TOP_SIGNOFF}/parasitics/SS.spef", "--bank", f"{BANK_SIGNOFF}/layout/final.v",
