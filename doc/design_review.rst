@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work from the statement of work and the plan alone, by readings of normal operation, of limits, errors and mode changes, and of the budgets. A second reading of the plan added the cases S1 to S4. The spine clock gates added after the RTL freeze were reviewed the same way, from the statement of work and the written change alone, and gave G1 to G3. Each row gives the failing case as found, its severity, the change made, and the bench run or flow run that covers it. Bench runs are named by their ``+test`` value.
 
+The split of the spine's bank-facing and return registers by bank pair, made after the fourth pass, was reviewed from the change, its reason and the specification, in the same readings and for reset, scan and synthesis as well, and gave P1 to P10. Its function is unchanged at every port, and what stays open is the timing that layout run top5 will show and some stale text.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 28 22
@@ -117,3 +119,53 @@ The plan was reviewed before design work from the statement of work and the plan
      - The response gate's enable was the OR of the banks' ``rsp_valid``, which reaches the spine about 630 ps into the cycle at SS and already fans out to the return mux select, against about 970 ps needed at a gate clocked from the root.
      - The enable is registered a cycle ahead from a valid bit beside the drain issue's entry delay line, since every issued beat returns as ``rsp_valid`` exactly four edges later.
      - sign-off's slack check on the third pass's routed top, gate enables included (``top3-eco-timing``, +6.0 ps setup at SS)
+   * - P1
+     - none
+     - Each copy and its twin were checked for the same input, clock and load enable. The steering and issue copies run on their skid's gated clock, and the index copies load on ``issue``, ``taken_valid`` and ``acknowledge_valid``. Neither copy has a reset. Banks 0 and 1 take the south copy of all ten shared fields and banks 2 and 3 the north one. The completion issue reads each pair's ``ing_last`` for that pair's banks, and the entry delay line reads the south copy, which always equals the north. The copies differ only from power-up to the first beat, since reset does not open the skid gates, and nothing reads them then without a valid. A bank wired to the far copy would pass every simulation and show only in timing, so the hookup was read in ``wsb_top``.
+     - none needed
+     - lockstep against release 1.0 (three seeds of 200,000 cycles with 45 to 56 core resets each, and seed 1 for 20,000 cycles), the four-state reset check and every bench run
+   * - P2
+     - none
+     - The OR of the pair registers was checked for every field. Entry bit 9 is the registered OR of the north banks' valids and bit 8 the OR of the registered valids of banks 1 and 3, which is the bank number that the single register held. Every other field is qualified by its own bank's valid. The OR therefore equals the old register bit for bit in every cycle out of reset, even if two banks drove a group at once, and the error events (``drn_bad``, ``cmp_drop``, ``ack_err``) count as before. Bit 9 of the notice and done entries now comes from a register with a reset where it had none, which is not seen, because those entries are read only with their push. Both coded beat return registers run on the response gate, which is open through reset, so both are zero after it. In shift the pair registers hold chain data and ``mc_rsp_data`` takes their OR, as it took the single register, and the reset after test clears them.
+     - none needed
+     - lockstep, and two faults planted in its copy of the RTL: the north response entry qualified by the south valids failed at cycle 54 on ``mc_rsp_entry``, and done entry bit 9 taken from the south valid failed at cycle 88 on ``lnk_done_entry``. Also bench ``errors`` and the response monitor of every bench run
+   * - P3
+     - none
+     - Both copies of the steering and the issue register are on their skid's gated clock, and both coded beat return registers are on the response clock with the output stage. The queue store gates take ``notice_valid`` and ``done_valid``, now the OR of the pair valids, which is exactly the old push. The skid and response gate assertions judge each gate against the skid's input valids and the banks' ``rsp_valid`` history, which do not depend on the copies, so they still cover both. The queue gate assertions compare a gate with its own enable, as before.
+     - none needed
+     - the gate assertions in every bench run, and lockstep
+   * - P4
+     - none
+     - Synthesis was checked for merged copies and dropped bits. ``make top-synth`` on the change gives 4,876 flops against 3,925, and every copy is kept by name (304 data bits and one last bit in each steering copy, 266 and 264 data bits in the south and north issue copies). The north copy's bank bits are dropped although its block has ``keep``. The gated groups hold 917, 799 and 894 flops, as Clocks and modes gives. Verilator ``-Wall`` lint, with the kit's cells as stubs, gives the same warnings as on ``099fc5a``. The flow swaps every flop for its scan twin by cell and stitches each clock's flops through their gates, so the copies join chains 16 to 18, about 1,600 flops a chain against about 1,290 on the fourth pass.
+     - none needed
+     - ``make top-synth``, lint, and the scan shift of layout run top5 (not run yet)
+   * - P5
+     - moderate
+     - Paths that ended at a register between the pairs now cross the die. The ingest input register at the north pins feeds the south steering copy, and the drain input register at the south pins feeds the north issue copy, each through one skid mux that drives both copies about 230 um apart. The north coded beat return (298 bits of entry and data) feeds the response output at the south pins, the north staged notice return feeds the staged queue, and the south tag result return feeds the done queue at the north pins. The north banks' top lane row is about 415 to 460 um from the south edge, about 270 ps of repeated wire at the planning figure of Budgets, inside the cycle but never timed.
+     - open: none needed in the RTL if these paths meet at SS
+     - layout run top5: sign-off slack at SS, and the midline count of ``make top-report``, since these buses replace the ones counted there
+   * - P6
+     - minor
+     - The staged queue's store gate is enabled by ``notice_valid_south | notice_valid_north`` and the done queue's by the tag result pair valids, so each enable now has one source beside the far pair, 230 to 340 um from the queue. A gate sees the clock early (on the third pass 378 to 436 ps after the pin at SS, against 494 ps for the free spine registers), so these are the tightest of the new paths. At the planning figures they use less than half the cycle.
+     - open: none needed in the RTL if the enables meet with the gate's early clock
+     - layout run top5: sign-off slack with the gate enables included, as for G3
+   * - P7
+     - moderate
+     - The copies sit beside their pins to take the hop's wire out, and that wire also carried the hop's hold margin at FF. On the fourth pass ingest held by 43.4 ps flat with 1.1 ps inside the bank, and the bank outputs by 15.9 ps flat with -9.6 ps outside, while the worst hops of the second pass had 374.2 and 540.4 ps of wire and repeaters at SS. With most of that wire gone the top's hold repair must add delay at the bank pins, and the 1.1 ps inside the bank on ingest covers no pin that changes before the bank's mean edge.
+     - open: none needed in the RTL, but hold at FF is judged flat and by port group
+     - layout run top5: flat timing with the split at the bank boundary, hold at FF for every group, and the hold buffers that the top adds
+   * - P8
+     - moderate
+     - Each of the three wide gated clocks now reaches registers beside both pairs, and the response clock the output stage at the south pins as well. The flow moves each gate near its registers, which now lie in two or three places about 230 um apart, so a gated group's leaves may arrive well apart from the free valid bits of the same hop. This is the case of G1, where the gated groups came 466 to 495 ps after the pin against 494 ps for the free spine registers.
+     - open: none needed in the RTL if the tree trim holds the hop skew
+     - layout run top5: the tree report's gated and free means for each pair, and flat hop skew within 40 ps at SS
+   * - P9
+     - none
+     - Idle power was checked. The change adds 83 flops on the free clock (the second copy of each index, the notice and tag result pair registers, the coded beat valid, last and error bits and the three error events) and 868 behind gates. That is small against the 6.7% idle ratio of the third pass.
+     - none needed
+     - the idle power check of layout run top5
+   * - P10
+     - minor
+     - Some text still describes single registers at the centre. Clocks and modes gives the spine's 3,925 scan flops (4,876 now) and says that the banks' outputs reach the spine centre too late for the response gate. Pipeline gives the hop as about 250 um of repeated wire. Floorplan lists the midline wires as the ingest and merge buses down to the south banks and the drain returns up to the mux. RTL freeze cites run ``top5-diagnosis``, which has no record in the change or in ``runs/``. The header of ``wsb_return_mux`` says that every bank output is registered for its pair, while ``returned_ack_ok`` stays one four-bit register. The integration notes' chain table (about 1,290 flops a spine chain) is a fourth-pass figure.
+     - open: correct the sentences, record the run or drop its citation, and name ``returned_ack_ok`` in the header (a comment change)
+     - this reading, and the figures from layout run top5
