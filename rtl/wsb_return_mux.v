@@ -2,10 +2,11 @@
 //
 // Every bank output is registered once for its bank pair, in a south register
 // for banks 0 and 1 and a north register for banks 2 and 3, so that each can
-// sit beside its own pair's pins. Only one bank can drive a coded beat, a tag
-// result or a staged notice in any cycle, so each pair register is an AND-OR
-// of its two banks' outputs qualified by their valids, and every consumer
-// takes the OR of the two pair registers. The coded beat is registered again
+// sit beside its own pair's pins. The acknowledge result stays one bit per
+// bank. Only one bank can drive a coded beat, a tag result or a staged notice
+// in any cycle, so each pair register is an AND-OR of its two banks' outputs
+// qualified by their valids, and every consumer takes the OR of the two pair
+// registers. The coded beat is registered again
 // at the south pins with its entry, which comes from the drain issue delay
 // line. The entry and data of both response stages run on a gated clock,
 // opened for each coded beat that the drain issue has sent to a bank and
