@@ -41,7 +41,7 @@ While `lnk_online` or `mc_online` is low, the partner forgets the entries it kno
 
 ## Result on release 1.0
 
-The working tree equals the release in `rtl/`. The three default seeds passed in 105 s, 66 s of which were the build.
+The working tree equals the release in `rtl/`. The three default seeds passed in 113 s with `wide()` drawing in order, with the same counts as before that change.
 
 | Seed | Cycles | Samples compared (24 ports each) | `lnk_done_valid` taken | `mc_stg_valid` taken | `mc_rsp_valid` beats | Fewest entries free |
 |---|---|---|---|---|---|---|
@@ -52,7 +52,7 @@ The working tree equals the release in `rtl/`. The three default seeds passed in
 With `tests/faults/lockstep_bank3_old_bits_swapped.patch` planted (bank 3 takes bits 0 and 1 of `mc_drn_old` swapped) every seed failed, the first at cycle 73:
 
 ```
-lockstep: MISMATCH seed 1, cycle 73 (clk edge, 64824 ps), port mc_rsp_data: release 8a0aa29b...3537e973a2, working tree 8a0aa29b...3537e973a1
+lockstep: MISMATCH seed 1, cycle 73 (clk edge, 64824 ps), port mc_rsp_data: release bfa6b37d...3537e973a2, working tree bfa6b37d...3537e973a1
 lockstep: FAIL, 0 of 3 seeds of 200000 cycles in 54 s
 ```
 
