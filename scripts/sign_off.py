@@ -45,7 +45,8 @@ GROUPS = [
      ("top scan shift", ["python3", "scripts/scan_shift.py", "--odb", f"{TOP}/6_final.odb", "--odb", f"{BANK}/6_final.odb",
                          "--top", "wsb_top", "--chains", "20", "--chain-clock", "19=reg_clk",
                          "--work", "build/scan_shift/wsb_top_final"]),
-     ("top floorplan", ["make", "TOP_STAGE=eco", "top-check"])],
+     ("top floorplan", ["make", "TOP_STAGE=eco", "top-check"]),
+     ("top hop split", ["make", "HOP_STAGE=eco", "top-hops"])],
 
     # Checks on both sign-off runs' netlists and parasitics
     [("flat timing", ["python3", "scripts/flat_timing.py", "build/flat/signoff", TOP_SIGNOFF, BANK_SIGNOFF]),

@@ -27,6 +27,7 @@ help::
 	@echo "  top-early       signoff --early on the synthesized netlist"
 	@echo "  top-check       floorplan checks on the placed database"
 	@echo "  top-report      timing, midline congestion and picture of the placed top"
+	@echo "  top-hops        each port group's worst spine-to-bank hop and a picture of the hop registers"
 	@echo "  top-clean       remove the top's build"
 
 # Synthesis ends at the netlist, which needs no bank views. The floorplan
