@@ -32,7 +32,7 @@ Five more gates stop the spine's wide data registers between transfers: the inge
 
 The flow places the five gates beside the sensor before the clock tree is built and leaves them on the clock net. The tree builder takes them as macro sinks, builds a tree below each gated clock and moves each gate near its registers, so on the third pass's routed top they take the clock 378 to 436 ps after the pin at SS. Below each gate the tree stops when the gate is closed, and only the few buffers above it run. On the third pass the gated groups' mean arrivals came out 466 to 495 ps at SS against 494 ps for the free spine registers, and the hop registers' leaves spread over 67 ps, so flat timing read 58.6 ps of hop skew. Since the fourth pass the flow evens the leaves out once the tree is built (``flow/lib/top_clock.tcl``). A leaf buffer whose hop registers arrive early gets BUFx2 cells ahead of its input, about 17 ps each at SS, until their mean is within about half a step of the latest leaf's less 5 ps. Each bank's branch then gets BUFx4 cells ahead of its middle buffer, and that buffer the size that brings the bank's port registers nearest the spine's hop registers. On a trial at the tree stage this took the leaves' means from 450 to 517 ps to 504 to 521 ps with 488 BUFx2, and put every bank within 3 ps of the spine.
 
-The scan enable reaches its loads through a balanced tree at each level (``flow/lib/scan_enable.tcl``). The loads are split by location into groups of at most 32 under a BUFx4, and the buffers are grouped again by eight under BUFx12 up to one root, so every scan flop is the same number of stages from the pin. In a bank, 147 buffers drive 2,640 scan flops, and ``scan_en`` reaches them 257 to 308 ps after the bank's pin at SS (a spread of 51 ps, from the bank's timing view summary). At the top, another 147 buffers drive the spine's 3,925 scan flops, the nine clock gates' test enables and the four bank pins, and flat timing of the third pass traced ``scan_en`` to a spine scan flop 625 ps after the port at SS. The shift mode gives ``scan_en`` half of its 10 ns period, so the tree needs a tenth of its budget. Left to the flow's repair, ``scan_en`` had become a chain of buffers that reached its last loads 6.3 ns after the port.
+The scan enable reaches its loads through a balanced tree at each level (``flow/lib/scan_enable.tcl``). The loads are split by location into groups of at most 32 under a BUFx4, and the buffers are grouped again by eight under BUFx12 up to one root, so every scan flop is the same number of stages from the pin. In a bank, 147 buffers drive 2,640 scan flops, and ``scan_en`` reaches them 257 to 308 ps after the bank's pin at SS (a spread of 51 ps, from the bank's timing view summary). At the top, another 147 buffers drove the spine's 3,925 scan flops on the fourth pass (4,876 since the pair registers of Spine), the nine clock gates' test enables and the four bank pins, and flat timing of the third pass traced ``scan_en`` to a spine scan flop 625 ps after the port at SS. The shift mode gives ``scan_en`` half of its 10 ns period, so the tree needs a tenth of its budget. Left to the flow's repair, ``scan_en`` had become a chain of buffers that reached its last loads 6.3 ns after the port.
 
 Pipeline
 --------
@@ -70,7 +70,7 @@ Every path between a port and a bank SRAM is a fixed sequence of registers, so t
      - response output
      - spine, at the south pins
 
-A drain whose beat 0 is taken in cycle 0 gives coded beat 0 at ``mc_rsp`` in cycle 8, or in cycle 9 when beat 0 reaches the issue stage on the wrong phase and waits one cycle in the skid register. The bound is 10 cycles. Ingest has the same shape from the north pins: input register, steering register (with its own phase skid), bank input, SRAM write. Completions, done handshakes and acknowledges take the same two spine registers to a bank. The spine-to-bank hop is one cycle of about 250 um of repeated wire.
+A drain whose beat 0 is taken in cycle 0 gives coded beat 0 at ``mc_rsp`` in cycle 8, or in cycle 9 when beat 0 reaches the issue stage on the wrong phase and waits one cycle in the skid register. The bound is 10 cycles. Ingest has the same shape from the north pins: input register, steering register (with its own phase skid), bank input, SRAM write. Completions, done handshakes and acknowledges take the same two spine registers to a bank. The spine-to-bank hop is one cycle. Its spine register sits beside the pins of its bank pair, so the hop's wire is the 30 um or so across the spine to either bank, and the long wire runs in the spine cycle before or after it.
 
 SRAM slots
 ~~~~~~~~~~
@@ -372,7 +372,7 @@ Floorplan
 
 The top is 222.48 um wide and 470.88 um tall. The four banks (79.218 x 220.32 um each) stand in two columns on either side of a 60.48 um spine, bank 0 and 1 south and bank 2 and 3 north, even banks west. The west banks are mirrored (MY) and the east banks unmirrored (R0), so every bank's pin edge faces the spine. The north and south banks of a column are 8.74 um apart as placed, within the 12 um allowed for a plain channel, and margins of 10.8 um at the north and south ends carry the rows of the port registers.
 
-The spine width comes from the wires that cross its midline. About 1,000 vertical wires were planned there: the ingest and merge buses down to the south banks, the drain returns up to the mux, control, scan and clock. Beside the 24 um sensor and its keep-out, 36 um of a 60 um spine gives 1,000 M3 and 750 M5 tracks, and M7 adds 937 over the full width, so the planned wires take 38% of the tracks. A 40 um spine would have left 71% before power. The first global route counted 1,300 wires across the midline with no overflow.
+The spine width comes from the wires that cross its midline. About 1,000 vertical wires were planned there: the ingest and merge buses down to the south banks, the drain returns up to the mux, control, scan and clock. Beside the 24 um sensor and its keep-out, 36 um of a 60 um spine gives 1,000 M3 and 750 M5 tracks, and M7 adds 937 over the full width, so the planned wires take 38% of the tracks. A 40 um spine would have left 71% before power. The first global route counted 1,300 wires across the midline with no overflow. The pair registers of Spine leave these buses crossing once each, on their way to the south copies of the bank-facing registers or from the north pair registers to the south pins.
 
 The sensor sits at the die centre with a 4 um placement keep-out around it and no routing on M1 to M5 over its body. The clock tree's root and the four bank clock gates sit just outside the keep-out, the west banks' gates to its west and the east banks' to its east.
 
@@ -726,5 +726,5 @@ The RTL is frozen from the first full pass on, with the done queue's count at th
 
 The spine's wide data registers were put behind five clock gates (see Clocks and modes). The reason is the idle power report on the second pass's routed top, which read 15.9% of full load at SS (8.48 of 53.47 mW, 8.23 mW of it in the spine) against the 15% limit, because the spine's 3,841 registers were all clocked while the link was idle. The gates hold 2,567 of them, and the ports should see the same values at every edge as before (the response fields included, which stay zero while ``mc_rsp_valid`` is low). A lockstep simulation of the old and new RTL under random traffic found no difference at any port (three seeds of about 16,000 cycles, each with a core reset). A per-instance estimate on the old routed netlist with its idle activity put the saving at 3.8 to 5.0 mW. The idle power check on the third pass's routed top read 3.41 mW idle against 51.20 mW at full load, 6.7% (run ``top3-eco``). With the bench as it stands, every run passes, 27 of 30 general and 20 of 20 control mutants are caught, and 100% of lines and branches are covered (697 lines, 299 branches). The one new survivor is a clock gate's test enable inverted (the ingest skid's gate held open), which changes only power, like the bank gate's survivor before it.
 
-The spine's bank-facing and return registers were split by bank pair (see Spine). The reason is flat timing of the fourth pass with the split at the bank boundary (run ``signoff-budgets``), in which the spine's outside share of the hop at SS was missed by up to 145.5 ps, because single registers at the spine centre served pins in all four banks, and the pins of the two pairs are about 230 um apart. Run ``top5-diagnosis`` records the diagnosis. Each copy is at the same stage as the register it replaces, so no cycle changes at any port. Synthesis keeps every copy and takes the spine from 3,925 to 4,876 flops. A lockstep simulation of the old and new RTL under random traffic found no difference at any port (three seeds of 12,000 cycles, each with a core reset and a register port reset). Every bench run passes with the same figures as before (36.004 GB/s each way, drain latency 9 cycles), 27 of 30 general and 20 of 20 control mutants are caught, with the same three survivors, and 100% of lines and branches are covered (810 lines, 316 branches). Verilator lint (``-Wall``) gives no new warning, and the four-state reset check and the ``old_load`` proof pass. The layout has not been run on the new RTL, so the gain in hop timing is not yet measured.
+The spine's bank-facing and return registers were split by bank pair (see Spine). The reason is flat timing of the fourth pass with the split at the bank boundary (run ``signoff-budgets``), in which the spine's outside share of the hop at SS was missed by up to 145.5 ps, because single registers served pins in all four banks, and the pins of the two pairs are about 230 um apart. The placer put each such register near the ports on its other side, so the worst hops ran 300 to 420 um through four to seven buffers (``runs/top5_diagnosis.rst``). Each copy is at the same stage as the register it replaces, so no cycle changes at any port. Synthesis keeps every copy and takes the spine from 3,925 to 4,876 flops. The lockstep check against release 1.0 (``tests/lockstep``) found no difference at any of the 24 output ports (three seeds of 200,000 cycles, with 45 to 56 core resets each). Every bench run passes with the same figures as before (36.004 GB/s each way, drain latency 9 cycles), 27 of 30 general and 20 of 20 control mutants are caught, with the same three survivors, and 100% of lines and branches are covered (810 lines, 316 branches). Verilator lint (``-Wall``) gives no new warning, and the four-state reset check and the ``old_load`` proof pass. The change was reviewed on its own (design review, P1 to P10).
 
