@@ -4,153 +4,159 @@ proc hop_is_register {inst} {
   return [string match {SDF*} [[$inst getMaster] getName]]
 }
 
+proc hop_is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
 proc hop_pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Bank pins on a net, and the other instance pins on it
-proc hop_net_split {net banks} {
-  set bank_pins {}
-  set others {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getName] in $banks} {
-      lappend bank_pins $iterm
-    } else {
-      lappend others $iterm
+proc hop_signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {($direction eq "out" && [$iterm isOutputSignal]) || ($direction eq "in" && [$iterm isInputSignal])} {
+      lappend pins $iterm
     }
   }
-  return [list $bank_pins $others]
+  return $pins
 }
 
-# Moves every register that only drives bank inputs, and every register
-# whose data comes straight from bank outputs through at most two gates,
-# to the mean of those bank pins, with the gates between them. Detailed
-# placement then legalises them. Global placement alone left a register
-# that serves pins 230 um apart between them, and it weighs the hop no
-# more than the spine path on the register's other side.
-proc hop_place {} {
-  set block [ord::get_db_block]
-  set banks {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "wsb_bank"} {
-      lappend banks [$inst getName]
+# A register that drives only bank inputs, through buffers and inverters of
+# any fanout: the bank pins and the cells of its tree, or nothing
+proc hop_launch {register} {
+  set cells [list $register]
+  set pins {}
+  set front [hop_signal_pins $register out]
+  while {[llength $front]} {
+    set next {}
+    foreach driver $front {
+      foreach load [[$driver getNet] getITerms] {
+        if {$load eq $driver || ![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} {
+          continue
+        }
+        set cell [$load getInst]
+        if {[[$cell getMaster] isBlock]} {
+          lappend pins $load
+        } elseif {[hop_is_buffer $cell] && [llength $cells] < 64} {
+          lappend cells $cell
+          lappend next {*}[hop_signal_pins $cell out]
+        } else {
+          return {}
+        }
+      }
+    }
+    set front $next
+  }
+  if {![llength $pins]} {
+    return {}
+  }
+  return [list $pins $cells]
+}
+
+# A register whose data comes from bank outputs through at most three gates,
+# buffers and inverters aside: the bank pins, and the cells that feed
+# nothing but it, or nothing
+proc hop_capture {register} {
+  set cells [list $register]
+  set pins {}
+  set work {}
+  foreach iterm [hop_signal_pins $register in] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend work [list $iterm 0]
     }
   }
-
-  # targets: instance name -> list of bank pin centres
-  array set targets {}
-  array set objects {}
-
-  foreach bank $banks {
-    set inst [$block findInst $bank]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match {*clk*} [[$iterm getMTerm] getName]]} {
+  set seen [dict create]
+  while {[llength $work]} {
+    set work [lassign $work item]
+    lassign $item load depth
+    foreach driver [[$load getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
         continue
       }
-      set centre [hop_pin_centre $iterm]
-
-      if {[$iterm isInputSignal]} {
-        # bank input: its driver, if that drives only bank pins
-        lassign [hop_net_split $net $banks] bank_pins others
-        if {[llength $others] != 1} {
-          continue
-        }
-        # back through up to two inverters or buffers that feed nothing else
-        set driver [lindex $others 0]
-        set chain {}
-        while {[$driver isOutputSignal] && [llength $chain] < 3} {
-          set cell [$driver getInst]
-          lappend chain $cell
-          if {[hop_is_register $cell]} {
-            foreach member $chain {
-              lappend targets([$member getName]) $centre
-              set objects([$member getName]) $member
-            }
-            break
-          }
-          set inputs {}
-          foreach pin [$cell getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-              lappend inputs $pin
-            }
-          }
-          if {[llength $inputs] != 1} {
-            break
-          }
-          set feed [[lindex $inputs 0] getNet]
-          set feed_pins [$feed getITerms]
-          if {[llength $feed_pins] != 2} {
-            break
-          }
-          set driver [lindex $feed_pins [expr {[lindex $feed_pins 0] eq [lindex $inputs 0] ? 1 : 0}]]
-        }
-      } else {
-        # bank output: registers within two gates. A valid that qualifies a
-        # whole field gets its own buffer tree, so it does not pull them.
-        if {[llength [$net getITerms]] > 8} {
-          continue
-        }
-        set front [list $net]
-        for {set depth 0} {$depth < 3} {incr depth} {
-          set next {}
-          foreach front_net $front {
-            foreach load [$front_net getITerms] {
-              if {![$load isInputSignal]} {
-                continue
-              }
-              set cell [$load getInst]
-              if {[$cell getName] in $banks} {
-                continue
-              }
-              if {[hop_is_register $cell]} {
-                if {[[$load getMTerm] getName] eq "D"} {
-                  lappend targets([$cell getName]) $centre
-                  set objects([$cell getName]) $cell
-                }
-                continue
-              }
-              if {$depth < 2} {
-                lappend targets([$cell getName]) $centre
-                set objects([$cell getName]) $cell
-                foreach output [$cell getITerms] {
-                  if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
-                  }
-                }
-              }
-            }
-          }
-          set front $next
-        }
+      set cell [$driver getInst]
+      if {[dict exists $seen [$cell getName]]} {
+        continue
+      }
+      dict set seen [$cell getName] 1
+      if {[[$cell getMaster] isBlock]} {
+        lappend pins $driver
+        continue
+      }
+      if {[hop_is_register $cell] || [string match ICG* [[$cell getMaster] getName]]} {
+        continue
+      }
+      set next [expr {[hop_is_buffer $cell] ? $depth : $depth + 1}]
+      if {$next > 3 || [dict size $seen] > 200} {
+        continue
+      }
+      if {[llength [[$driver getNet] getITerms]] == 2} {
+        lappend cells $cell
+      }
+      foreach input [hop_signal_pins $cell in] {
+        lappend work [list $input $next]
       }
     }
   }
+  if {![llength $pins]} {
+    return {}
+  }
+  return [list $pins $cells]
+}
 
-  # move each to the mean of its pins
+# Moves every register that only drives bank inputs, with its buffers, and
+# every register whose data comes straight from bank outputs, with the gates
+# that serve it alone, to the mean of those bank pins. Detailed placement
+# then legalises them. Global placement alone left a register that serves
+# pins 230 um apart, or whose other side is at the die's edge, far from its
+# pins. A valid that qualifies a whole field reaches many registers, so it
+# counts only for a register that no other bank pin reaches.
+proc hop_place {} {
+  set block [ord::get_db_block]
   set moved 0
   set distance 0.0
   set dbu [$block getDbUnitsPerMicron]
-  foreach name [array names targets] {
-    set cell $objects($name)
-    if {[$cell isFixed]} {
+  foreach inst [$block getInsts] {
+    if {![hop_is_register $inst] || [$inst isFixed]} {
       continue
+    }
+    set found [hop_launch $inst]
+    if {![llength $found]} {
+      set found [hop_capture $inst]
+    }
+    if {![llength $found]} {
+      continue
+    }
+    lassign $found pins cells
+    set narrow {}
+    foreach pin $pins {
+      if {[llength [[$pin getNet] getITerms]] <= 8} {
+        lappend narrow $pin
+      }
+    }
+    if {[llength $narrow]} {
+      set pins $narrow
     }
     set sum_x 0.0
     set sum_y 0.0
-    foreach centre $targets($name) {
-      set sum_x [expr {$sum_x + [lindex $centre 0]}]
-      set sum_y [expr {$sum_y + [lindex $centre 1]}]
+    foreach pin $pins {
+      lassign [hop_pin_centre $pin] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
-    set count [llength $targets($name)]
-    set x [expr {round($sum_x / $count)}]
-    set y [expr {round($sum_y / $count)}]
-    set box [$cell getBBox]
-    set distance [expr {$distance + (abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    incr moved
+    set x [expr {round($sum_x / [llength $pins])}]
+    set y [expr {round($sum_y / [llength $pins])}]
+    foreach cell $cells {
+      lassign [$cell getLocation] old_x old_y
+      set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr moved
+    }
   }
   utl::info FLW 961 [format "hop_place: moved %d cells beside their bank pins, %.0f um in all" $moved $distance]
 }
