@@ -465,9 +465,15 @@ proc top_clock_leaf_means {} {
   return $means
 }
 
-proc top_clock_trim_leaves {} {
-  set ::top_clock_trims 0
-  estimate_parasitics -placement
+# With estimate 0, as in the ECO, the wires keep their extracted parasitics
+# and the trim buffers' short nets go without.
+proc top_clock_trim_leaves {{estimate 1}} {
+  if {![info exists ::top_clock_trims]} {
+    set ::top_clock_trims 0
+  }
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set means [top_clock_leaf_means]
   set sorted [lsort -real [dict values $means]]
   set target [expr {[lindex $sorted end] - 5.0}]
@@ -491,7 +497,9 @@ proc top_clock_trim_leaves {} {
     if {$count == 0} {
       break
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
     set means [top_clock_leaf_means]
     set sorted [lsort -real [dict values $means]]
     # The step, from the leaves that kept their driver. A leaf whose first
