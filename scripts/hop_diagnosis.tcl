@@ -256,10 +256,8 @@ foreach {group direction slack pin} $worst_pins {
               }
             }
           }
-          set wire [$net getWire]
-          set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / $dbu}]
-          set net_text [format "net %s: %d sinks%s, %.1f um routed" [$net getName] $sinks \
-            [expr {[llength $banks] ? " ([join [lsort -unique $banks] { }])" : ""}] $length]
+          set net_text [format "net %s: %d sinks%s" [$net getName] $sinks \
+            [expr {[llength $banks] ? " ([join [lsort -unique $banks] { }])" : ""}]]
         }
       }
     }

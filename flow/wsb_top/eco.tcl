@@ -157,6 +157,39 @@ dict for {tree buffers} $leaves {
   }
 }
 
+# Bank resets not ahead of the bank's mean edge at FF
+# Each bank's last reset stage is clocked at the bank's clock pin, ahead of
+# the bank's tree, and its output reached the pin 13.6 ps before the bank's
+# mean edge at FF on the fourth pass, where the bank's budget asks for 0 ps
+# at least. BUFx2 cells go in ahead of the pin until it changes 30 ps after
+# by the timing model, which read bank 3 about 15 ps later than flat timing.
+set fast_insertion [top_clock_bank_insertion $::env(TOP_BANK_VIEWS)/wsb_bank_fast.txt]
+foreach index {0 1 2 3} {
+  set bank [$block findInst u_bank$index]
+  set pin [$bank findITerm rst_n]
+  lassign [top_clock_pin_point $pin] x y
+  for {set step 0} {$step < 8} {incr step} {
+    set early [tcl::mathfunc::min [get_property [get_pins u_bank$index/rst_n] arrival_min_rise] \
+      [get_property [get_pins u_bank$index/rst_n] arrival_min_fall]]
+    set mean [expr {[get_property [get_pins u_bank$index/clk] arrival_min_rise] + $fast_insertion}]
+    if {$early - $mean >= 30.0} {
+      break
+    }
+    set name reset_delay_${index}_$step
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    set net [$pin getNet]
+    set output [odb::dbNet_create $block ${name}_net]
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 965 [format "Bank %d reset: %d BUFx2 ahead of the pin, which changes %.1f ps after the bank's mean edge at FF." \
+    $index $step [expr {$early - $mean}]]
+}
+
 # Repair
 # Extraction took 38 ps of setup slack from the global route's estimate on
 # the return mux paths, so the repair keeps 20 ps of margin at SS against the
