@@ -35,6 +35,7 @@ Open items stand in `signoff/pending`; it holds no row. Known weaknesses:
 - The hop skew has 2.8 ps to spare. Once extracted, bank 1's branch came out 9.1 ps after the spine's hop mean, which the tree stage had put within 1.2 ps, and the worst pair is on bank 1. The ECO balances at the root, which moves all four banks together.
 - The top's timing model is pessimistic on setup through a bank (the scan inputs) by up to 40.3 ps at SS, because the bank's views take every input's setup at the 150 ps of slew that they allow; the model check allows that (`scripts/check_top_model.py`).
 - Two mutants survive at the top, both of which change only power: the bank gates' `gate_force` stuck at 1 and the ingest skid gate's test enable inverted. Every bench run checks the gating rule with assertions in the gate modules, but sign-off's mutant runs leave assertions out. A third survivor, `old_load` of the drain issue stuck at 1, is proved invisible to every bank and to the return mux (`model/formal/old_load.sh`, in the landing tests).
+- Four mutants survive at the bank and are not caught by any bench run (run `wsb_bank-release`): two of `'state == DRAINED'` and one of `'state == STAGED'` stuck at 1 in `entries.drainable`, and one in `entries.notified`, in the entry states of `rtl/wsb_bank_entries.v`. No bench run drains or acknowledges an entry in each state that should refuse it, at enough entry indices to reach the mutated logic. The bench is locked as released at 1.0, so the better test waits for a change of the bench.
 - The top's layout takes about two hours here: detailed routing 57 minutes and the timing ECO's reroute of 7,506 nets 49 minutes. `make signoff` from nothing took about three and a half hours on this pass, with its steps side by side.
 
 ## Building and testing
@@ -44,11 +45,12 @@ The project needs these installed tools: the `signoff` command (the project's si
 | Command | What it does |
 |---|---|
 | `make test` | The landing checks that CI runs (`.ci/run`, about 15 minutes): sensor views, four-state reset check, lockstep of the top's ports against release 1.0 (`tests/lockstep`), the top model check on its cases, the `old_load` proof, sign-off of lock, design, bench, mutants and coverage at the top and of lock, design and bench at the bank, the bank flow through global placement with its early sign-off, floorplan and scan-shift checks, and the top's synthesis with its early sign-off |
-| `make signoff` | Both levels to GDS (the top's timing ECO included), sign-off of each with `--record` (its figures into `runs/signoff.csv`), then the project's own checks: flat timing, idle power, SLVT share, scan shift, four-state check, floorplan checks, and the hand-off views with the top model check. Steps that do not depend on each other run side by side (`scripts/sign_off.py`); the logs are in `build/sign_off` |
+| `make signoff` | Both levels to GDS (the top's timing ECO included), sign-off of each with `--record` (its figures into `runs/signoff.csv`), then the project's own checks: flat timing, the split of every hop at the bank pins in both modes (`scripts/flat_budgets.py`, which fails on any outside or inside slack below 0), the top's hop report (`make top-hops`), idle power, SLVT share, scan shift, four-state check, floorplan checks, and the hand-off views with the top model check. Steps that do not depend on each other run side by side (`scripts/sign_off.py`); the logs are in `build/sign_off` |
 | `make release` | The release runs of both levels (`signoff run --release`) on the layouts that `make signoff` built, once its record is committed: a release compares each figure with that record, so it cannot write it |
 | `make handoff` | The hand-off views for chip integration in `build/handoff`, with a manifest and a check of the top's timing model against flat timing at its ports (`doc/integration.rst`) |
 | `make bank-final`, `make bank-views` | The routed bank, its GDS and its views (abstract LEF, Liberty at SS, TT and FF, each written in a session of its own) |
 | `make top-final`, `make top-eco` | The routed top and its GDS, then the timing ECO on it with its own final database, netlist, SPEF and GDS |
+| `make top-hops` | Each port group's worst spine-to-bank hop on the top's own database, split at the bank pin, with where every cell of the path sits and a picture of the hop registers (`HOP_STAGE=place`, `cts`, `grt`, `final` or `eco`, in `build/wsb_top/reports/hops_STAGE`) |
 | `make top-bumps` | The bump feed points of the top's grid, written into `signoff/wsb_top.toml` |
 | `make model` | The Murphi models of the entry protocol, outside CI |
 
