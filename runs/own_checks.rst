@@ -19,6 +19,15 @@ them after the two sign-off runs (``scripts/sign_off.py``).
        and ``flat timing: FAIL (42 problems ...)``, against 0 unannotated
        drivers without the patch. A missing top SPEF also failed
        (``missing .../SS.spef``).
+   * - Split of every hop at the bank pins, outside and inside slack, setup
+       at SS and hold at FF
+     - ``scripts/flat_budgets.py``
+     - The layouts of release 1.0, rebuilt from ``099fc5a`` (the top routed
+       before its ECO, sign-off's extraction of both levels, run
+       ``top10-budgets``). It printed twelve lines such as ``budget miss:
+       slow: ingest in out_setup -142.7 ps at u_bank1/ing_mask[0]`` and
+       ``budget miss: fast: reset in out_hold -13.5 ps at u_bank3/rst_n``,
+       then ``flat_budgets: FAIL, 12 split slacks below 0``, and exited 1.
    * - Idle standard-cell power against full load
      - ``scripts/idle_power/idle_power.py``
      - ``tests/faults/idle_power_gates_open.patch`` makes every clock gate
