@@ -48,3 +48,7 @@ fourth_pass,2026-12-21,top,final,-13.6,-13.6,1.1,0,0,,extracted; detailed route 
 fourth_pass,2026-12-21,top,eco,0.4,0,8.4,0,0,,7506 nets rerouted in 49 min; sign-off figure checks (wsb_top --record) +4.6 ps setup and +8.2 ps hold
 fourth_pass,2026-12-21,both,flat,4.4,0,-1.0,,,,flat timing signoff: functional met (+4.4 ps setup SS at u_bank1, +8.4 ps hold FF); hop skew 37.2 ps; shift setup +222.3 ps SS; shift hold -1.0 ps FF at mc_drn_old[110]
 fourth_pass,2026-12-21,top,idle,,,,,,,idle 3.703 of 53.123 mW at SS, 7.0% of full load
+top10-cts,2026-12-21,top,cts,,,,,,,release 1.0 rebuilt from 099fc5a; hop split with the bank's timing model (make top-hops): ingest -186.8 ps outside at SS; drain out -166.7; staged -75.1
+top10-final,2026-12-21,top,final,,,,0,,,release 1.0 rebuilt from 099fc5a and routed; ECO not run; hop split: ingest -116.5 ps; drain in -104.9; drain out -164.9; tag -61.0; staged -61.9; hop registers 280 to 420 um from the pins they miss
+top10-budgets,2026-12-21,both,flat,,,,,,,flat_budgets.py on top10-final with sign-off's extraction: FAIL with 12 split slacks below 0 (ingest -142.7; drain out -144.9; rst_n hold -13.5 at FF)
+top5-trial,2026-12-21,top,grt,9.4,0,7.6,0,,,bank-pair RTL with the first hop placement script; 18.5% of tracks; hop split: ingest -10.0; drain in +0.3; drain out -168.9 (pair valid register left in the south half); hop registers' clock 528.9 to 594.8 ps at SS
