@@ -30,6 +30,7 @@ proc hop_signal_pins {inst direction} {
 # any fanout: the bank pins and the cells of its tree, or nothing
 proc hop_launch {register} {
   set cells [list $register]
+  set buffers {}
   set pins {}
   set front [hop_signal_pins $register out]
   while {[llength $front]} {
@@ -44,6 +45,9 @@ proc hop_launch {register} {
           lappend pins $load
         } elseif {[hop_is_buffer $cell] && [llength $cells] < 64} {
           lappend cells $cell
+          if {[string match BUF* [[$cell getMaster] getName]]} {
+            lappend buffers [$cell getName]
+          }
           lappend next {*}[hop_signal_pins $cell out]
         } else {
           return {}
@@ -55,7 +59,7 @@ proc hop_launch {register} {
   if {![llength $pins]} {
     return {}
   }
-  return [list $pins $cells]
+  return [list $pins $cells $buffers]
 }
 
 # A register whose data comes from bank outputs through at most three gates,
@@ -63,6 +67,7 @@ proc hop_launch {register} {
 # nothing but it, or nothing
 proc hop_capture {register} {
   set cells [list $register]
+  set buffers {}
   set pins {}
   set work {}
   foreach iterm [hop_signal_pins $register in] {
@@ -94,7 +99,9 @@ proc hop_capture {register} {
       if {$next > 3 || [dict size $seen] > 200} {
         continue
       }
-      if {[llength [[$driver getNet] getITerms]] == 2} {
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        lappend buffers [$cell getName]
+      } elseif {[llength [[$driver getNet] getITerms]] == 2} {
         lappend cells $cell
       }
       foreach input [hop_signal_pins $cell in] {
@@ -105,7 +112,7 @@ proc hop_capture {register} {
   if {![llength $pins]} {
     return {}
   }
-  return [list $pins $cells]
+  return [list $pins $cells $buffers]
 }
 
 # Moves every register that only drives bank inputs, with its buffers, and
@@ -117,6 +124,7 @@ proc hop_capture {register} {
 # counts only for a register that no other bank pin reaches.
 proc hop_place {} {
   set block [ord::get_db_block]
+  set removed {}
   set moved 0
   set distance 0.0
   set dbu [$block getDbUnitsPerMicron]
@@ -131,7 +139,8 @@ proc hop_place {} {
     if {![llength $found]} {
       continue
     }
-    lassign $found pins cells
+    lassign $found pins cells buffers
+    lappend removed {*}$buffers
     set narrow {}
     foreach pin $pins {
       if {[llength [[$pin getNet] getITerms]] <= 8} {
@@ -159,4 +168,14 @@ proc hop_place {} {
     }
   }
   utl::info FLW 961 [format "hop_place: moved %d cells beside their bank pins, %.0f um in all" $moved $distance]
+
+  # The placer's buffers on these paths were placed for the old positions,
+  # and one chain on a pair valid ran 150 um south and back. Placement's
+  # repair buffers the nets again from the new positions. An empty list
+  # would strip every buffer, so it is never passed.
+  set names [lsort -unique $removed]
+  if {[llength $names]} {
+    remove_buffers {*}$names
+    utl::info FLW 962 "hop_place: [llength $names] buffers on hop paths removed for placement's repair."
+  }
 }
