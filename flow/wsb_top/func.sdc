@@ -22,15 +22,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # Hop budget of the bank outputs, flow only
 # The bank promises only that an output does not change before its mean
-# clock edge, and its own clock-to-output, which the timing model adds, is
-# the inside share. The capture registers get 30 ps more hold uncertainty,
-# the most that the bank's outputs take after that edge at FF (35.9 ps on
-# tag_* less the 8 ps of uncertainty that the bank covers), so that the
-# repair closes hold on the spine's side alone. Sign-off times the real bank.
+# clock edge, so the spine must meet hold at its capture registers with the
+# bank's clock-to-output taken as 0 after that edge. The timing model has
+# rsp_data change 73 ps after the mean edge at FF (183 ps after the clock
+# pin, against 110.3 ps of insertion), and its split of outside hold read
+# 12.7 ps worse than flat timing on the 1.0 top. So the capture registers
+# get 48 ps more hold uncertainty: with the repair's 10 ps of margin that
+# leaves about 5 ps outside, flat. Sign-off times the real bank.
 if {![info exists ::env(SIGNOFF_MODE)] && [llength [info commands ord::get_db_block]]
     && [ord::get_db_block] ne "NULL" && [get_cells -quiet u_bank0] ne ""} {
   source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
-  set_clock_uncertainty -hold 38 [top_clock_capture_pins]
+  set_clock_uncertainty -hold 56 [top_clock_capture_pins]
 }
 
 # Drivers and loads
