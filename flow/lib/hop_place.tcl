@@ -115,9 +115,13 @@ proc hop_capture {register} {
   return [list $pins $cells $buffers]
 }
 
-# Moves every register that only drives bank inputs, with its buffers, and
-# every register whose data comes straight from bank outputs, with the gates
-# that serve it alone, to the mean of those bank pins. Detailed placement
+# Moves every register that only drives inputs of a bank pair, with its
+# buffers, and every register whose data comes straight from outputs of a
+# bank pair, with the gates that serve it alone, to the mean of those bank
+# pins. A register of one bank stays where the placer puts it, between its
+# pin and its other side: moved to the pin, the acknowledge result of bank 1
+# left 190 ps of wire ahead of the allocator's adder (-59.8 ps at SS at
+# global route). Detailed placement
 # then legalises them. Global placement alone left a register that serves
 # pins 230 um apart, or whose other side is at the die's edge, far from its
 # pins. A valid that qualifies a whole field reaches many registers, so it
@@ -140,6 +144,13 @@ proc hop_place {} {
       continue
     }
     lassign $found pins cells buffers
+    set banks {}
+    foreach pin $pins {
+      lappend banks [[$pin getInst] getName]
+    }
+    if {[llength [lsort -unique $banks]] < 2} {
+      continue
+    }
     lappend removed {*}$buffers
     set narrow {}
     foreach pin $pins {
