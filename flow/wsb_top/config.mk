@@ -95,6 +95,17 @@ ifeq ($(TOP_TREE),1)
 export SETUP_SLACK_MARGIN = 20
 endif
 
+# No hold repair at global route
+# Global route's estimate put the spine's hop registers 25 to 65 ps after
+# the banks, against 0 to 10 ps at the tree stage, and its hold repair of
+# the registers that capture bank outputs took 38 of its 45 minutes (run
+# top5-b). The tree stage has repaired hold already, and the timing ECO
+# balances the tree again and repairs hold on the extracted wires, so global
+# route repairs only misses beyond 100 ps.
+ifeq ($(TOP_GRT),1)
+export HOLD_SLACK_MARGIN = -100
+endif
+
 # GDS
 # The bank's own GDS goes into the merge. The sensor is a black box whose
 # layout comes with the analog team's macro, so its cell stays empty, as do

@@ -55,7 +55,7 @@ top-cts: top-place
 
 top-grt: top-cts
 	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),grt,cts,grt,$(TOP_TREE_INPUTS),\
-	  do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,TOP_TREE=1)
+	  do-5_1_grt,$(TOP_RESULTS)/5_1_grt.odb,TOP_TREE=1 TOP_GRT=1)
 
 top-route: top-grt
 	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),route,grt,route,,\
