@@ -21,10 +21,10 @@ set groups {
   acknowledge out {ack_ok ack_err}                          500
   reset       in  {rst_n}                                   500
   scan_enable in  {scan_en}                                 500
-  scan_chain  in  {scan_in[*]}                              CHAIN
-  scan_chain  out {scan_out[*]}                             CHAIN
+  scan_chain  in  {scan_in[*]}                              CHAIN_IN
+  scan_chain  out {scan_out[*]}                             CHAIN_OUT
 }
-set chain_budget [expr {$mode eq "func" ? 500 : 5500}]
+set chain_budgets [expr {$mode eq "func" ? {CHAIN_IN 700 CHAIN_OUT 600} : {CHAIN_IN 5500 CHAIN_OUT 5500}}]
 
 proc num {value} {
   if {$value eq "" || $value eq "INF" || $value eq "-INF" || abs($value) > 1e20} { return "" }
@@ -78,7 +78,7 @@ close $clocks
 set rows [open $out/budget_pins.txt w]
 puts $rows "bank group dir pin budget flat_setup out_setup in_setup flat_hold out_hold in_hold outside_max inside_max outside_min inside_min"
 foreach {group direction patterns budget} $groups {
-  if {$budget eq "CHAIN"} { set budget $chain_budget }
+  if {[dict exists $chain_budgets $budget]} { set budget [dict get $chain_budgets $budget] }
   foreach index {0 1 2 3} {
     set bank u_bank$index
     set mean [dict get $bank_means $bank]

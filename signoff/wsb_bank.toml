@@ -26,13 +26,30 @@ name = "fakeram7_256x32"
 name = "tsdm"
 model = ["views/tsdm/tsdm_model.v"]
 
-# Scan chains in shift: half the shift period at the top's ports, plus wire.
-# The first entry that matches a port binds, so this one stands ahead of "*".
+# Scan chains: half the period at the top's test ports, plus the spine's
+# wire (specification, Scan and reset). The first entry that matches a
+# port binds, so these stand ahead of "*".
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 5.50]
 output_ns = [0.0, 5.50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
