@@ -26,13 +26,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # bank's clock-to-output taken as 0 after that edge. The timing model has
 # rsp_data change 73 ps after the mean edge at FF (183 ps after the clock
 # pin, against 110.3 ps of insertion), and its split of outside hold read
-# 12.7 ps worse than flat timing on the 1.0 top. So the capture registers
-# get 48 ps more hold uncertainty: with the repair's 10 ps of margin that
-# leaves about 5 ps outside, flat. Sign-off times the real bank.
+# 12.7 ps worse than flat timing on the 1.0 top. The capture registers get
+# 30 ps more hold uncertainty. That is short of the 48 ps that the split
+# asks for, because the uncertainty holds at every check of the register,
+# its scan input's too: with 48 ps the tree stage's repair put in 6,242 hold
+# buffers and stopped at the resizer's limit (RSZ-0060, run top5-c). Sign-off
+# times the real bank.
 if {![info exists ::env(SIGNOFF_MODE)] && [llength [info commands ord::get_db_block]]
     && [ord::get_db_block] ne "NULL" && [get_cells -quiet u_bank0] ne ""} {
   source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
-  set_clock_uncertainty -hold 56 [top_clock_capture_pins]
+  set_clock_uncertainty -hold 38 [top_clock_capture_pins]
 }
 
 # Drivers and loads
