@@ -138,6 +138,32 @@ split on that database (placement estimates)::
 The three misses left were the registers that the first placement script
 missed (above). The second version went into the clean run.
 
+Runs after the clean run's tree stage
+--------------------------------------
+
+A clean ``make signoff`` of ``0d9a166`` (the second placement script) was
+stopped at global route, for two causes read at its tree stage:
+
+- ``return_rsp_valid_north`` sat beside its pins, but the placer's buffer
+  chain on the pair's valid ran 150 um south and back (outside setup
+  -202.7 ps at the tree stage). ``hop_place`` now removes the placer's
+  buffers on the paths that it moves (3,183 on that database), and
+  placement's repair buffers them again from the new positions.
+- Run ``top5-b`` (that fix, in a separate checkout) reached global route with
+  no overflow (19.6% of tracks) but at -59.8 ps setup at SS. The worst path
+  started at bank 1's acknowledge result, ``returned_ack_ok[1]``, which the
+  script had moved to bank 1's pin, 190 ps of wire ahead of the allocator's
+  adder. The script now moves only registers that serve a bank pair. The
+  same stage took 45 minutes, 38 of them in hold repair of the registers that
+  capture bank outputs, against an estimated tree that put the spine's hop
+  registers 25 to 65 ps after the banks. Global route now repairs only hold
+  misses beyond 100 ps, and the ECO repairs hold on the extracted wires.
+- Run ``top5-c`` (both fixes, and 48 ps more hold uncertainty at the capture
+  registers in place of 30) stopped in the tree stage's hold repair with
+  RSZ-0060 after 6,242 hold buffers, at -81.1 ps on
+  ``notice_full_south/SI``: the uncertainty holds at the scan input too. The
+  margin went back to 30 ps.
+
 What was not run
 ----------------
 
