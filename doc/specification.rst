@@ -30,7 +30,7 @@ The spine enables a bank's gate from its own view of the traffic to that bank, o
 
 Five more gates stop the spine's wide data registers between transfers: the ingest skid and both copies of the steering register (917 registers), the drain skid and both copies of the issue register (799), the entry and data of the pair return registers and the response output stage (894), and the staged notice and done queue stores (420 and 405). A gated clock gives an edge at the end of every cycle in which its enable is high and none at the end of a cycle in which it is low. The ingest and drain enables are the input register's valid or the skid valid, and a queue store's is its push (``notice_valid`` or ``done_valid`` of the return mux), so these gates run at exactly the edges where the old load enables were set. The response enable is high in every cycle in which a bank's ``rsp_valid`` is high or was high in one of the two cycles before, so that both stages load the zero fields after the last coded beat, and in every cycle that follows a cycle of spine reset. It is registered a cycle ahead from a valid bit that runs beside the drain issue's entry delay line (a beat in the drain issue register in cycle n comes back as ``rsp_valid`` in cycle n + 4), because the banks' outputs reach the spine centre too late for a gate that sees the clock well before the registers behind it. The other enables are a register output or an OR of two. The valid, last, error and reset registers stay on the free-running clock, and so do the ingest and drain input registers, which load whenever the port is ready and therefore in every cycle of an idle link that is online. Test enable is ``scan_en``, as for the bank gates.
 
-The flow places the five gates beside the sensor before the clock tree is built and leaves them on the clock net. The tree builder takes them as macro sinks, builds a tree below each gated clock and moves each gate near its registers, so on the third pass's routed top they take the clock 378 to 436 ps after the pin at SS. Below each gate the tree stops when the gate is closed, and only the few buffers above it run. On the third pass the gated groups' mean arrivals came out 466 to 495 ps at SS against 494 ps for the free spine registers, and the hop registers' leaves spread over 67 ps, so flat timing read 58.6 ps of hop skew. Since the fourth pass the flow evens the leaves out once the tree is built (``flow/lib/top_clock.tcl``). A leaf buffer whose hop registers arrive early gets BUFx2 cells ahead of its input, about 17 ps each at SS, until their mean is within about half a step of the latest leaf's less 5 ps. Each bank's branch then gets BUFx4 cells ahead of its middle buffer, and that buffer the size that brings the bank's port registers nearest the spine's hop registers. On a trial at the tree stage this took the leaves' means from 450 to 517 ps to 504 to 521 ps with 488 BUFx2, and put every bank within 3 ps of the spine.
+The flow places the five gates beside the sensor before the clock tree is built and leaves them on the clock net. The tree builder takes them as macro sinks, builds a tree below each gated clock and moves each gate near its registers, so on the third pass's routed top they take the clock 378 to 436 ps after the pin at SS. Below each gate the tree stops when the gate is closed, and only the few buffers above it run. On the third pass the gated groups' mean arrivals came out 466 to 495 ps at SS against 494 ps for the free spine registers, and the hop registers' leaves spread over 67 ps, so flat timing read 58.6 ps of hop skew. Since the fourth pass the flow evens the leaves out once the tree is built (``flow/lib/top_clock.tcl``), and since the fifth the timing ECO does it again on the extracted tree, because the pair registers of Spine put hop leaves along the whole spine. A leaf buffer whose hop registers arrive early gets BUFx2 cells ahead of its input, about 17 ps each at SS, until their mean is within about half a step of the latest leaf's less 5 ps. Each bank's branch then gets BUFx4 cells ahead of its middle buffer, and that buffer the size that brings the bank's port registers nearest the spine's hop registers. On a trial at the tree stage this took the leaves' means from 450 to 517 ps to 504 to 521 ps with 488 BUFx2, and put every bank within 3 ps of the spine.
 
 The scan enable reaches its loads through a balanced tree at each level (``flow/lib/scan_enable.tcl``). The loads are split by location into groups of at most 32 under a BUFx4, and the buffers are grouped again by eight under BUFx12 up to one root, so every scan flop is the same number of stages from the pin. In a bank, 147 buffers drive 2,640 scan flops, and ``scan_en`` reaches them 257 to 308 ps after the bank's pin at SS (a spread of 51 ps, from the bank's timing view summary). At the top, another 147 buffers drove the spine's 3,925 scan flops on the fourth pass (4,876 since the pair registers of Spine), the nine clock gates' test enables and the four bank pins, and flat timing of the third pass traced ``scan_en`` to a spine scan flop 625 ps after the port at SS. The shift mode gives ``scan_en`` half of its 10 ns period, so the tree needs a tenth of its budget. Left to the flow's repair, ``scan_en`` had become a chain of buffers that reached its last loads 6.3 ns after the port.
 
@@ -410,6 +410,8 @@ Spine-to-bank hop
 ~~~~~~~~~~~~~~~~~
 
 Every bank input goes straight to a register at the bank edge and every output leaves from one, so a hop is one register-to-register path in one cycle, between a spine register and a bank's edge register. The bank's constraints give every signal port the same split each way: 500 ps outside with 0 ps least, and the rest of the cycle inside, 888.8 - 500 - 27 = 361.8 ps. The outside share also holds the edge at a bank input to at most 150 ps of slew at SS. The bank's flow and its timing views time setup at that slew and hold at the sharp edge of a BUFx2, and sign-off, whose port check asks for a driving cell on both edges, reads the bank with a BUFx2 at every input. The views give every input but ``clk`` that ``max_transition``, so the top's repair repeats each wire that would miss it. The model's setup at a pin is a single figure taken at that slew, and a slower edge would cost the bank's input buffer time that the top cannot see. On the third pass, without the limit, 909 bank inputs saw more than 320 ps and up to 866 ps, and flat timing missed setup at SS by 119.5 ps on 55 of them while the top's own sign-off passed. The outside share was planned as about 150 ps for 250 um of repeated wire at SS, about 130 ps for the spine register's clock to output with its port buffer, and the 40 ps of hop skew (Clocks and modes), which leaves 180 ps. The inside share holds the bank's input buffer and the edge register's setup, or the edge register's clock to output and its output buffer. For hold, the outside promises that a pin does not change before the bank's mean clock edge, and the bank covers the 8 ps, its registers' hold times and the spread of its own clock.
+
+The top's flow holds the spine to its share in four places. The hop registers sit beside their pair's pins (Spine), placed there after global placement by ``flow/lib/hop_place.tcl``. The registers that capture bank outputs get 30 ps more hold uncertainty in the flow's constraints, because the bank promises only that an output does not change before its mean edge, and the timing model has it change about 73 ps later at FF. The timing ECO then pads the data input of each such register until its hold slack with that uncertainty is 30 ps, which by the 1.0 top's comparison of the model with flat timing leaves about 8 ps outside. It also delays each bank's ``rst_n``, whose last stage is clocked at the bank's clock pin (Scan and reset), until the model has it change 30 ps after the bank's mean edge at FF.
 
 The table takes the worst hop at SS each way apart. Into a bank it is an ingest mask bit from the ingest skid to bank 0, and out of a bank the response valid of bank 3 to the return mux. A clock that arrives later than the bank's mean costs a launching register and helps a capturing one.
 
