@@ -52,3 +52,7 @@ top10-cts,2026-12-21,top,cts,,,,,,,release 1.0 rebuilt from 099fc5a; hop split w
 top10-final,2026-12-21,top,final,,,,0,,,release 1.0 rebuilt from 099fc5a and routed; ECO not run; hop split: ingest -116.5 ps; drain in -104.9; drain out -164.9; tag -61.0; staged -61.9; hop registers 280 to 420 um from the pins they miss
 top10-budgets,2026-12-21,both,flat,,,,,,,flat_budgets.py on top10-final with sign-off's extraction: FAIL with 12 split slacks below 0 (ingest -142.7; drain out -144.9; rst_n hold -13.5 at FF)
 top5-trial,2026-12-21,top,grt,9.4,0,7.6,0,,,bank-pair RTL with the first hop placement script; 18.5% of tracks; hop split: ingest -10.0; drain in +0.3; drain out -168.9 (pair valid register left in the south half); hop registers' clock 528.9 to 594.8 ps at SS
+clean-0d9a166,2026-12-21,bank,final,,,,,,,clean make signoff from 0d9a166: bank rebuilt and wsb_bank SIGNOFF PASS (28 passed) with the chains' shift budget binding; runs/signoff.csv unchanged; stopped at the top's global route for the causes in runs/top5_diagnosis.rst
+top5-b,2026-12-21,top,grt,-59.8,-1048.0,-6.3,0,,,second placement script with buffer removal; 19.6% of tracks; grt 45 min (38 in hold repair); worst setup from returned_ack_ok[1] moved to bank 1's pin
+top5-c,2026-12-21,top,cts,,,,,,,48 ps more hold uncertainty at the capture registers: RSZ-0060 after 6242 hold buffers at notice_full_south/SI
+top5-c2,2026-12-21,top,grt,-48.8,-439.9,-41.5,0,,,pair registers only; grt without hold repair in 16 min; hop split at grt: every group's outside setup met but drain out -11.5 ps (rsp_valid to 288 data gates); worst setup notice_valid_north to the tag error counter

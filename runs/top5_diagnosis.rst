@@ -164,6 +164,29 @@ stopped at global route, for two causes read at its tree stage:
   ``notice_full_south/SI``: the uncertainty holds at the scan input too. The
   margin went back to 30 ps.
 
+Run ``top5-c2`` (30 ps again, pair registers only, no hold repair at global
+route) reached global route in 16 minutes for that stage, with no overflow,
+setup -48.8 ps at SS and hold -41.5 ps at FF, to be repaired by the ECO on
+the extracted wires. Its split at global route (placement estimates)::
+
+    hop: ingest       in  outside setup    96.3 ps at u_bank3/ing_last
+    hop: drain        in  outside setup    53.6 ps at u_bank3/drn_valid
+    hop: drain        out outside setup   -11.5 ps at u_bank1/rsp_valid
+    hop: completion   in  outside setup   112.9 ps at u_bank3/cmp_index[6]
+    hop: completion   out outside setup   114.9 ps at u_bank1/tag_valid
+    hop: staged       out outside setup   127.7 ps at u_bank3/stg_valid
+    hop: done         in  outside setup    31.1 ps at u_bank1/dne_index[4]
+    hop: acknowledge  in  outside setup    48.8 ps at u_bank1/ack_index[4]
+    hop: acknowledge  out outside setup    50.2 ps at u_bank1/ack_ok
+
+Every group but one now meets its outside setup share, against five that
+missed by 61 to 165 ps on the 1.0 top. The one left is ``rsp_valid``, which
+qualifies all 288 data bits of its pair, so it reaches gates in all four
+lanes through a buffer tree of seven stages, 117 um at most from its pin.
+Its worst setup of the whole top is not a hop: ``notice_valid_north``,
+beside the north banks' pins, reaches the register block's tag error counter
+through 230 ps of wire (-19.5 ps at the tree stage). Both are next.
+
 What was not run
 ----------------
 
