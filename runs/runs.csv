@@ -56,3 +56,4 @@ clean-0d9a166,2026-12-21,bank,final,,,,,,,clean make signoff from 0d9a166: bank 
 top5-b,2026-12-21,top,grt,-59.8,-1048.0,-6.3,0,,,second placement script with buffer removal; 19.6% of tracks; grt 45 min (38 in hold repair); worst setup from returned_ack_ok[1] moved to bank 1's pin
 top5-c,2026-12-21,top,cts,,,,,,,48 ps more hold uncertainty at the capture registers: RSZ-0060 after 6242 hold buffers at notice_full_south/SI
 top5-c2,2026-12-21,top,grt,-48.8,-439.9,-41.5,0,,,pair registers only; grt without hold repair in 16 min; hop split at grt: every group's outside setup met but drain out -11.5 ps (rsp_valid to 288 data gates); worst setup notice_valid_north to the tag error counter
+top5-b-final,2026-12-21,top,final,,,,0,,,routed and extracted before the ECO; ECO stopped at the reroute of 32118 nets; flat_budgets (top5-b-budgets) FAIL with 8 split slacks below 0: outside setup ingest +29.1; drain in -5.1; drain out -54.8; tag +355.1; staged +344.2; outside hold of outputs -10.9 before the ECO

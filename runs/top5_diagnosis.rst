@@ -187,8 +187,45 @@ Its worst setup of the whole top is not a hop: ``notice_valid_north``,
 beside the north banks' pins, reaches the register block's tag error counter
 through 230 ps of wire (-19.5 ps at the tree stage). Both are next.
 
+Routed trial
+------------
+
+Run ``top5-b`` was routed (66 minutes of detailed routing) and extracted in
+the flow's final stage, and its ECO was stopped at the reroute of 32,118
+nets (the leaf trim, 1,606 data-input hold buffers and their neighbours),
+which would not have ended within the session. ``scripts/flat_budgets.py``
+then split every hop of the routed top before its ECO, with sign-off's
+extraction of both levels (run ``top5-b-budgets``; the bank of the clean
+run, ``wsb_bank`` SIGNOFF PASS). Outside and inside setup slack at SS, ps:
+
+==============  =============  =======  ======
+Group           1.0 (outside)  outside  inside
+==============  =============  =======  ======
+ingest in       -141.4         29.1     128.3
+drain in        -121.4         -5.1     129.1
+drain out       -145.5         -54.8    135.2
+completion in   -16.0          86.9     137.3
+tag result out  -51.0          355.1    103.6
+staged out      -41.5          344.2    95.5
+done in         19.5           43.5     171.3
+acknowledge in  25.2           28.9     170.8
+acknowledge out 78.4           366.9    164.6
+==============  =============  =======  ======
+
+The 1.0 column is the fourth pass's ``signoff-budgets``. Of the misses left,
+``drain out`` is ``rsp_valid`` into the data gates of its pair (above), and
+``drain in`` is ``drn_valid``, one bank's valid register, which the script
+leaves to the placer. This run still moved the single-bank acknowledge
+results to their pins. At FF the outside hold of the bank outputs was
+-10.9 ps at worst (``u_bank0/rsp_data[110]``), before the ECO's padding of the
+capture registers' data inputs, and the inside hold of ``ing_mask[31]`` into
+bank 1 read -4.7 ps, where the fourth pass read +1.1 ps on the same bank.
+The chain inputs' inside setup read -63.0 ps against the new 700 ps split,
+for a bank that was built for 500 ps.
+
 What was not run
 ----------------
 
-Flat timing and the split of ``scripts/flat_budgets.py`` were not run on the
-trial. The 1.0 ECO was not rebuilt.
+No ECO of the fifth pass reached its end, so there is no hold figure after
+the ECO's padding, no flat timing of the whole design and no sign-off of a
+1.1 top. The 1.0 ECO was not rebuilt.
