@@ -6,7 +6,7 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 
 **Both levels are signed off: release 1.0 is `a823a1b`.** On it, the release runs (`make release`, `signoff run --release`, with the lock compared and every figure within 2% of the committed record) gave SIGNOFF PASS at `wsb_bank` (29 passed) and at `wsb_top` (31 passed). They judged the layouts that `make signoff` built from a clean checkout (a fresh clone of `a396a4a` with an empty build folder under `/var/cache`); the steps after the top's layout ran in the same checkout at `c9c95bc`, which fixed only the step script's sign-off options, and `a823a1b` adds the figures that those runs recorded. The top's record came from a run of the checks that write the recorded figures, and its whole run is the release run. Every own check passes on those layouts: flat timing in both modes at both corners with 37.2 ps of hop skew (run `signoff-b`, after `ebaaa0f` fixed the flat timing script, whose first run in `make signoff` read a 1.0 ps shift-hold miss that the script itself caused), idle power, SLVT share, scan shift at both levels, the four-state check, both floorplan checks, and the hand-off views with the top model check (`make handoff` on `f49b7b9`, after its tolerance took in the bank's 150 ps input slew). `runs/fourth_pass.rst` records each run, its cause and its figures. Run names are output folders under `build/signoff` (sign-off) and `build/flat` (flat timing) of that checkout, all on this machine.
 
-**Release 1.1 is in progress on `main` and is not signed off.** It moves every spine-to-bank hop inside the share that the bank's budgets give the spine (500 ps of the cycle), with nothing changed at the ports. On release 1.0 the spine took up to 641.4 ps, because single spine registers served pins in all four banks, 230 um apart, and sat near the ports on their other side (`runs/top5_diagnosis.rst`). The RTL now has one copy of each such register per bank pair at the same pipeline stage (specification, Spine and RTL freeze; design review P1 to P10), and the flow places each copy beside its pair's pins (`flow/lib/hop_place.tcl`). Every port behaves as in 1.0: the locked testbench passes with the same figures, and the lockstep check against 1.0 finds no difference at any port. The table below still gives release 1.0 until a clean `make signoff` and `make release` have run on 1.1. Release 1.0 is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone, as its record describes.
+**Release 1.1 is in progress on `main` and is not signed off.** It moves every spine-to-bank hop inside the share that the bank's budgets give the spine (500 ps of the cycle), with nothing changed at the ports. On release 1.0 the spine took up to 641.4 ps, because single spine registers served pins in all four banks, 230 um apart, and sat near the ports on their other side (`runs/top5_diagnosis.rst`). The RTL now has one copy of each such register per bank pair at the same pipeline stage (specification, Spine and RTL freeze; design review P1 to P10), and the flow places each copy beside its pair's pins (`flow/lib/hop_place.tcl`). Every port behaves as in 1.0: the locked testbench passes with the same figures, and the lockstep check against 1.0 finds no difference at any port. On a routed trial of 1.1 before its ECO (run `top5-b-budgets`), the outside setup share went from -141.4 to +29.1 ps on ingest, from -51.0 to +355.1 ps on the tag result and from -41.5 to +344.2 ps on the staged notice, but `rsp_valid` still misses by 54.8 ps, the top misses setup inside the spine, and no ECO of 1.1 has run to its end; `signoff/pending` lists what is open. The bank's chain ports now get 700 ps in and 600 ps out in functional mode, so the bank is rebuilt and signed off again in the next clean run. The table below still gives release 1.0 until a clean `make signoff` and `make release` have run on 1.1. Release 1.0 is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone, as its record describes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 | DRC and LVS, top | clean | clean; DRC on 221 of 1,104 windows, every marker in the 15 rules that stock blocks break too; LVS traced the metal to the cells' pins (0 of 26,136 nets open, 0 shorts), the sensor a black box taken as its LEF pins | `wsb_top-release` |
 | Mutants and coverage | 85% general and 70% control mutants, 90% lines and branches | top: 90% (27 of 30) and 100% (20 of 20), 100% of 761 lines and 308 branches; bank: 87% (26 of 30) and 100% (20 of 20), 100% of lines and branches | `wsb_top-release`, `wsb_bank-release` |
 
-Open items stand in `signoff/pending`; it holds no row. Known weaknesses:
+Open items of release 1.1 stand in `signoff/pending`. Known weaknesses:
 
 - The bank's port budgets give the spine 500 ps of each hop, and the spine's side takes up to 641.4 ps at SS on ingest (run `signoff-budgets`). The bank gives that back (at least 101.5 ps of inside slack in every group), so the hop closes only flat (specification, Budgets), and a change to either level must be timed flat again.
 - The hop skew has 2.8 ps to spare. Once extracted, bank 1's branch came out 9.1 ps after the spine's hop mean, which the tree stage had put within 1.2 ps, and the worst pair is on bank 1. The ECO balances at the root, which moves all four banks together.
