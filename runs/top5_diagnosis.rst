@@ -212,6 +212,11 @@ acknowledge in  25.2           28.9     170.8
 acknowledge out 78.4           366.9    164.6
 ==============  =============  =======  ======
 
+The hop registers of the routed trial sit at each lane's height, between the
+two banks of their pair (``make top-hops HOP_STAGE=final``):
+
+.. image:: top5_hop_registers_trial.png
+
 The 1.0 column is the fourth pass's ``signoff-budgets``. Of the misses left,
 ``drain out`` is ``rsp_valid`` into the data gates of its pair (above), and
 ``drain in`` is ``drn_valid``, one bank's valid register, which the script
