@@ -157,6 +157,20 @@ dict for {tree buffers} $leaves {
   }
 }
 
+# A BUFx2 named NAME at X Y between an input pin and the net that drives it
+proc eco_buffer_ahead {pin name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [$pin getNet]
+  set output [odb::dbNet_create $block ${name}_net]
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Bank resets not ahead of the bank's mean edge at FF
 # Each bank's last reset stage is clocked at the bank's clock pin, ahead of
 # the bank's tree, and its output reached the pin 13.6 ps before the bank's
@@ -175,16 +189,7 @@ foreach index {0 1 2 3} {
     if {$early - $mean >= 30.0} {
       break
     }
-    set name reset_delay_${index}_$step
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
-    set net [$pin getNet]
-    set output [odb::dbNet_create $block ${name}_net]
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    eco_buffer_ahead $pin reset_delay_${index}_$step $x $y
   }
   utl::info FLW 965 [format "Bank %d reset: %d BUFx2 ahead of the pin, which changes %.1f ps after the bank's mean edge at FF." \
     $index $step [expr {$early - $mean}]]
@@ -216,15 +221,7 @@ foreach clock_pin [top_clock_capture_pins] {
     if {$hold >= 30.0 || $setup < 40.0} {
       break
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] hold_data_${data_pins}_$step]
-    set net [$input getNet]
-    set output [odb::dbNet_create $block hold_data_${data_pins}_${step}_net]
-    $input disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $input connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    eco_buffer_ahead $input hold_data_${data_pins}_$step $x $y
     incr data_buffers
   }
 }
