@@ -167,5 +167,5 @@ The split of the spine's bank-facing and return registers by bank pair, made aft
    * - P10
      - minor
      - Some text still describes single registers at the centre. Clocks and modes gives the spine's 3,925 scan flops (4,876 now) and says that the banks' outputs reach the spine centre too late for the response gate. Pipeline gives the hop as about 250 um of repeated wire. Floorplan lists the midline wires as the ingest and merge buses down to the south banks and the drain returns up to the mux. RTL freeze cites run ``top5-diagnosis``, which has no record in the change or in ``runs/``. The header of ``wsb_return_mux`` says that every bank output is registered for its pair, while ``returned_ack_ok`` stays one four-bit register. The integration notes' chain table (about 1,290 flops a spine chain) is a fourth-pass figure.
-     - open: correct the sentences, record the run or drop its citation, and name ``returned_ack_ok`` in the header (a comment change)
+     - Clocks and modes gives both flop counts, Pipeline the hop's wire beside the pair, Floorplan the buses' single crossing, RTL freeze cites ``runs/top5_diagnosis.rst``, and the header of ``wsb_return_mux`` names the per-bank acknowledge result. The response gate's sentence and the integration notes' chain table stay until the clean run of release 1.1 measures them again.
      - this reading, and the figures from layout run top5
