@@ -118,14 +118,14 @@ proc hop_capture {register} {
 # Moves every register that only drives inputs of a bank pair, with its
 # buffers, and every register whose data comes straight from outputs of a
 # bank pair, with the gates that serve it alone, to the mean of those bank
-# pins. A register of one bank stays where the placer puts it, between its
-# pin and its other side: moved to the pin, the acknowledge result of bank 1
-# left 190 ps of wire ahead of the allocator's adder (-59.8 ps at SS at
-# global route). Detailed placement
-# then legalises them. Global placement alone left a register that serves
-# pins 230 um apart, or whose other side is at the die's edge, far from its
-# pins. A valid that qualifies a whole field reaches many registers, so it
-# counts only for a register that no other bank pin reaches.
+# pins. Detailed placement then legalises them. Global placement alone left
+# a register that serves pins 230 um apart, or whose other side is at the
+# die's edge, far from its pins. A register of one bank stays where the
+# placer puts it, between its pin and its other side: moved to the pin, the
+# acknowledge result of bank 1 left 190 ps of wire ahead of the allocator's
+# adder (-59.8 ps at SS at global route). A valid that qualifies a whole
+# field reaches many registers, so it counts only for a register that no
+# other bank pin reaches.
 proc hop_place {} {
   set block [ord::get_db_block]
   set removed {}

@@ -466,10 +466,14 @@ proc top_clock_leaf_means {} {
 }
 
 # With estimate 0, as in the ECO, the wires keep their extracted parasitics
-# and the trim buffers' short nets go without.
+# and the trim buffers' short nets go without. New trim buffers are numbered
+# on from those that the database holds already.
 proc top_clock_trim_leaves {{estimate 1}} {
-  if {![info exists ::top_clock_trims]} {
-    set ::top_clock_trims 0
+  set ::top_clock_trims 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clktrim_(\d+)$} [$inst getName] -> number]} {
+      set ::top_clock_trims [expr {max($::top_clock_trims, $number)}]
+    }
   }
   if {$estimate} {
     estimate_parasitics -placement

@@ -60,12 +60,6 @@ proc eco_clock_difference {bank_insertion} {
 # Hop leaves at one arrival again, as extracted
 # The hop registers sit beside both bank pairs, and extraction spread their
 # leaves wider than the estimates that the tree stage trimmed them with.
-set ::top_clock_trims 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clktrim_(\d+)$} [$inst getName] -> number]} {
-    set ::top_clock_trims [expr {max($::top_clock_trims, $number)}]
-  }
-}
 top_clock_trim_leaves 0
 
 set root [top_clock_root [[$block findBTerm clk] getNet]]
