@@ -307,7 +307,7 @@ The buffer's own part of a line's residence is therefore about 8 cycles from bea
 
 The pins of banks 0 and 1 sit at the same heights, and so do those of banks 2 and 3, but the two pairs are about 230 um apart, so no one register can sit close to the pins of all four banks. Every bank-facing field that goes to more than one bank is therefore held twice at the same stage, in a south copy that drives banks 0 and 1 and a north copy that drives banks 2 and 3, and the flow places each copy beside its pair's pins. The two copies load the same value and are kept apart in synthesis. The valids (``ing_valid``, ``drn_valid``, ``cmp_valid``, ``dne_valid`` and ``ack_valid``) already have a bit for each bank and are not copied. The drain issue's entry delay line reads the south copy, because the response leaves at the south pins.
 
-Bank outputs come back the same way. Every return register that collects from more than one bank is split into a south register for banks 0 and 1 and a north register for banks 2 and 3. Each is the AND-OR of its two banks' outputs qualified by their valids, and every consumer takes the OR of the two. Only one bank drives a coded beat, a tag result or a staged notice in any cycle, so the OR is exactly the value that a single register would hold. For example, a tag result from bank 3 loads the north register with its odd-bank bit set, and the done queue sees entry bits 9 and 8 as 1 and 1 (bit 9 is the north register's valid). The response entry comes from the drain issue but is split as well, because it is zeroed by the banks' ``rsp_valid``. The response output at the south pins loads the OR of the two coded beat registers. ``returned_ack_ok`` has a bit for each bank and stays one register.
+Bank outputs come back the same way. Every return register that collects from more than one bank is split into a south register for banks 0 and 1 and a north register for banks 2 and 3. Each is the AND-OR of its two banks' outputs qualified by their valids, and every consumer takes the OR of the two. The coded beat's data is the plain OR of the pair's ``rsp_data``, since a bank holds it at zero while ``rsp_valid`` is low (Bank), and a simulation assertion in ``wsb_return_mux`` checks that at every edge out of reset. Only one bank drives a coded beat, a tag result or a staged notice in any cycle, so the OR is exactly the value that a single register would hold. For example, a tag result from bank 3 loads the north register with its odd-bank bit set, and the done queue sees entry bits 9 and 8 as 1 and 1 (bit 9 is the north register's valid). The response entry comes from the drain issue but is split as well, because it is zeroed by the banks' ``rsp_valid``. The response output at the south pins loads the OR of the two coded beat registers. ``returned_ack_ok`` has a bit for each bank and stays one register.
 
 .. list-table:: Registers held once for each bank pair
    :header-rows: 1

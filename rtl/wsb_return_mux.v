@@ -6,7 +6,10 @@
 // bank. Only one bank can drive a coded beat, a tag result or a staged notice
 // in any cycle, so each pair register is an AND-OR of its two banks' outputs
 // qualified by their valids, and every consumer takes the OR of the two pair
-// registers. The coded beat is registered again
+// registers. The coded beat is the plain OR of the pair's data, because a
+// bank holds rsp_data at zero while its rsp_valid is low, and one valid
+// qualifying 288 bits took a buffer tree longer than the spine's share of
+// the hop. The coded beat is registered again
 // at the south pins with its entry, which comes from the drain issue delay
 // line. The entry and data of both response stages run on a gated clock,
 // opened for each coded beat that the drain issue has sent to a bank and
@@ -79,8 +82,8 @@ module wsb_return_mux (
     stg_tag_south = 16'd0;
     stg_tag_north = 16'd0;
     for (bank = 0; bank < 2; bank = bank + 1) begin
-      rsp_data_south = rsp_data_south | (rsp_data[bank*288 +: 288] & {288{rsp_valid[bank]}});
-      rsp_data_north = rsp_data_north | (rsp_data[(bank+2)*288 +: 288] & {288{rsp_valid[bank+2]}});
+      rsp_data_south = rsp_data_south | rsp_data[bank*288 +: 288];
+      rsp_data_north = rsp_data_north | rsp_data[(bank+2)*288 +: 288];
       tag_index_south = tag_index_south | (tag_index[bank*8 +: 8] & {8{tag_valid[bank]}});
       tag_index_north = tag_index_north | (tag_index[(bank+2)*8 +: 8] & {8{tag_valid[bank+2]}});
       tag_tag_south = tag_tag_south | (tag_tag[bank*16 +: 16] & {16{tag_valid[bank]}});
@@ -140,7 +143,7 @@ module wsb_return_mux (
   end
 
   // Fields are zero between responses, because every bank output is
-  // qualified by its valid, so they need no reset.
+  // qualified by its valid or held at zero by the bank, so they need no reset.
   always @(posedge clk) begin
     return_rsp_last_south <= |(rsp_valid[1:0] & rsp_last[1:0]);
     return_rsp_last_north <= |(rsp_valid[3:2] & rsp_last[3:2]);
@@ -345,6 +348,13 @@ module wsb_return_mux (
     gated_due <= (|rsp_valid | response_history[0] | response_history[1]) | reset_before | scan_en;
     reset_before <= reset;
     gated_judged <= checking;
+  end
+
+  // bank data held at zero while its valid is low
+  always @(negedge clk) begin
+    if (checking)
+      for (int unsigned source_bank = 0; source_bank < 4; source_bank++)
+        assert (rsp_valid[source_bank] || rsp_data[source_bank*288 +: 288] == 288'd0) else $error("wsb_return_mux: bank %0d drives rsp_data while rsp_valid is low", source_bank);
   end
 
   always @(negedge clk) begin
