@@ -5,6 +5,8 @@ The plan was reviewed before design work from the statement of work and the plan
 
 The split of the spine's bank-facing and return registers by bank pair, made after the fourth pass, was reviewed from the change, its reason and the specification, in the same readings and for reset, scan and synthesis as well, and gave P1 to P10. Its function is unchanged at every port, and what stays open is the timing that layout run top5 will show and some stale text.
 
+The later change that loads each coded beat pair register with the plain OR of its banks' ``rsp_data`` was reviewed from the change, the bank's drain and reset logic, the reset controller and the specification, and gave P11 to P15. It changes ``mc_rsp_data`` during a core reset that catches a drain inside a bank, so it cannot land as it stands.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 28 22
@@ -169,3 +171,28 @@ The split of the spine's bank-facing and return registers by bank pair, made aft
      - Some text still describes single registers at the centre. Clocks and modes gives the spine's 3,925 scan flops (4,876 now) and says that the banks' outputs reach the spine centre too late for the response gate. Pipeline gives the hop as about 250 um of repeated wire. Floorplan lists the midline wires as the ingest and merge buses down to the south banks and the drain returns up to the mux. RTL freeze cites run ``top5-diagnosis``, which has no record in the change or in ``runs/``. The header of ``wsb_return_mux`` says that every bank output is registered for its pair, while ``returned_ack_ok`` stays one four-bit register. The integration notes' chain table (about 1,290 flops a spine chain) is a fourth-pass figure.
      - Clocks and modes gives both flop counts, Pipeline the hop's wire beside the pair, Floorplan the buses' single crossing, RTL freeze cites ``runs/top5_diagnosis.rst``, and the header of ``wsb_return_mux`` names the per-bank acknowledge result. The response gate's sentence and the integration notes' chain table stay until the clean run of release 1.1 measures them again.
      - this reading, and the figures from layout run top5
+   * - P11
+     - moderate
+     - A bank does not hold ``rsp_data`` at zero through the start of its own reset. Its reset register clears ``rsp_valid``, ``merge_valid`` and ``read_valid`` but neither ``merge_data`` nor ``rsp_data``, so a drain beat at the SRAM read or merge stage when that register rises still comes out as coded data with ``rsp_valid`` low, at the two edges after it. The bank's reset follows the spine reset by two edges, and the response gate is open through the spine reset, so the pair registers load that data and ``mc_rsp_data`` shows it in the fifth and sixth cycles after the spine reset rises, while ``mc_online`` and ``mc_rsp_valid`` are low. Release 1.0 masked it with ``rsp_valid`` and shows zeros there. A controller that follows the interface ignores ``mc_rsp_*`` then, but the change is visible at the ports, and its own assertion fails.
+     - open. We propose to zero the coded beat data while a bank's own reset could have cleared a valid, with a register chain on the spine reset, which equals ``bank_reset``: four stages ahead of an AND at ``mc_rsp_data``, which leaves the hop a plain OR, or three stages ahead of an AND at each pair register. The assertion then excuses the same cycles (the chain's third stage). Release 1.0 has zero data in all of them, since ``rsp_valid`` is low through a bank's reset. Both versions were tried on a copy of the RTL and passed every check in the next column. Another way is to clear ``rsp_data`` in the bank's reset, at the cost of a new bank layout, which was not tried. Neither AND has been timed.
+     - lockstep (seed 1 of 20,000 cycles stops at the assertion, and with the assertion allowed to go on, ``mc_rsp_data`` differs in cycle 3133), bench ``core_reset`` (fails on the assertion, the other eleven runs pass), and our check of release 1.0 and the change side by side in Icarus from an all-X start: one drain, then a one-cycle ``rst_n`` pulse 0 to 8 cycles after its beat 0, so the core reset is the 16-cycle minimum. With the pulse in the cycle of beat 0, ``mc_rsp_data`` showed both beats of a drain that never returned a valid, and with it one cycle later, the second beat alone. Both fixes passed the lockstep (three seeds of 200,000 cycles, 45 to 56 core resets each) with the narrowed assertion silent, all twelve bench runs and our check at every offset.
+   * - P12
+     - minor
+     - Text that no longer matches the code. The Bank section says ``rsp_data`` is zero while ``rsp_valid`` is low, and the header of ``wsb_bank_drain`` says the zeros it merges keep it so, which fails in the first two cycles of a bank reset (P11, true of release 1.0 as well). The Spine section says the assertion checks the bank's zero data at every edge out of reset, but it checks at every falling edge of ``clk`` from the eighth cycle of the first reset on, during later resets too, and that the OR is exactly the value of a single register, which the coded beat data is not during a reset. The comment above the coded beat field registers rests on the same rule. RTL freeze lists every RTL change with its reason, and this change added no entry there.
+     - open, because the wording depends on the fix that P11 takes. The Bank section and ``wsb_bank_drain`` should state the two cycles of reset. The Spine section should state the cycles that the fix masks and the assertion's own window. RTL freeze should name the change, the miss of ``rsp_valid`` on the routed trial (``runs/top5_diagnosis.rst``) and the checks it passed.
+     - this reading
+   * - P13
+     - none
+     - Every other cycle with ``rsp_valid`` low was checked. In an idle bank, and after a drain of an entry in the wrong state, the merge takes zeros (``keep`` is low), and an all-zero word codes to zeros, so ``rsp_data`` is zero. A wrong-state drain returns ``rsp_valid`` high with zero data, as before. After a core reset the bank leaves its reset two cycles after the spine, before any drain can reach it, and its pipeline has held zeros since the third cycle of its reset. The shortest reset that the spine gives a bank is 16 cycles, so the flush is done well inside it, and the response gate, open through the spine reset, loads zeros before it closes. Outside a reset the gate opens only for returning beats and the two cycles after them, or for ``scan_en``, when bank data is zero or valid. In the RTL ``scan_en`` only opens gates. After a shift on silicon the chains leave any data in ``rsp_data``, which reaches ``mc_rsp_data`` as chain data reached it in release 1.0, and the reset after test clears it as at power-up (P14).
+     - none needed
+     - the two trial fixes of P11, which differ from the change only in the cycles that they mask, passed the lockstep with 65 to 78 ``scan_en`` bursts a seed and all twelve bench runs, with the assertion judging every other cycle. The chain case was read, and no shift was simulated on a netlist.
+   * - P14
+     - minor
+     - Four-state behaviour at power-up. From an all-X start with ``rst_n`` low for the 16 cycles that the interface asks for, ``mc_rsp_data`` becomes known in cycle 10, where release 1.0 has zeros from cycle 9, because the bank's ``rsp_data`` becomes known after its ``rsp_valid``. It is zero from then on, long before ``mc_online`` rises. The four-state reset check judges ``mc_rsp_data`` only with ``mc_rsp_valid`` and passes.
+     - none made. Either fix of P11 also masks this cycle, and our check then found no difference at power-up.
+     - the four-state reset check (``tests/xcheck``), and our side-by-side check of P11
+   * - P15
+     - none
+     - The assertion itself was read and run. It samples at the falling edge, when the bank's outputs have settled after its gated edge and hold what the pair registers load at the next rising edge. It judges every cycle, not only the response gate's edges, which is stricter than the mux needs and matches the bank's rule. The loop covers the four banks, each with its own 288-bit slice, and an X in ``rsp_data`` fails it. Its guard waits for eight cycles of the first reset, by when our all-X start had zero data, and then stays on through every later reset, which is what caught P11. A guard of ``!reset`` would have hidden P11, because the bank's reset lies inside the spine's. With a fix from P11, the guard must excuse exactly the masked cycles and no more. The code is skipped in synthesis, and Verilator lint (``-Wall``) of ``wsb_return_mux`` gives the same warnings as on ``f4fb6fe``.
+     - none needed
+     - the lockstep, bench ``core_reset`` and our check (P11), where it fired in every failing case, and Icarus, which builds it in the four-state reset check
