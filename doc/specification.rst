@@ -232,7 +232,7 @@ The bank takes its lowest FREE entry from the current state, one cycle behind it
 
 Entry states are Gray coded (FREE 000, FILL 001, STAGED 011, DRAINED 010, COMPLETE 110, NOTIFIED 100), so each event sets or clears one bit. Every event reads the state at the start of the cycle. The only events that can change one entry in one cycle are a drain and a completion: on a DRAINED entry both are served and the entry becomes COMPLETE, and on a STAGED entry the drain is served and the completion dropped. A done event for an entry that is not COMPLETE is ignored. Only the mismatch flag is kept in flops beside the state, since the full flag is read only from the holding register and the tag word. Refused drains and completions still read their SRAMs and discard the data, which keeps the SRAM enables off the 256-way state read. An index at or above ``ENTRIES_PER_BANK`` is an entry in the wrong state for every event. A bank assertion checks that no SRAM sees two accesses in one cycle.
 
-``rsp_data`` and ``tag_err`` are zero while their valids are low. The other fields of ``stg_*`` and ``tag_*`` are undefined then.
+``rsp_data`` and ``tag_err`` are zero while their valids are low, except that ``rsp_data`` can carry a drain beat that the bank's reset caught in its pipeline at the two edges after that reset rises (the reset clears ``rsp_valid`` but not the data registers). The other fields of ``stg_*`` and ``tag_*`` are undefined then.
 
 The spine guarantees the following, and the bank relies on it:
 
@@ -307,7 +307,7 @@ The buffer's own part of a line's residence is therefore about 8 cycles from bea
 
 The pins of banks 0 and 1 sit at the same heights, and so do those of banks 2 and 3, but the two pairs are about 230 um apart, so no one register can sit close to the pins of all four banks. Every bank-facing field that goes to more than one bank is therefore held twice at the same stage, in a south copy that drives banks 0 and 1 and a north copy that drives banks 2 and 3, and the flow places each copy beside its pair's pins. The two copies load the same value and are kept apart in synthesis. The valids (``ing_valid``, ``drn_valid``, ``cmp_valid``, ``dne_valid`` and ``ack_valid``) already have a bit for each bank and are not copied. The drain issue's entry delay line reads the south copy, because the response leaves at the south pins.
 
-Bank outputs come back the same way. Every return register that collects from more than one bank is split into a south register for banks 0 and 1 and a north register for banks 2 and 3. Each is the AND-OR of its two banks' outputs qualified by their valids, and every consumer takes the OR of the two. The coded beat's data is the plain OR of the pair's ``rsp_data``, since a bank holds it at zero while ``rsp_valid`` is low (Bank), and a simulation assertion in ``wsb_return_mux`` checks that at every edge out of reset. Only one bank drives a coded beat, a tag result or a staged notice in any cycle, so the OR is exactly the value that a single register would hold. For example, a tag result from bank 3 loads the north register with its odd-bank bit set, and the done queue sees entry bits 9 and 8 as 1 and 1 (bit 9 is the north register's valid). The response entry comes from the drain issue but is split as well, because it is zeroed by the banks' ``rsp_valid``. The response output at the south pins loads the OR of the two coded beat registers. ``returned_ack_ok`` has a bit for each bank and stays one register.
+Bank outputs come back the same way. Every return register that collects from more than one bank is split into a south register for banks 0 and 1 and a north register for banks 2 and 3. Each is the AND-OR of its two banks' outputs qualified by their valids, and every consumer takes the OR of the two. The coded beat's data is the plain OR of the pair's ``rsp_data``, since a bank holds it at zero while ``rsp_valid`` is low (Bank), which keeps ``rsp_valid`` off the 288 data bits. A bank's reset follows the spine reset by two edges, and a drain beat caught by it can still leave the bank, so the response output zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls, and the port shows zeros there as before. A simulation assertion in ``wsb_return_mux`` checks at every falling edge of ``clk``, from the eighth cycle of the first reset on, that a bank whose ``rsp_valid`` is low drives zero data, except in the cycles that the output masks. Only one bank drives a coded beat, a tag result or a staged notice in any cycle, so the OR is the value that a single register would hold, outside the masked cycles of a reset. For example, a tag result from bank 3 loads the north register with its odd-bank bit set, and the done queue sees entry bits 9 and 8 as 1 and 1 (bit 9 is the north register's valid). The response entry comes from the drain issue but is split as well, because it is zeroed by the banks' ``rsp_valid``. The response output at the south pins loads the OR of the two coded beat registers. ``returned_ack_ok`` has a bit for each bank and stays one register.
 
 .. list-table:: Registers held once for each bank pair
    :header-rows: 1

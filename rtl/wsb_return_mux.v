@@ -7,11 +7,11 @@
 // in any cycle, so each pair register is an AND-OR of its two banks' outputs
 // qualified by their valids, and every consumer takes the OR of the two pair
 // registers. The coded beat is the plain OR of the pair's data, because a
-// bank holds rsp_data at zero while its rsp_valid is low, and one valid
-// qualifying 288 bits took a buffer tree longer than the spine's share of
-// the hop. The coded beat is registered again
-// at the south pins with its entry, which comes from the drain issue delay
-// line. The entry and data of both response stages run on a gated clock,
+// bank holds rsp_data at zero while its rsp_valid is low, outside its own
+// reset, and one valid qualifying 288 bits took a buffer tree longer than the
+// spine's share of the hop. The coded beat is registered again at the south
+// pins with its entry, which comes from the drain issue delay line, and its
+// data is masked there through a reset. The entry and data of both response stages run on a gated clock,
 // opened for each coded beat that the drain issue has sent to a bank and
 // through every core reset.
 module wsb_return_mux (
@@ -143,7 +143,8 @@ module wsb_return_mux (
   end
 
   // Fields are zero between responses, because every bank output is
-  // qualified by its valid or held at zero by the bank, so they need no reset.
+  // qualified by its valid or held at zero by the bank outside its reset, so
+  // they need no reset.
   always @(posedge clk) begin
     return_rsp_last_south <= |(rsp_valid[1:0] & rsp_last[1:0]);
     return_rsp_last_north <= |(rsp_valid[3:2] & rsp_last[3:2]);
@@ -291,9 +292,21 @@ module wsb_return_mux (
     mc_rsp_err <= return_rsp_err_south | return_rsp_err_north;
   end
 
+  // Response data masked through a bank reset
+  // A bank's reset clears rsp_valid but not rsp_data, so a drain beat caught
+  // in its pipeline by a core reset leaves as coded data with rsp_valid low
+  // at the two edges after the bank's reset, which follows the spine reset
+  // by two edges. The output stage zeroes the data from four edges after the
+  // spine reset rises to four edges after it falls, as the valid did before.
+  reg [3:0] bank_reset_seen;
+
+  always @(posedge clk) begin
+    bank_reset_seen <= {bank_reset_seen[2:0], reset};
+  end
+
   always @(posedge response_clk) begin
     mc_rsp_entry <= return_rsp_entry_south | return_rsp_entry_north;
-    mc_rsp_data <= return_rsp_data_south | return_rsp_data_north;
+    mc_rsp_data <= (return_rsp_data_south | return_rsp_data_north) & {288{~bank_reset_seen[3]}};
   end
 
 `ifndef SYNTHESIS
@@ -350,11 +363,11 @@ module wsb_return_mux (
     gated_judged <= checking;
   end
 
-  // bank data held at zero while its valid is low
+  // bank data held at zero while its valid is low, outside the masked cycles
   always @(negedge clk) begin
     if (checking)
       for (int unsigned source_bank = 0; source_bank < 4; source_bank++)
-        assert (rsp_valid[source_bank] || rsp_data[source_bank*288 +: 288] == 288'd0) else $error("wsb_return_mux: bank %0d drives rsp_data while rsp_valid is low", source_bank);
+        assert (rsp_valid[source_bank] || bank_reset_seen[2] || rsp_data[source_bank*288 +: 288] == 288'd0) else $error("wsb_return_mux: bank %0d drives rsp_data while rsp_valid is low", source_bank);
   end
 
   always @(negedge clk) begin
