@@ -164,7 +164,7 @@ All bank ports are on the spine-facing edge. Every input is registered at the ba
    * - response
      - ``rsp_valid``, ``rsp_last``, ``rsp_err``, ``rsp_data[287:0]``
      - out
-     - one coded beat; ``rsp_data`` is zero when ``rsp_valid`` is low
+     - one coded beat; ``rsp_data`` is zero when ``rsp_valid`` is low, outside the start of a reset
    * - drain error
      - ``drn_bad``
      - out
