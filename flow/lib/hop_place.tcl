@@ -26,8 +26,33 @@ proc hop_signal_pins {inst direction} {
   return $pins
 }
 
+# A gate whose outputs reach only the register's data input, directly or
+# through two buffers at most: the hold mux of a register with an enable
+proc hop_feeds_only {cell register depth} {
+  foreach driver [hop_signal_pins $cell out] {
+    foreach load [[$driver getNet] getITerms] {
+      if {$load eq $driver || ![$load isInputSignal]} {
+        continue
+      }
+      set next [$load getInst]
+      if {[$next getName] eq [$register getName]} {
+        if {[[$load getMTerm] getName] ne "D"} {
+          return 0
+        }
+        continue
+      }
+      if {$depth < 2 && [hop_is_buffer $next] && [hop_feeds_only $next $register [expr {$depth + 1}]]} {
+        continue
+      }
+      return 0
+    }
+  }
+  return 1
+}
+
 # A register that drives only bank inputs, through buffers and inverters of
-# any fanout: the bank pins and the cells of its tree, or nothing
+# any fanout, and its own hold mux: the bank pins and the cells of its tree,
+# or nothing
 proc hop_launch {register} {
   set cells [list $register]
   set buffers {}
@@ -49,6 +74,10 @@ proc hop_launch {register} {
             lappend buffers [$cell getName]
           }
           lappend next {*}[hop_signal_pins $cell out]
+        } elseif {[hop_feeds_only $cell $register 0]} {
+          if {[lsearch -exact $cells $cell] < 0} {
+            lappend cells $cell
+          }
         } else {
           return {}
         }
@@ -126,7 +155,12 @@ proc hop_capture {register} {
 # adder (-59.8 ps at SS at global route). A valid that qualifies a whole
 # field reaches many registers, so it counts only for a register that no
 # other bank pin reaches.
-proc hop_place {} {
+# Ahead of global placement they go in as FIRM, so that the placer puts the
+# logic on their other side around them: moved after it, the pair copies of
+# the staged notice left the tag error count's gates beside the south pair,
+# 230 um of wire each way (-48.8 ps at SS at global route, run top5-c2).
+proc hop_place {{status PLACED}} {
+  global hop_firm
   set block [ord::get_db_block]
   set removed {}
   set moved 0
@@ -174,7 +208,12 @@ proc hop_place {} {
       lassign [$cell getLocation] old_x old_y
       set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
       $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
+      if {$status eq "FIRM" && $cell eq $inst} {
+        $cell setPlacementStatus FIRM
+        lappend hop_firm [$cell getName]
+      } else {
+        $cell setPlacementStatus PLACED
+      }
       incr moved
     }
   }
@@ -189,4 +228,84 @@ proc hop_place {} {
     remove_buffers {*}$names
     utl::info FLW 962 "hop_place: [llength $names] buffers on hop paths removed for placement's repair."
   }
+}
+
+# The hop cells that went in as FIRM are placed again before legalisation
+proc hop_release {} {
+  global hop_firm
+  set block [ord::get_db_block]
+  set released 0
+  foreach name [lsort -unique [expr {[info exists hop_firm] ? $hop_firm : {}}]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  set hop_firm {}
+  utl::info FLW 963 "hop_place: $released FIRM hop cells released."
+}
+
+# The FIRM hop registers on free sites of the rows nearest their means
+# Several registers share a mean, and fixed on top of each other they kept
+# the placer's overflow at 0.178 until its penalty diverged. Legalising the
+# whole design for them took more than six minutes, so each register takes
+# the nearest run of free sites, searched row by row outwards.
+proc hop_spread {} {
+  global hop_firm
+  set block [ord::get_db_block]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  lassign [$row getOrigin] origin_x origin_y
+  set used [dict create]
+  set moved 0
+  foreach name $hop_firm {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set sites [expr {int(ceil([[$inst getMaster] getWidth] / double($site_width)))}]
+    lassign [$inst getLocation] x y
+    set column [expr {round(($x - $origin_x) / double($site_width))}]
+    set line [expr {round(($y - $origin_y) / double($row_height))}]
+    set placed 0
+    for {set reach 0} {$reach < 40 && !$placed} {incr reach} {
+      foreach offset [list $reach [expr {-$reach}]] {
+        set here [expr {$line + $offset}]
+        if {$here < 0} {
+          continue
+        }
+        foreach shift {0 -1 1 -2 2} {
+          set start [expr {$column + $shift * $sites}]
+          set free 1
+          for {set site $start} {$site < $start + $sites} {incr site} {
+            if {[dict exists $used $here,$site]} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            for {set site $start} {$site < $start + $sites} {incr site} {
+              dict set used $here,$site 1
+            }
+            set new_x [expr {$origin_x + $start * $site_width}]
+            set new_y [expr {$origin_y + $here * $row_height}]
+            if {$new_x != $x || $new_y != $y} {
+              incr moved
+            }
+            $inst setPlacementStatus PLACED
+            $inst setLocation $new_x $new_y
+            $inst setPlacementStatus FIRM
+            set placed 1
+            break
+          }
+        }
+        if {$placed} {
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 964 "hop_place: [llength $hop_firm] FIRM hop registers on free sites, $moved moved off their means."
 }

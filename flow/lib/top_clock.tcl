@@ -548,3 +548,51 @@ proc top_clock_capture_pins {} {
   }
   return $pins
 }
+
+# A BUFx2 named NAME at X Y between an input pin and the net that drives it
+proc top_clock_buffer_ahead {pin name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set net [$pin getNet]
+  set output [odb::dbNet_create $block ${name}_net]
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Hold at the registers that capture bank outputs
+# The bank promises only that an output does not change before its mean
+# edge. The flow's 30 ps of extra hold uncertainty at these registers
+# leaves about -9 ps of that outside share, flat, so each data input gets
+# BUFx2 cells ahead of it, at the register, until its hold slack with that
+# uncertainty is 30 ps. A data input whose setup slack would fall below
+# 40 ps is left alone. The scan inputs of the same registers are repaired
+# only to the common margin. Returns the buffers and the data inputs.
+proc top_clock_pad_captures {prefix} {
+  set data_pins 0
+  set data_buffers 0
+  foreach clock_pin [top_clock_capture_pins] {
+    set name [get_full_name [get_cells -of_objects $clock_pin]]
+    set data [get_pins -quiet $name/D]
+    if {$data eq ""} {
+      continue
+    }
+    incr data_pins
+    set register [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+    set input [$register findITerm D]
+    lassign [$register getLocation] x y
+    for {set step 0} {$step < 6} {incr step} {
+      set hold [get_property $data slack_min]
+      set setup [get_property $data slack_max]
+      if {$hold >= 30.0 || $setup < 40.0} {
+        break
+      }
+      top_clock_buffer_ahead $input ${prefix}_${data_pins}_$step $x $y
+      incr data_buffers
+    }
+  }
+  return [list $data_buffers $data_pins]
+}

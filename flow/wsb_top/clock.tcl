@@ -121,8 +121,13 @@ if {![info exists ::top_bank_gates]} {
     utl::info FLW 943 $line
   }
 
-  # Setup and hold at both corners
+  # Setup and hold at both corners, then the capture registers' own pad.
+  # Padded here, ahead of routing, they cost the timing ECO no reroute: on
+  # the trial top5-b the ECO put in 1,606 such buffers, and with its other
+  # changes had 32,118 nets to route again.
   repair_timing_helper
+  lassign [top_clock_pad_captures hold_data] data_buffers data_pins
+  utl::info FLW 968 "$data_buffers BUFx2 ahead of the data inputs of $data_pins registers that capture bank outputs."
   detailed_placement
   check_placement -verbose
 

@@ -76,6 +76,7 @@ export PLACE_DENSITY = 0.45
 # The routability loop ran for more than 25 minutes, inflating cells at the
 # bank pin edges, and the global route shows no overflow without it.
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 
 # Clock tree

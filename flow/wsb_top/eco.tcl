@@ -64,10 +64,12 @@ top_clock_trim_leaves 0
 
 set root [top_clock_root [[$block findBTerm clk] getNet]]
 lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
-set difference [eco_clock_difference $bank_insertion]
-set step 0
-while {abs($difference) > 10.0 && $step < 4} {
-  set side [expr {$difference > 0 ? "spine" : "banks"}]
+
+# Each step tries the buffer sizes in turn and keeps the one that brings the
+# means closest. With BUFx4 alone the fifth pass's trial stopped 11.9 ps
+# apart, since the next buffer overshot by 12 ps, and its banks' mean sat
+# 46 ps from the latest hop leaf.
+proc eco_root_loads {root side} {
   set loads {}
   foreach iterm [$root getITerms] {
     if {![$iterm isInputSignal]} {
@@ -79,23 +81,49 @@ while {abs($difference) > 10.0 && $step < 4} {
       lappend loads $iterm
     }
   }
-  set output [top_clock_buffer clkeco_$side$step BUFx4_ASAP7_75t_L $root $root_x $root_y]
+  return $loads
+}
+
+proc eco_root_buffer {name master root loads x y} {
+  set output [top_clock_buffer $name $master $root $x $y]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
   }
-  set next [eco_clock_difference $bank_insertion]
-  if {abs($next) >= abs($difference)} {
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $root
+  return $output
+}
+
+proc eco_root_remove {name root loads output} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+  odb::dbNet_destroy $output
+}
+
+set difference [eco_clock_difference $bank_insertion]
+set step 0
+while {abs($difference) > 5.0 && $step < 6} {
+  set side [expr {$difference > 0 ? "spine" : "banks"}]
+  set loads [eco_root_loads $root $side]
+  set best {}
+  set best_difference $difference
+  foreach master {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    set output [eco_root_buffer clkeco_$side$step $master $root $loads $root_x $root_y]
+    set next [eco_clock_difference $bank_insertion]
+    eco_root_remove clkeco_$side$step $root $loads $output
+    if {abs($next) < abs($best_difference)} {
+      set best $master
+      set best_difference $next
     }
-    odb::dbInst_destroy [$block findInst clkeco_$side$step]
-    odb::dbNet_destroy $output
-    utl::info FLW 963 "A buffer ahead of the $side did not help and was taken out."
+  }
+  if {$best eq ""} {
+    utl::info FLW 963 "No buffer ahead of the $side brings the means closer."
     break
   }
-  set difference $next
+  eco_root_buffer clkeco_$side$step $best $root $loads $root_x $root_y
+  set difference [eco_clock_difference $bank_insertion]
   incr step
 }
 
@@ -151,20 +179,6 @@ dict for {tree buffers} $leaves {
   }
 }
 
-# A BUFx2 named NAME at X Y between an input pin and the net that drives it
-proc eco_buffer_ahead {pin name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
-  set net [$pin getNet]
-  set output [odb::dbNet_create $block ${name}_net]
-  $pin disconnect
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $pin connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
-
 # Bank resets not ahead of the bank's mean edge at FF
 # Each bank's last reset stage is clocked at the bank's clock pin, ahead of
 # the bank's tree, and its output reached the pin 13.6 ps before the bank's
@@ -183,42 +197,16 @@ foreach index {0 1 2 3} {
     if {$early - $mean >= 30.0} {
       break
     }
-    eco_buffer_ahead $pin reset_delay_${index}_$step $x $y
+    top_clock_buffer_ahead $pin reset_delay_${index}_$step $x $y
   }
   utl::info FLW 965 [format "Bank %d reset: %d BUFx2 ahead of the pin, which changes %.1f ps after the bank's mean edge at FF." \
     $index $step [expr {$early - $mean}]]
 }
 
 # Hold at the registers that capture bank outputs
-# The bank promises only that an output does not change before its mean
-# edge. The flow's 30 ps of extra hold uncertainty at these registers
-# leaves about -9 ps of that outside share, flat, so each data input gets
-# BUFx2 cells ahead of it, at the register, until its hold slack with that
-# uncertainty is 30 ps. A data input whose setup slack would fall below
-# 40 ps is left alone. The scan inputs of the same registers are repaired
-# only to the common margin below.
-set data_pins 0
-set data_buffers 0
-foreach clock_pin [top_clock_capture_pins] {
-  set name [get_full_name [get_cells -of_objects $clock_pin]]
-  set data [get_pins -quiet $name/D]
-  if {$data eq ""} {
-    continue
-  }
-  incr data_pins
-  set register [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
-  set input [$register findITerm D]
-  lassign [$register getLocation] x y
-  for {set step 0} {$step < 6} {incr step} {
-    set hold [get_property $data slack_min]
-    set setup [get_property $data slack_max]
-    if {$hold >= 30.0 || $setup < 40.0} {
-      break
-    }
-    eco_buffer_ahead $input hold_data_${data_pins}_$step $x $y
-    incr data_buffers
-  }
-}
+# The tree stage has padded them already. The leaf trim above moves their
+# clocks again, so they are padded once more on the extracted wires.
+lassign [top_clock_pad_captures hold_data_eco] data_buffers data_pins
 utl::info FLW 966 "$data_buffers BUFx2 ahead of the data inputs of $data_pins registers that capture bank outputs."
 
 # Repair
@@ -244,48 +232,73 @@ repair_design
 # reached two of its five pins (RSZ-0074 at _15468_/Y).
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 11
-detailed_placement
-check_placement -verbose
 
-# Wires of every net whose pins moved, changed cell or are new
-set touched {}
+# Legalisation of the new and resized cells alone
+# Every other cell is locked, so that only new and resized cells move. The
+# fourth pass's legalisation moved their neighbours as well, and top5-b's
+# ECO then had 32,118 nets to reroute. A threshold swap keeps the cell's
+# footprint and pins, so it stays locked and keeps its wires.
+proc eco_footprint {master} {
+  return [regsub {_ASAP7_75t_[A-Z]+$} $master {}]
+}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master x y
+  if {[eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins moved, changed footprint or are new
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    if {[eco_footprint $master] eq [eco_footprint [[$inst getMaster] getName]] && [list $x $y] eq [$inst getLocation]} {
+      continue
+    }
+  }
+  lappend changed $inst
+}
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
+utl::info FLW 967 "[llength $changed] cells new, moved or of another footprint; [llength $locked] cells locked during legalisation."
 
-# Wires of the cells' neighbours within 2 um as well. Their pins can lose
-# every access point to a moved or new cell, which stops the detailed router
-# with DRT-1231 (first seen on a scan input beside a hold buffer).
+# Wires of the cells' neighbours in the same row, within 0.5 um, as well.
+# Their pins can lose every access point to a moved or new cell, which
+# stops the detailed router with DRT-1231 (first seen on a scan input beside
+# a hold buffer). Rows above and below share no pin shapes with the cell.
 set bucket [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
 set grid [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict lappend grid [expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}] $inst
 }
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
-  }
-}
 foreach inst $changed {
   set box [$inst getBBox]
   set x_low [expr {([$box xMin] - $reach) / $bucket - 1}]
   set x_high [expr {([$box xMax] + $reach) / $bucket}]
-  set y_low [expr {([$box yMin] - $reach) / $bucket - 1}]
-  set y_high [expr {([$box yMax] + $reach) / $bucket}]
+  set y_low [expr {[$box yMin] / $bucket - 1}]
+  set y_high [expr {[$box yMax] / $bucket}]
   for {set column $x_low} {$column <= $x_high} {incr column} {
     for {set row $y_low} {$row <= $y_high} {incr row} {
       if {![dict exists $grid $column,$row]} {
@@ -294,7 +307,7 @@ foreach inst $changed {
       foreach other [dict get $grid $column,$row] {
         set near [$other getBBox]
         if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+            [$near yMax] <= [$box yMin] || [$near yMin] >= [$box yMax]} {
           continue
         }
         foreach iterm [$other getITerms] {

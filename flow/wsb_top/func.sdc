@@ -36,6 +36,11 @@ if {![info exists ::env(SIGNOFF_MODE)] && [llength [info commands ord::get_db_bl
     && [ord::get_db_block] ne "NULL" && [get_cells -quiet u_bank0] ne ""} {
   source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
   set_clock_uncertainty -hold 38 [top_clock_capture_pins]
+  # The bank inputs keep 22 ps more hold at FF, since flat timing of the
+  # first routed top found the bank's flops 19 ps later than its timing
+  # model has them. Set here, the tree stage repairs it ahead of routing,
+  # where the timing ECO alone repaired it before.
+  set_clock_uncertainty -hold 30 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
 }
 
 # Drivers and loads

@@ -2,8 +2,10 @@
 # the late handshake inputs
 
 # Hop registers beside their bank pins, ahead of the chains, which are
-# stitched by location
+# stitched by location. They stood there as FIRM during the placement, and
+# are moved again for the buffers that the placer put on their nets.
 source $::env(WSB_ROOT)/flow/lib/hop_place.tcl
+hop_release
 hop_place
 
 source $::env(WSB_ROOT)/flow/wsb_top/scan.tcl
