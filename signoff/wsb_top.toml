@@ -564,3 +564,8 @@ name = "wake_counter_without_reset"
 patch = "tests/faults/xcheck_unreset_online.patch"
 command = "bash tests/xcheck/run.sh"
 says = "xcheck: FAIL"
+
+[[fault]]
+name = "bank_data_leak"
+patch = "tests/faults/return_mux_bank_data_leak.patch"
+fails = "bench:run/test=workload"
