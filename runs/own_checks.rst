@@ -55,6 +55,15 @@ them after the two sign-off runs (``scripts/sign_off.py``).
        the script exited 1 with ``lockstep: FAIL, 0 of 3 seeds``. A commit
        that does not exist and a seed past its time limit also exited 1.
        The landing tests run the check.
+   * - Bank data held at zero while ``rsp_valid`` is low (assertion in
+       ``wsb_return_mux``)
+     - the bench and the lockstep, which build it
+     - ``tests/faults/return_mux_bank_data_leak.patch`` drops the ``keep``
+       qualification of the bank's byte merge. Every bench run failed at
+       10 ns with ``wsb_return_mux: bank 0 drives rsp_data while rsp_valid
+       is low``, the lockstep with the patch printed ``lockstep: FAIL, 0 of
+       1 seeds``, and sign-off's fault run (``--only faults``) caught it in
+       ``bench:run/test=workload``. It is a sign-off ``[[fault]]``.
    * - Floorplan, utilization, channels, pins, chains, layers
      - ``scripts/check_floorplan.py``, ``scripts/check_top_floorplan.py``
      - kept from the first pass
@@ -72,8 +81,9 @@ them after the two sign-off runs (``scripts/sign_off.py``).
        stuck at 0``), and so does a drain issue cut off from the core reset.
        The landing tests run the proof.
 
-Only the four-state check and the sensor views have a ``[[fault]]`` entry in
-sign-off. The flat timing and idle power faults need a clean copy that
+Only the four-state check, the sensor views and the bank data assertion have
+a ``[[fault]]`` entry in sign-off, which runs them in ``make signoff`` and
+``make release`` but not in the landing tests. The flat timing and idle power faults need a clean copy that
 passes, so each can join the ``[[fault]]`` list once its check passes on the
 routed top.
 
