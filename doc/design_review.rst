@@ -5,7 +5,7 @@ The plan was reviewed before design work from the statement of work and the plan
 
 The split of the spine's bank-facing and return registers by bank pair, made after the fourth pass, was reviewed from the change, its reason and the specification, in the same readings and for reset, scan and synthesis as well, and gave P1 to P10. Its function is unchanged at every port, and what stays open is the timing that layout run top5 will show and some stale text.
 
-The later change that loads each coded beat pair register with the plain OR of its banks' ``rsp_data`` was reviewed from the change, the bank's drain and reset logic, the reset controller and the specification, and gave P11 to P15. It changes ``mc_rsp_data`` during a core reset that catches a drain inside a bank, so it cannot land as it stands.
+The later change that loads each coded beat pair register with the plain OR of its banks' ``rsp_data`` was reviewed from the change, the bank's drain and reset logic, the reset controller and the specification, and gave P11 to P15. It changed ``mc_rsp_data`` during a core reset that catches a drain inside a bank, so it could not land as it stood. The first fix that P11 proposes was then made, and the text of P12 brought up to date.
 
 .. list-table::
    :header-rows: 1
@@ -174,12 +174,12 @@ The later change that loads each coded beat pair register with the plain OR of i
    * - P11
      - moderate
      - A bank does not hold ``rsp_data`` at zero through the start of its own reset. Its reset register clears ``rsp_valid``, ``merge_valid`` and ``read_valid`` but neither ``merge_data`` nor ``rsp_data``, so a drain beat at the SRAM read or merge stage when that register rises still comes out as coded data with ``rsp_valid`` low, at the two edges after it. The bank's reset follows the spine reset by two edges, and the response gate is open through the spine reset, so the pair registers load that data and ``mc_rsp_data`` shows it in the fifth and sixth cycles after the spine reset rises, while ``mc_online`` and ``mc_rsp_valid`` are low. Release 1.0 masked it with ``rsp_valid`` and shows zeros there. A controller that follows the interface ignores ``mc_rsp_*`` then, but the change is visible at the ports, and its own assertion fails.
-     - open. We propose to zero the coded beat data while a bank's own reset could have cleared a valid, with a register chain on the spine reset, which equals ``bank_reset``: four stages ahead of an AND at ``mc_rsp_data``, which leaves the hop a plain OR, or three stages ahead of an AND at each pair register. The assertion then excuses the same cycles (the chain's third stage). Release 1.0 has zero data in all of them, since ``rsp_valid`` is low through a bank's reset. Both versions were tried on a copy of the RTL and passed every check in the next column. Another way is to clear ``rsp_data`` in the bank's reset, at the cost of a new bank layout, which was not tried. Neither AND has been timed.
+     - Made as the first proposal below: ``mc_rsp_data`` is zeroed from four edges after the spine reset rises to four edges after it falls, by a register chain on the spine reset, and the assertion excuses the chain's third stage. With it the landing checks pass: the lockstep (three seeds of 200,000 cycles, 48, 45 and 56 core resets, no mismatch), all twelve bench runs with no assertion message (``core_reset`` seed 8 included), 27 of 30 and 20 of 20 mutants with the same three survivors, and 100% of 815 lines and 318 branches. The proposal as reviewed: we propose to zero the coded beat data while a bank's own reset could have cleared a valid, with a register chain on the spine reset, which equals ``bank_reset``: four stages ahead of an AND at ``mc_rsp_data``, which leaves the hop a plain OR, or three stages ahead of an AND at each pair register. The assertion then excuses the same cycles (the chain's third stage). Release 1.0 has zero data in all of them, since ``rsp_valid`` is low through a bank's reset. Both versions were tried on a copy of the RTL and passed every check in the next column. Another way is to clear ``rsp_data`` in the bank's reset, at the cost of a new bank layout, which was not tried. Neither AND has been timed.
      - lockstep (seed 1 of 20,000 cycles stops at the assertion, and with the assertion allowed to go on, ``mc_rsp_data`` differs in cycle 3133), bench ``core_reset`` (fails on the assertion, the other eleven runs pass), and our check of release 1.0 and the change side by side in Icarus from an all-X start: one drain, then a one-cycle ``rst_n`` pulse 0 to 8 cycles after its beat 0, so the core reset is the 16-cycle minimum. With the pulse in the cycle of beat 0, ``mc_rsp_data`` showed both beats of a drain that never returned a valid, and with it one cycle later, the second beat alone. Both fixes passed the lockstep (three seeds of 200,000 cycles, 45 to 56 core resets each) with the narrowed assertion silent, all twelve bench runs and our check at every offset.
    * - P12
      - minor
      - Text that no longer matches the code. The Bank section says ``rsp_data`` is zero while ``rsp_valid`` is low, and the header of ``wsb_bank_drain`` says the zeros it merges keep it so, which fails in the first two cycles of a bank reset (P11, true of release 1.0 as well). The Spine section says the assertion checks the bank's zero data at every edge out of reset, but it checks at every falling edge of ``clk`` from the eighth cycle of the first reset on, during later resets too, and that the OR is exactly the value of a single register, which the coded beat data is not during a reset. The comment above the coded beat field registers rests on the same rule. RTL freeze lists every RTL change with its reason, and this change added no entry there.
-     - open, because the wording depends on the fix that P11 takes. The Bank section and ``wsb_bank_drain`` should state the two cycles of reset. The Spine section should state the cycles that the fix masks and the assertion's own window. RTL freeze should name the change, the miss of ``rsp_valid`` on the routed trial (``runs/top5_diagnosis.rst``) and the checks it passed.
+     - The Bank section and its port table state the two cycles of reset, the Spine section states the cycles that the output masks and the assertion's window, and RTL freeze names the change, its reason and the checks it passed. The header of ``wsb_bank_drain`` is left as it is, because any edit of a bank source rebuilds the signed-off bank, and the specification states the rule.
      - this reading
    * - P13
      - none
