@@ -726,7 +726,7 @@ RTL freeze
 
 The RTL is frozen from the first full pass on, with the done queue's count at the spine centre as its last change. At the freeze, coverage over all twelve bench runs was 100% of lines and 99.7% of branches (sign-off's coverage check, 665 lines and 290 of 291 branches). The branch not reached was the one that keeps a beat 0's tag when the link leaves the cycle after beat 0 empty (``wsb_ingest_steer``), since no bench run paused the link between the two beats of a line. The ``masks`` run now puts random bubbles on every valid and random stalls on every ready, and reaches it. A later change to the RTL needs a reason from a report, a review or a failing test, and is listed here with it.
 
-The spine's wide data registers were put behind five clock gates (see Clocks and modes). The reason is the idle power report on the second pass's routed top, which read 15.9% of full load at SS (8.48 of 53.47 mW, 8.23 mW of it in the spine) against the 15% limit, because the spine's 3,841 registers were all clocked while the link was idle. The gates hold 2,567 of them, and the ports should see the same values at every edge as before (the response fields included, which stay zero while ``mc_rsp_valid`` is low). A lockstep simulation of the old and new RTL under random traffic found no difference at any port (three seeds of about 16,000 cycles, each with a core reset). A per-instance estimate on the old routed netlist with its idle activity put the saving at 3.8 to 5.0 mW. The idle power check on the third pass's routed top read 3.41 mW idle against 51.20 mW at full load, 6.7% (run ``top3-eco``). With the bench as it stands, every run passes, 27 of 30 general and 20 of 20 control mutants are caught, and 100% of lines and branches are covered (697 lines, 299 branches). The one new survivor is a clock gate's test enable inverted (the ingest skid's gate held open), which changes only power, like the bank gate's survivor before it.
+The spine's wide data registers were put behind five clock gates (see Clocks and modes). The reason is the idle power report on the second pass's routed top, which read 15.9% of full load at SS (8.48 of 53.47 mW, 8.23 mW of it in the spine) against the 15% limit, because the spine's 3,841 registers were all clocked while the link was idle. The gates hold 2,567 of them, and the ports should see the same values at every edge as before (the response fields included, which stay zero while ``mc_rsp_valid`` is low outside a core reset; a reset that cuts a response can leave ``mc_rsp_data`` non-zero for a few cycles while ``mc_online`` is low, in release 1.0 as now, and the interface tells the controller to ignore ``mc_rsp_*`` then). A lockstep simulation of the old and new RTL under random traffic found no difference at any port (three seeds of about 16,000 cycles, each with a core reset). A per-instance estimate on the old routed netlist with its idle activity put the saving at 3.8 to 5.0 mW. The idle power check on the third pass's routed top read 3.41 mW idle against 51.20 mW at full load, 6.7% (run ``top3-eco``). With the bench as it stands, every run passes, 27 of 30 general and 20 of 20 control mutants are caught, and 100% of lines and branches are covered (697 lines, 299 branches). The one new survivor is a clock gate's test enable inverted (the ingest skid's gate held open), which changes only power, like the bank gate's survivor before it.
 
 The spine's bank-facing and return registers were split by bank pair (see Spine). The reason is flat timing of the fourth pass with the split at the bank boundary (run ``signoff-budgets``), in which the spine's outside share of the hop at SS was missed by up to 145.5 ps, because single registers served pins in all four banks, and the pins of the two pairs are about 230 um apart. The placer put each such register near the ports on its other side, so the worst hops ran 300 to 420 um through four to seven buffers (``runs/top5_diagnosis.rst``). Each copy is at the same stage as the register it replaces, so no cycle changes at any port. Synthesis keeps every copy and takes the spine from 3,925 to 4,876 flops. The lockstep check against release 1.0 (``tests/lockstep``) found no difference at any of the 24 output ports (three seeds of 200,000 cycles, with 45 to 56 core resets each). Every bench run passes with the same figures as before (36.004 GB/s each way, drain latency 9 cycles), 27 of 30 general and 20 of 20 control mutants are caught, with the same three survivors, and 100% of lines and branches are covered (810 lines, 316 branches). Verilator lint (``-Wall``) gives no new warning, and the four-state reset check and the ``old_load`` proof pass. The change was reviewed on its own (design review, P1 to P10).
 
