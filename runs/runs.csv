@@ -57,3 +57,8 @@ top5-b,2026-12-21,top,grt,-59.8,-1048.0,-6.3,0,,,second placement script with bu
 top5-c,2026-12-21,top,cts,,,,,,,48 ps more hold uncertainty at the capture registers: RSZ-0060 after 6242 hold buffers at notice_full_south/SI
 top5-c2,2026-12-21,top,grt,-48.8,-439.9,-41.5,0,,,pair registers only; grt without hold repair in 16 min; hop split at grt: every group's outside setup met but drain out -11.5 ps (rsp_valid to 288 data gates); worst setup notice_valid_north to the tag error counter
 top5-b-final,2026-12-21,top,final,,,,0,,,routed and extracted before the ECO; ECO stopped at the reroute of 32118 nets; flat_budgets (top5-b-budgets) FAIL with 8 split slacks below 0: outside setup ingest +29.1; drain in -5.1; drain out -54.8; tag +355.1; staged +344.2; outside hold of outputs -10.9 before the ECO
+top6-firm,2026-12-22,top,gpl,,,,,,,hop registers and their gates FIRM at their pin means before global placement: overflow stuck at 0.178 and penalty diverging (1e18 at iteration 1720); stopped
+top6-legalise,2026-12-22,top,gpl,,,,,,,whole design legalised ahead of global placement to unstack the FIRM cells: detailed_placement over 6 minutes; stopped
+top6-place,2026-12-22,top,place,,,,,,,hop registers alone FIRM on free sites (1892; enable registers included): global placement converged at iteration 415 in 4 min 35 s
+top6-eco-count,2026-12-22,top,eco,,,,,,,ECO script on top5-b's routed database stopped before the reroute: 3444 cells new or moved; 33251 locked; 12054 nets to reroute against 32118; root balance -7.1 ps with four buffer sizes against -11.9 with BUFx4
+clean-1.1-grt,2026-12-22,top,grt,0.6,0,-40.4,0,,,clean make signoff of release 1.1 at global route (hold left to the ECO); tree stage 4231 hold buffers and 1253 capture pads; hop split: outside setup met in every group by 130.7 ps or more; outside hold of outputs -39.1 ps on the estimate

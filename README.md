@@ -6,7 +6,7 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 
 **Both levels are signed off: release 1.0 is `a823a1b`.** On it, the release runs (`make release`, `signoff run --release`, with the lock compared and every figure within 2% of the committed record) gave SIGNOFF PASS at `wsb_bank` (29 passed) and at `wsb_top` (31 passed). They judged the layouts that `make signoff` built from a clean checkout (a fresh clone of `a396a4a` with an empty build folder under `/var/cache`); the steps after the top's layout ran in the same checkout at `c9c95bc`, which fixed only the step script's sign-off options, and `a823a1b` adds the figures that those runs recorded. The top's record came from a run of the checks that write the recorded figures, and its whole run is the release run. Every own check passes on those layouts: flat timing in both modes at both corners with 37.2 ps of hop skew (run `signoff-b`, after `ebaaa0f` fixed the flat timing script, whose first run in `make signoff` read a 1.0 ps shift-hold miss that the script itself caused), idle power, SLVT share, scan shift at both levels, the four-state check, both floorplan checks, and the hand-off views with the top model check (`make handoff` on `f49b7b9`, after its tolerance took in the bank's 150 ps input slew). `runs/fourth_pass.rst` records each run, its cause and its figures. Run names are output folders under `build/signoff` (sign-off) and `build/flat` (flat timing) of that checkout, all on this machine.
 
-**Release 1.1 is in progress on `main` and is not signed off.** It moves every spine-to-bank hop inside the share that the bank's budgets give the spine (500 ps of the cycle), with nothing changed at the ports. On release 1.0 the spine took up to 641.4 ps, because single spine registers served pins in all four banks, 230 um apart, and sat near the ports on their other side (`runs/top5_diagnosis.rst`). The RTL now has one copy of each such register per bank pair at the same pipeline stage (specification, Spine and RTL freeze; design review P1 to P10), and the flow places each copy beside its pair's pins (`flow/lib/hop_place.tcl`). Every port behaves as in 1.0: the locked testbench passes with the same figures, and the lockstep check against 1.0 finds no difference at any port. On a routed trial of 1.1 before its ECO (run `top5-b-budgets`), the outside setup share went from -141.4 to +29.1 ps on ingest, from -51.0 to +355.1 ps on the tag result and from -41.5 to +344.2 ps on the staged notice, but `rsp_valid` still misses by 54.8 ps, the top misses setup inside the spine, and no ECO of 1.1 has run to its end; `signoff/pending` lists what is open. The bank's chain ports now get 700 ps in and 600 ps out in functional mode, so the bank is rebuilt and signed off again in the next clean run. The table below still gives release 1.0 until a clean `make signoff` and `make release` have run on 1.1. Release 1.0 is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone, as its record describes.
+**Release 1.1 is in progress on `main` and is not signed off.** It moves every spine-to-bank hop inside the share that the bank's budgets give the spine (500 ps of the cycle), with nothing changed at the ports. On release 1.0 the spine took up to 641.4 ps, because single spine registers served pins in all four banks, 230 um apart, and sat near the ports on their other side (`runs/top5_diagnosis.rst`). The RTL now has one copy of each such register per bank pair at the same pipeline stage, and the coded beat's pair registers take the plain OR of their banks' data, with the response output masked through a reset (specification, Spine and RTL freeze; design review P1 to P15). Every port behaves as in 1.0: the locked testbench passes with the same figures, and the lockstep check against 1.0 finds no difference at any port. The flow holds each hop register beside its pair's pins through global placement (`flow/lib/hop_place.tcl`), pads the registers that capture bank outputs at the tree stage, and its timing ECO legalises only new and resized cells. On the clean run of 1.1 at global route (run `clean-1.1-grt`, `runs/release_1_1.rst`) the spine's outside setup share is met in every port group by at least 130.7 ps at SS (ingest; it was -141.4 ps on 1.0), and the top meets setup (+0.6 ps at SS). The bank is rebuilt for its new chain split (700 ps in and 600 ps out in functional mode). The table below still gives release 1.0 until that run's `make signoff` and `make release` have ended; `signoff/pending` lists what is open. Release 1.0 is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone, as its record describes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,6 +38,7 @@ Open items of release 1.1 stand in `signoff/pending`. Known weaknesses:
 - The top's timing model is pessimistic on setup through a bank (the scan inputs) by up to 40.3 ps at SS, because the bank's views take every input's setup at the 150 ps of slew that they allow; the model check allows that (`scripts/check_top_model.py`).
 - Two mutants survive at the top, both of which change only power: the bank gates' `gate_force` stuck at 1 and the ingest skid gate's test enable inverted. Every bench run checks the gating rule with assertions in the gate modules, but sign-off's mutant runs leave assertions out. A third survivor, `old_load` of the drain issue stuck at 1, is proved invisible to every bank and to the return mux (`model/formal/old_load.sh`, in the landing tests).
 - Four mutants survive at the bank and are not caught by any bench run (run `wsb_bank-release`): two of `'state == DRAINED'` and one of `'state == STAGED'` stuck at 1 in `entries.drainable`, and one in `entries.notified`, in the entry states of `rtl/wsb_bank_entries.v`. No bench run drains or acknowledges an entry in each state that should refuse it, at enough entry indices to reach the mutated logic. The bench is locked as released at 1.0, so the better test waits for a change of the bench.
+- On release 1.0, and unchanged in 1.1 (the lockstep compares it), a core reset that cuts a response can leave `mc_rsp_data` non-zero for a few cycles while `mc_rsp_valid` and `mc_online` are low (35 samples over the twelve bench runs, found by a probe of the bench). The interface tells the controller to ignore `mc_rsp_*` while `mc_online` is low.
 - The top's layout takes about two hours here: detailed routing 57 minutes and the timing ECO's reroute of 7,506 nets 49 minutes. `make signoff` from nothing took about three and a half hours on this pass, with its steps side by side.
 
 ## Building and testing
