@@ -364,8 +364,22 @@ module wsb_return_mux (
   end
 
   // bank data held at zero while its valid is low, outside the masked cycles
+  // A bank netlist shifts its chains while scan_en is high, so its data is
+  // chain data from then until a reset has flushed it (the bench's shift at
+  // the end of each run, in sign-off's gate-level runs of the bank).
+  bit shift_seen;
+
+  initial shift_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en)
+      shift_seen <= 1'b1;
+    else if (bank_reset_seen[3])
+      shift_seen <= 1'b0;
+  end
+
   always @(negedge clk) begin
-    if (checking)
+    if (checking && !scan_en && !shift_seen)
       for (int unsigned source_bank = 0; source_bank < 4; source_bank++)
         assert (rsp_valid[source_bank] || bank_reset_seen[2] || rsp_data[source_bank*288 +: 288] == 288'd0) else $error("wsb_return_mux: bank %0d drives rsp_data while rsp_valid is low", source_bank);
   end

@@ -133,6 +133,15 @@ if {![info exists ::bank_sram_clocks]} {
   }
   utl::info FLW 924 "Moved $swapped hold cells behind the input buffers of their ports."
   repair_timing_helper -hold
+
+  # Chain inputs
+  # With 700 ps outside in functional mode a chain input leaves the bank
+  # 161.8 ps, and the first flop of a chain whose clock comes late needs a
+  # hold cell that the 40 ps setup margin refuses (RSZ-0064). Sign-off then
+  # read -14.2 ps at scan_in[2] (run clean-1.1). A last pass repairs what
+  # is left with 10 ps of setup margin, which sign-off's sharp input edge
+  # keeps.
+  repair_timing -hold -setup_margin 10 -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement -verbose
 
