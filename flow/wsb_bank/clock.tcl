@@ -76,6 +76,15 @@ if {![info exists ::bank_sram_clocks]} {
   set ::clock_tree_built 1
   source $::env(WSB_ROOT)/flow/wsb_bank/func.sdc
   set_propagated_clock [all_clocks]
+
+  # Chain inputs at sign-off's sharp edge
+  # A chain input switches only in shift mode, where it has 5,500 ps. In
+  # functional mode its 700 ps outside leaves the bank 161.8 ps, and at the
+  # 150 ps input slew that the flow gives data inputs, setup refused the hold
+  # cells that the first flop of a chain with a late clock needs (sign-off
+  # read -14.2 ps at scan_in[2], run clean-1.1). Sign-off times these inputs
+  # from a BUFx2, and so does the flow from here on.
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in[*]}]
   estimate_parasitics -placement
   foreach line [bank_timing_report $::env(REPORTS_DIR)/4_cts_tree.rpt "Tree built, before repair"] {
     utl::info FLW 922 $line
@@ -134,13 +143,11 @@ if {![info exists ::bank_sram_clocks]} {
   utl::info FLW 924 "Moved $swapped hold cells behind the input buffers of their ports."
   repair_timing_helper -hold
 
-  # Chain inputs
-  # With 700 ps outside in functional mode a chain input leaves the bank
-  # 161.8 ps, and the first flop of a chain whose clock comes late needs a
-  # hold cell that the 40 ps setup margin refuses (RSZ-0064). Sign-off then
-  # read -14.2 ps at scan_in[2] (run clean-1.1). A last pass repairs what
-  # is left with 10 ps of setup margin, which sign-off's sharp input edge
-  # keeps.
+  # Last hold pass
+  # Hold cells that would leave less than the 40 ps setup margin were
+  # refused above. A last pass repairs what is left with 10 ps of setup
+  # margin. Alone, without the sharp edge, it left the chain inputs 3.1 ps
+  # short at this stage (trial bank-b).
   repair_timing -hold -setup_margin 10 -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement -verbose
