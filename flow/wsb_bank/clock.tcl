@@ -85,6 +85,36 @@ if {![info exists ::bank_sram_clocks]} {
   # read -14.2 ps at scan_in[2], run clean-1.1). Sign-off times these inputs
   # from a BUFx2, and so does the flow from here on.
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_in[*]}]
+
+  # The first flop of each chain keeps 20 ps more hold from here on. Global
+  # route's estimate took up to 9 ps from them after this stage had met
+  # hold there, and its repair keeps the 40 ps setup margin (trial bank-c).
+  set chain_heads {}
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set front [list [$bterm getNet]]
+    for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend chain_heads [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+          } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  set_clock_uncertainty -hold 28 $chain_heads
+  utl::info FLW 925 "[llength $chain_heads] chain heads keep 20 ps more hold."
   estimate_parasitics -placement
   foreach line [bank_timing_report $::env(REPORTS_DIR)/4_cts_tree.rpt "Tree built, before repair"] {
     utl::info FLW 922 $line
