@@ -307,7 +307,7 @@ The buffer's own part of a line's residence is therefore about 8 cycles from bea
 
 The pins of banks 0 and 1 sit at the same heights, and so do those of banks 2 and 3, but the two pairs are about 230 um apart, so no one register can sit close to the pins of all four banks. Every bank-facing field that goes to more than one bank is therefore held twice at the same stage, in a south copy that drives banks 0 and 1 and a north copy that drives banks 2 and 3, and the flow places each copy beside its pair's pins. The two copies load the same value and are kept apart in synthesis. The valids (``ing_valid``, ``drn_valid``, ``cmp_valid``, ``dne_valid`` and ``ack_valid``) already have a bit for each bank and are not copied. The drain issue's entry delay line reads the south copy, because the response leaves at the south pins.
 
-Bank outputs come back the same way. Every return register that collects from more than one bank is split into a south register for banks 0 and 1 and a north register for banks 2 and 3. Each is the AND-OR of its two banks' outputs qualified by their valids, and every consumer takes the OR of the two. The coded beat's data is the plain OR of the pair's ``rsp_data``, since a bank holds it at zero while ``rsp_valid`` is low (Bank), which keeps ``rsp_valid`` off the 288 data bits. A bank's reset follows the spine reset by two edges, and a drain beat caught by it can still leave the bank, so the response output zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls, and the port shows zeros there as before. A simulation assertion in ``wsb_return_mux`` checks at every falling edge of ``clk``, from the eighth cycle of the first reset on, that a bank whose ``rsp_valid`` is low drives zero data, except in the cycles that the output masks. Only one bank drives a coded beat, a tag result or a staged notice in any cycle, so the OR is the value that a single register would hold, outside the masked cycles of a reset. For example, a tag result from bank 3 loads the north register with its odd-bank bit set, and the done queue sees entry bits 9 and 8 as 1 and 1 (bit 9 is the north register's valid). The response entry comes from the drain issue but is split as well, because it is zeroed by the banks' ``rsp_valid``. The response output at the south pins loads the OR of the two coded beat registers. ``returned_ack_ok`` has a bit for each bank and stays one register.
+Bank outputs come back the same way. Every return register that collects from more than one bank is split into a south register for banks 0 and 1 and a north register for banks 2 and 3. Each is the AND-OR of its two banks' outputs qualified by their valids, and every consumer takes the OR of the two. The coded beat's data is the plain OR of the pair's ``rsp_data``, since a bank holds it at zero while ``rsp_valid`` is low (Bank), which keeps ``rsp_valid`` off the 288 data bits. A bank's reset follows the spine reset by two edges, and a drain beat caught by it can still leave the bank, so the response output zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls, and the port shows zeros there as before. A simulation assertion in ``wsb_return_mux`` checks at every falling edge of ``clk``, from the eighth cycle of the first reset on, that a bank whose ``rsp_valid`` is low drives zero data, except in the cycles that the output masks. A bank netlist shifts its registers while ``scan_en`` is high, so the assertion also stands aside from the first edge with ``scan_en`` high until a spine reset has flushed the banks. The lockstep check, whose RTL banks never shift, holds that flag off. Only one bank drives a coded beat, a tag result or a staged notice in any cycle, so the OR is the value that a single register would hold, outside the masked cycles of a reset. For example, a tag result from bank 3 loads the north register with its odd-bank bit set, and the done queue sees entry bits 9 and 8 as 1 and 1 (bit 9 is the north register's valid). The response entry comes from the drain issue but is split as well, because it is zeroed by the banks' ``rsp_valid``. The response output at the south pins loads the OR of the two coded beat registers. ``returned_ack_ok`` has a bit for each bank and stays one register.
 
 .. list-table:: Registers held once for each bank pair
    :header-rows: 1
@@ -730,5 +730,5 @@ The spine's wide data registers were put behind five clock gates (see Clocks and
 
 The spine's bank-facing and return registers were split by bank pair (see Spine). The reason is flat timing of the fourth pass with the split at the bank boundary (run ``signoff-budgets``), in which the spine's outside share of the hop at SS was missed by up to 145.5 ps, because single registers served pins in all four banks, and the pins of the two pairs are about 230 um apart. The placer put each such register near the ports on its other side, so the worst hops ran 300 to 420 um through four to seven buffers (``runs/top5_diagnosis.rst``). Each copy is at the same stage as the register it replaces, so no cycle changes at any port. Synthesis keeps every copy and takes the spine from 3,925 to 4,876 flops. The lockstep check against release 1.0 (``tests/lockstep``) found no difference at any of the 24 output ports (three seeds of 200,000 cycles, with 45 to 56 core resets each). Every bench run passes with the same figures as before (36.004 GB/s each way, drain latency 9 cycles), 27 of 30 general and 20 of 20 control mutants are caught, with the same three survivors, and 100% of lines and branches are covered (810 lines, 316 branches). Verilator lint (``-Wall``) gives no new warning, and the four-state reset check and the ``old_load`` proof pass. The change was reviewed on its own (design review, P1 to P10).
 
-The coded beat pair registers then took the plain OR of their banks' ``rsp_data`` in place of the AND-OR with ``rsp_valid`` (see Spine). The reason is the routed trial of release 1.1 (run ``top5-b-budgets``, ``runs/top5_diagnosis.rst``), on which the drain-out hop missed the spine's share by 54.8 ps at ``rsp_valid``, since one valid qualified 288 data bits through a seven-stage buffer tree. The review of the change (design review, P11 to P15) found that a bank's reset clears ``rsp_valid`` but not ``rsp_data``, so the response output now zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls. With both parts, the lockstep check against release 1.0 found no difference at any port (three seeds of 200,000 cycles, with 45 to 56 core resets each), every bench run passes with the same figures, 27 of 30 general and 20 of 20 control mutants are caught with the same three survivors, and 100% of lines and branches are covered (815 lines, 318 branches). A planted fault that leaks bank data fails the new assertion in every bench run and in the lockstep.
+The coded beat pair registers then took the plain OR of their banks' ``rsp_data`` in place of the AND-OR with ``rsp_valid`` (see Spine). The reason is the routed trial of release 1.1 (run ``top5-b-budgets``, ``runs/top5_diagnosis.rst``), on which the drain-out hop missed the spine's share by 54.8 ps at ``rsp_valid``, since one valid qualified 288 data bits through a seven-stage buffer tree. The review of the change (design review, P11 to P15) found that a bank's reset clears ``rsp_valid`` but not ``rsp_data``, so the response output now zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls. With both parts, the lockstep check against release 1.0 found no difference at any port (three seeds of 200,000 cycles, with 45 to 56 core resets each), every bench run passes with the same figures, 27 of 30 general and 20 of 20 control mutants are caught with the same three survivors, and 100% of lines and branches are covered (815 lines, 318 branches). A planted fault that leaks bank data fails the new assertion in every bench run and in the lockstep. Sign-off's gate-level runs of the bank then failed ``latency`` on the assertion at the run's closing shift, where the bank netlist shifted chain data into ``rsp_data``, so the assertion stands aside from a shift until the next reset (design review, P16).
 

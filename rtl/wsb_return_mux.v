@@ -365,8 +365,10 @@ module wsb_return_mux (
 
   // bank data held at zero while its valid is low, outside the masked cycles
   // A bank netlist shifts its chains while scan_en is high, so its data is
-  // chain data from then until a reset has flushed it (the bench's shift at
-  // the end of each run, in sign-off's gate-level runs of the bank).
+  // chain data from then until a reset has flushed it (the shift at the end
+  // of the latency run, in sign-off's gate-level runs of the bank). The flag
+  // clears only while the spine reset is still high, because the mask's last
+  // stage stays high for two edges after the bank's own last reset edge.
   bit shift_seen;
 
   initial shift_seen = 1'b0;
@@ -374,7 +376,7 @@ module wsb_return_mux (
   always @(posedge clk) begin
     if (scan_en)
       shift_seen <= 1'b1;
-    else if (bank_reset_seen[3])
+    else if (reset && bank_reset_seen[3])
       shift_seen <= 1'b0;
   end
 

@@ -107,6 +107,10 @@ module lockstep_tb;
   ref_wsb_top u_ref (`CONNECT(ref));
   wsb_top u_new (`CONNECT(new));
 
+  // The RTL banks never shift, so the bank data assertion judges the scan
+  // bursts too
+  initial force u_new.u_return_mux.shift_seen = 1'b0;
+
   // run settings
   int unsigned seed = 1;
   int unsigned cycles = 200000;
