@@ -7,7 +7,7 @@ The split of the spine's bank-facing and return registers by bank pair, made aft
 
 The later change that loads each coded beat pair register with the plain OR of its banks' ``rsp_data`` was reviewed from the change, the bank's drain and reset logic, the reset controller and the specification, and gave P11 to P15. It changed ``mc_rsp_data`` during a core reset that catches a drain inside a bank, so it could not land as it stood. The first fix that P11 proposes was then made, and the text of P12 brought up to date.
 
-The guard that lets that assertion stand aside after a scan shift, added because sign-off's gate-level runs of the bank failed ``latency`` on it at the bench's closing shift, was reviewed from the change, the bench, the lockstep and a model of a scanned bank, and gave P16. It is safe at power-up and meets the gate-level failure, but it costs the lockstep most of its judgement and clears too early when a shift ends in the last cycles of a reset.
+The guard that lets that assertion stand aside after a scan shift, added because sign-off's gate-level runs of the bank failed ``latency`` on it at the bench's closing shift, was reviewed from the change, the bench, the lockstep and a model of a scanned bank, and gave P16. It is safe at power-up and meets the gate-level failure, but it cost the lockstep most of its judgement and cleared too early when a shift ends in the last cycles of a reset. Both were then mended as P16 proposes.
 
 .. list-table::
    :header-rows: 1
@@ -201,5 +201,5 @@ The guard that lets that assertion stand aside after a scan shift, added because
    * - P16
      - moderate
      - The bank data assertion now skips every falling edge with ``scan_en`` high and, through the flag ``shift_seen``, every edge from the first one with ``scan_en`` high until ``bank_reset_seen[3]`` is seen with ``scan_en`` low. A bank netlist holds chain data in those cycles, but the RTL bank never shifts, so in RTL runs the flag only hides cycles that were judged before. In the lockstep the flag is set 30 or 31 times a seed and stays set until the next core reset, so the assertion judged 61,023, 66,941 and 97,661 of the 199,990 falling edges of seeds 1 to 3 (30.5% to 48.8%). Of the 110 bank cycles with non-zero data in the masked cycles of a reset (the case of P11), 67 came while it was set. While the flag was set, no cycle outside the masked ones had non-zero data with ``rsp_valid`` low, so nothing is hidden in the present RTL. The bench loses nothing, because only ``latency`` raises ``scan_en``, at its end, and holds it high until the run stops, where ``!scan_en`` alone would have been enough. The comment above the flag says the bench shifts at the end of each run. The flag also clears too early. It clears at any edge that samples ``bank_reset_seen[3]`` high and ``scan_en`` low, and that stage is still sampled high at the two edges after the bank's own reset has taken its last edge. If the last shift edge comes two or three edges after the last edge that samples the spine reset, the bank sees no reset edge after it, chain data is still in the drain pipeline, and the assertion fails on it once the flag has cleared. The flag is a two-state bit that starts at 0. By our reading, an X on ``scan_en`` does not set it and skips the check, and an X on ``bank_reset_seen`` does not clear it, so power-up is safe. A core reset inside a shift leaves the flag set until the next reset with ``scan_en`` low, which is the safe side. The Spine section still gives the assertion's window without the scan cycles, and RTL freeze has no entry for the change.
-     - open: not made, because the RTL is not edited in this review. We propose that the flag clears only while the spine reset is still high (``reset && bank_reset_seen[3]``), so that at least two edges of the bank's own reset follow the last shift edge. The lockstep, whose banks are RTL, should hold the flag low (``force u_new.u_return_mux.shift_seen = 1'b0`` in its harness), so that only the ``scan_en`` cycles are skipped there. Dropping the flag and keeping ``!scan_en`` would also serve every present run, but a gate-level run that lowers ``scan_en`` before a reset would then fail. The Spine section and RTL freeze should state the scan cycles and the reason.
+     - Made as proposed: the flag clears only while the spine reset is high, and the lockstep's harness holds it low. The proposal as reviewed: we propose that the flag clears only while the spine reset is still high (``reset && bank_reset_seen[3]``), so that at least two edges of the bank's own reset follow the last shift edge. The lockstep, whose banks are RTL, should hold the flag low (``force u_new.u_return_mux.shift_seen = 1'b0`` in its harness), so that only the ``scan_en`` cycles are skipped there. Dropping the flag and keeping ``!scan_en`` would also serve every present run, but a gate-level run that lowers ``scan_en`` before a reset would then fail. The Spine section and RTL freeze should state the scan cycles and the reason.
      - our model of a scanned bank, in which every drain register and the bank's reset register load random data at each edge with ``scan_en`` high and ``rsp_valid`` is held low there, simulated in the whole ``wsb_top`` under Verilator 5.046. The old guard failed at a closing shift like the bench's (8 messages), and the change and the proposed clear passed it. With ``scan_en`` raised inside a core reset and lowered so that the last shift edge came from two edges before to eleven after the spine reset's last one, the change failed at two and three after and the proposed clear at none. A one-cycle leak forced on bank 0 after a clean reset failed the assertion with both, and one forced after a reset inside a shift was silent with both. The lockstep with counters in a copy of the mux (three seeds of 200,000 cycles), and with the flag held low, which judged 199,714 to 199,756 edges and all 110 of those cycles. The four-state reset check builds the change from an all-X start, with ``scan_en`` held low, and passes. The planted leak still fails the lockstep at 43 ns and sign-off's fault check on ``workload``, and with the change the landing checks pass (lockstep, all twelve bench runs, 27 of 30 and 20 of 20 mutants, 821 of 821 lines and 321 of 321 branches). No netlist was simulated, and sign-off's gate-level runs were not repeated.
