@@ -730,5 +730,5 @@ The spine's wide data registers were put behind five clock gates (see Clocks and
 
 The spine's bank-facing and return registers were split by bank pair (see Spine). The reason is flat timing of the fourth pass with the split at the bank boundary (run ``signoff-budgets``), in which the spine's outside share of the hop at SS was missed by up to 145.5 ps, because single registers served pins in all four banks, and the pins of the two pairs are about 230 um apart. The placer put each such register near the ports on its other side, so the worst hops ran 300 to 420 um through four to seven buffers (``runs/top5_diagnosis.rst``). Each copy is at the same stage as the register it replaces, so no cycle changes at any port. Synthesis keeps every copy and takes the spine from 3,925 to 4,876 flops. The lockstep check against release 1.0 (``tests/lockstep``) found no difference at any of the 24 output ports (three seeds of 200,000 cycles, with 45 to 56 core resets each). Every bench run passes with the same figures as before (36.004 GB/s each way, drain latency 9 cycles), 27 of 30 general and 20 of 20 control mutants are caught, with the same three survivors, and 100% of lines and branches are covered (810 lines, 316 branches). Verilator lint (``-Wall``) gives no new warning, and the four-state reset check and the ``old_load`` proof pass. The change was reviewed on its own (design review, P1 to P10).
 
-The coded beat pair registers then took the plain OR of their banks' ``rsp_data`` in place of the AND-OR with ``rsp_valid`` (see Spine). The reason is the routed trial of release 1.1 (run ``top5-b-budgets``, ``runs/top5_diagnosis.rst``), on which the drain-out hop missed the spine's share by 54.8 ps at ``rsp_valid``, since one valid qualified 288 data bits through a seven-stage buffer tree. The review of the change (design review, P11 to P15) found that a bank's reset clears ``rsp_valid`` but not ``rsp_data``, so the response output now zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls. With both parts, the lockstep check against release 1.0 found no difference at any port (three seeds of 200,000 cycles, with 45 to 56 core resets each), every bench run passes with the same figures, 27 of 30 general and 20 of 20 control mutants are caught with the same three survivors, and 100% of lines and branches are covered (815 lines, 318 branches). A planted fault that leaks bank data fails the new assertion in every bench run and in the lockstep. Sign-off's gate-level runs of the bank then failed ``latency`` on the assertion at the run's closing shift, where the bank netlist shifted chain data into ``rsp_data``, so the assertion stands aside from a shift until the next reset (design review, P16).
+The coded beat pair registers then took the plain OR of their banks' ``rsp_data`` in place of the AND-OR with ``rsp_valid`` (see Spine). The reason is the routed trial of release 1.1 (run ``top5-b-budgets``, ``runs/top5_diagnosis.rst``), on which the drain-out hop missed the spine's share by 54.8 ps at ``rsp_valid``, since one valid qualified 288 data bits through a seven-stage buffer tree. The review of the change (design review, P11 to P15) found that a bank's reset clears ``rsp_valid`` but not ``rsp_data``, so the response output now zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls. With both parts, the lockstep check against release 1.0 found no difference at any port (three seeds of 200,000 cycles, with 45 to 56 core resets each), every bench run passes with the same figures, 27 of 30 general and 20 of 20 control mutants are caught with the same three survivors, and 100% of lines and branches are covered (821 lines, 321 branches, with the assertion's guard below). A planted fault that leaks bank data fails the new assertion in every bench run and in the lockstep. Sign-off's gate-level runs of the bank then failed ``latency`` on the assertion at the run's closing shift, where the bank netlist shifted chain data into ``rsp_data``, so the assertion stands aside from a shift until the next reset (design review, P16).
 

@@ -98,3 +98,71 @@ banks' port registers (616.8 ps against 574.4 to 589.3 ps), where the tree
 stage had them within 6 ps, which is what the outside hold of the outputs
 reads. The ECO trims the leaves again on the extracted tree and pads the
 capture registers once more.
+
+Clean run, bank sign-off
+------------------------
+
+The rebuilt bank (run ``clean-1.1``, ``build/signoff/wsb_bank`` of the clean
+checkout) was not signed off::
+
+    FAIL  slack        30 of 36 items passed
+          hold/func/SS -0.014153 ns (at least 0), scan_in[2] to entries.entry[14].present.mismatch$_DFFE_PP_/SI; 2 of 5988 endpoints miss
+    FAIL  gatesim      21 of 22 items passed
+          fail final/test=latency: ... wsb_return_mux: bank 0 drives rsp_data while rsp_valid is low
+    SIGNOFF FAIL wsb_bank (not signed off): 26 passed; failed: gatesim, slack
+
+Both are new with release 1.1.
+
+Hold at the chain inputs. With 700 ps outside in functional mode a chain
+input leaves the bank 161.8 ps, and the flow times data inputs at 150 ps of
+input slew. The first flop of chain 2 has its clock 42 ps after the port
+registers' mean, so it needs a hold cell, and the tree stage's repair refused
+it for the 40 ps setup margin (``RSZ-0064``). The flow's own final report
+read the same -14.3 ps. Three trials of the bank from its tree stage, each
+judged at the tree stage and global route:
+
+===========================================  ==================  ==================
+Trial                                        tree stage, FF      global route, FF
+===========================================  ==================  ==================
+clean run (margin 40 only)                   -14.7               -17.5
+bank-b: last hold pass at 10 ps of setup     -3.3                not run
+bank-c: and chain inputs from a BUFx2        +1.6                -7.2
+bank-d: and 20 ps more hold at chain heads   +5.4 (flow -14.6)   -1.1 (flow -21.1)
+===========================================  ==================  ==================
+
+In bank-d the flow's own figures include the chain heads' 20 ps of extra
+uncertainty, which sign-off does not have; the worst is still chain 2's head.
+On the clean run the extracted figure came 7.6 ps better than global route's
+(-17.5 to -9.9 ps), and sign-off read -10.1 ps at FF.
+
+The gate-level failure. Sign-off simulates the bank's routed netlist beside
+the spine's RTL. The latency run ends with two edges of ``scan_en`` high,
+where the bank netlist shifts its chains, so ``rsp_data`` held chain data
+with ``rsp_valid`` low at the run's last falling edge (8,952 ns), and the
+new assertion fired. The assertion now stands aside from a shift until a
+reset (design review, P16). ``signoff run --only gatesim`` on the same bank
+with that change passed 22 of 22 (build/signoff/bank-gatesim-fix of the
+working tree).
+
+Clean run, top after routing
+----------------------------
+
+Detailed routing took 59 minutes. Extracted, before the ECO::
+
+    [INFO FLW-0960] spine hop registers 1930: clock arrival min 514.2 mean 570.9 max 629.2 ps at SS
+    [INFO FLW-0960] bank port registers by pin arrival plus 182.9 ps: 527.2 543.2 529.6 542.1 ps
+    [INFO FLW-0960] slow    setup worst   -46.2 total    -170.0   hold worst    -5.7 total     -26.3
+    [INFO FLW-0960] fast    setup worst   190.2 total       0.0   hold worst   -36.8 total  -11338.3
+
+The hop leaves, within 25 ps at the tree stage, spread over 115 ps once
+extracted. Leaves of the ungated register tree came 70 to 92 ps earlier than
+the tree stage's estimate, those of the gated trees 13 to 19 ps earlier (a
+comparison of each of the 174 hop leaves on the tree stage's database and the
+final one). The ECO then trimmed every leaf up to the latest (469 trim
+buffers, target 616.9 ps) and delayed the banks' branches to meet them
+(difference -0.3 ps after the four-size root balance). That made 1,545 hold
+misses: 1,714 capture pads and 2,710 hold buffers went in, and 17,475 nets
+were rerouted. The tree stage's estimate, not the ECO, is where the next
+change belongs: a balance against global route's estimate, which put the
+hop registers 27 to 43 ps after the banks as extraction did, would leave the
+ECO little to do.
