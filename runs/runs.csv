@@ -62,3 +62,9 @@ top6-legalise,2026-12-22,top,gpl,,,,,,,whole design legalised ahead of global pl
 top6-place,2026-12-22,top,place,,,,,,,hop registers alone FIRM on free sites (1892; enable registers included): global placement converged at iteration 415 in 4 min 35 s
 top6-eco-count,2026-12-22,top,eco,,,,,,,ECO script on top5-b's routed database stopped before the reroute: 3444 cells new or moved; 33251 locked; 12054 nets to reroute against 32118; root balance -7.1 ps with four buffer sizes against -11.9 with BUFx4
 clean-1.1-grt,2026-12-22,top,grt,0.6,0,-40.4,0,,,clean make signoff of release 1.1 at global route (hold left to the ECO); tree stage 4231 hold buffers and 1253 capture pads; hop split: outside setup met in every group by 130.7 ps or more; outside hold of outputs -39.1 ps on the estimate
+clean-1.1,2026-12-22,bank,final,28.3,0,-14.2,,,,clean make signoff of release 1.1: wsb_bank SIGNOFF FAIL (26 passed; slack: hold scan_in[2] to its chain head -14.2 ps at SS and -10.1 at FF; gatesim: final/test=latency on the bank data assertion at the closing shift)
+bank-gatesim-fix,2026-12-22,bank,final,,,,,,,signoff --only gatesim on clean-1.1's bank with the assertion standing aside from a shift: 22 of 22 passed
+bank-b,2026-12-22,bank,cts,,,-3.3,,,,last hold pass at 10 ps of setup margin: tree stage hold -3.1 ps SS and -3.3 FF; stopped in routing
+bank-c,2026-12-22,bank,grt,29.3,0,-7.2,,,,and chain inputs timed from a BUFx2: tree stage hold +1.6 ps FF; global route -7.2 ps FF at scan_in[2]; stopped in routing
+clean-1.1-final,2026-12-22,top,final,-46.2,-170.0,-36.8,0,,,routed (59 min) and extracted before the ECO; hop leaves 514.2 to 629.2 ps at SS against 524.6 to 549.5 at the tree stage
+clean-1.1-eco,2026-12-22,top,eco,,,,,,,ECO: 469 trim buffers; root balance -0.3 ps; 1714 capture pads; 2710 hold buffers; 5175 cells changed; 17475 nets rerouted (first pass 25 min; 15895 then 627 violations)
