@@ -166,3 +166,30 @@ were rerouted. The tree stage's estimate, not the ECO, is where the next
 change belongs: a balance against global route's estimate, which put the
 hop registers 27 to 43 ps after the banks as extraction did, would leave the
 ECO little to do.
+
+The bank with all three changes (trial bank-d, from its tree stage, with the
+RTL of the release) was signed off (``signoff run signoff/wsb_bank.toml
+--record`` on the trial's build)::
+
+    PASS  slack        36 of 36 items passed
+          setup/func/SS 0.01785 ns (at least 0), scan_in[3] to ingest_data[251]$_DFF_P_/SI
+          hold/func/SS 0.018997 ns (at least 0), scan_in[2] to entries.entry[14].present.mismatch$_DFFE_PP_/SI
+          hold/func/FF 0.004863 ns (at least 0), scan_in[2] to entries.entry[14].present.mismatch$_DFFE_PP_/SI
+    PASS  gatesim      22 of 22 items passed
+    SIGNOFF PASS wsb_bank: 28 passed
+
+The least setup slack of the bank is now the chain input into an early flop,
+17.9 ps, where the clean run had 28.3 ps elsewhere. The trial is not the
+clean run: its earlier stages came from the clean checkout's build, whose
+inputs are the same.
+
+The ECO of the clean run stopped in detailed routing::
+
+    [ERROR DRT-1231] Pin u_staged_queue.u_queue.store\[1\]\[10\]$_DFFE_PP_/SE does not have access point
+
+The same-row rule for neighbours did not cover this pin, whose net was
+rerouted but whose cell a new one had been legalised against. The ECO now
+gives every new and resized cell a free site on each side during its
+legalisation. The make signoff run was stopped there, because the stage
+repeats exactly, and the top's sign-off, flat timing and hop split of 1.1
+were not reached.

@@ -253,6 +253,20 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# New and resized cells keep a site free on each side. Legalised against
+# locked neighbours, a new cell abutted a scan flop so closely that its SE
+# pin lost every access point, and the detailed router stopped with
+# DRT-1231 after 40 minutes (run clean-1.1-eco).
+set padded {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+    lappend padded [$inst getName]
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
