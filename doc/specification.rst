@@ -554,7 +554,7 @@ Every hop meets flat on the fourth pass, by at least 15.6 ps of setup at SS (``u
 Scan and reset
 ~~~~~~~~~~~~~~
 
-The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. A chain port runs straight from a top port to a bank, so its outside share cannot be the hop's 500 ps in functional mode. On the fourth pass the spine's side took 661.7 ps into a bank and 566.8 ps out of it, and the bank used 120.1 and 244.0 ps inside. Since the fifth pass the bank gives its chain inputs 700 ps outside and its chain outputs 600 ps in functional mode, which leaves it 161.8 and 261.8 ps. In shift mode they take 5,500 ps each way, the top's 5,000 ps and up to 500 ps of wire from the edge. The reset ports of the top reach only the first stage of their synchronizers, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
+The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. A chain port runs straight from a top port to a bank, so its outside share cannot be the hop's 500 ps in functional mode. On the fourth pass the spine's side took 661.7 ps into a bank and 566.8 ps out of it, and the bank used 120.1 and 244.0 ps inside. Since the fifth pass the bank gives its chain inputs 700 ps outside and its chain outputs 600 ps in functional mode, which leaves it 161.8 and 261.8 ps. In that window the first flop of a chain whose clock comes late needs a hold cell, so the bank's flow times chain inputs from a BUFx2, as sign-off does, rather than at the 150 ps slew of data inputs, and gives each chain's first flop 20 ps more hold at its tree stage (trial ``bank-d``, ``runs/release_1_1.rst``: hold +4.9 ps at FF and setup +17.9 ps at SS on the chain inputs). In shift mode they take 5,500 ps each way, the top's 5,000 ps and up to 500 ps of wire from the edge. The reset ports of the top reach only the first stage of their synchronizers, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
 
 .. list-table:: Scan and reset budgets at the bank, ps (flat, ``signoff-budgets`` and its shift-mode twin ``signoff-budgets-shift``, fourth pass)
    :header-rows: 1
