@@ -193,3 +193,16 @@ gives every new and resized cell a free site on each side during its
 legalisation. The make signoff run was stopped there, because the stage
 repeats exactly, and the top's sign-off, flat timing and hop split of 1.1
 were not reached.
+
+The ECO with the padding was then run again by itself on the clean run's
+routed top (run ``clean-1.1-eco2``, the flow's ``eco.tcl`` of the working
+tree through ORFS ``make run``, into a results folder of its own). Its
+legalisation kept every new cell a site from its neighbours, 17,209 nets were
+rerouted, and detailed routing ended in 53.6 minutes with no violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 06:28:27, elapsed time = 00:53:34, memory = 23894.97 (MB), peak = 26277.86 (MB)
+
+Its final report, extraction, GDS and sign-off were not run in this pass, and
+it used the clean run's bank, which was not signed off. The next pass is one
+clean ``make signoff`` of the release commit.

@@ -69,3 +69,4 @@ bank-c,2026-12-22,bank,grt,29.3,0,-7.2,,,,and chain inputs timed from a BUFx2: t
 clean-1.1-final,2026-12-22,top,final,-46.2,-170.0,-36.8,0,,,routed (59 min) and extracted before the ECO; hop leaves 514.2 to 629.2 ps at SS against 524.6 to 549.5 at the tree stage
 clean-1.1-eco,2026-12-22,top,eco,,,,,,,ECO: 469 trim buffers; root balance -0.3 ps; 1714 capture pads; 2710 hold buffers; 5175 cells changed; 17475 nets rerouted (first pass 25 min; 15895 then 627 violations)
 bank-d,2026-12-22,bank,final,17.9,0,4.9,,,,chain inputs from a BUFx2; 20 ps more hold at the chain heads; last hold pass at 10 ps of setup margin; with the release RTL: wsb_bank SIGNOFF PASS (28 passed; least setup scan_in[3] +17.9 ps at SS)
+clean-1.1-eco2,2026-12-22,top,eco,,,,,0,,ECO again on clean-1.1's routed top with a free site beside each new or resized cell: 17209 nets rerouted in 53.6 min with 0 violations; final report and sign-off not run
