@@ -1,7 +1,7 @@
 // An access is taken into held registers and offered to the core end as a request level. When the
 // synchronized answer level rises, the port pulses reg_ack with the answer's data, drops the request,
-// and takes no new access until the answer level has fallen again. reg_rst_n is synchronized and
-// stretched here, and the core end's own reset is driven from this side.
+// and takes no new access until the answer level has fallen again. reg_rst_n is asserted at once,
+// released through a synchronizer and stretched here, and the core end's own reset is driven from this side.
 module wsb_reg_port (
   input  wire        reg_clk,
   input  wire        reg_rst_n,
@@ -36,10 +36,12 @@ module wsb_reg_port (
   reg request_seen;
 
   // reset and answer synchronizers
-  wsb_sync u_reset_sync (
+  // The reset takes the port as soon as reg_rst_n falls. Were it seen only at the synchronizer's output, an
+  // access answered in the two edges before that would put its reg_ack out after a short pulse, where a
+  // master reset with the port takes it as the end of its next access.
+  wsb_reset_sync u_reset_sync (
     .clk(reg_clk),
-    .clear(1'b0),
-    .d(reg_rst_n),
+    .reset_n(reg_rst_n),
     .q(reset_n_synced)
   );
 
@@ -72,9 +74,7 @@ module wsb_reg_port (
     core_end_hold <= port_in_reset && !request && reset_count < HOLD_CYCLES;
   end
 
-  // The port sees reg_rst_n two edges late, so a request raised just after a short reset pulse could be
-  // taken, then aborted by the late reset and taken again after it. reg_req must therefore be high at two
-  // edges in a row, which puts the take after the port's own view of such a pulse.
+  // reg_req must be high at two edges in a row, so the access is loaded at the first and taken at the second
   always @(posedge reg_clk) begin
     request_seen <= reg_req;
   end
