@@ -52,9 +52,11 @@ module wsb_reg_port (
     .q(answer_synced)
   );
 
-  // A reset seen at a single edge still holds the port for eight cycles after it, so that the core end is
-  // always reset and released behind it, whatever the length of the pulse.
-  always @(posedge reg_clk) begin
+  // The port's own registers are reset asynchronously by the synchronizer's output, so none of them samples
+  // reg_rst_n as data. It falls at once with reg_rst_n and rises on a reg_clk edge. The stretch then holds
+  // the port for eight more cycles, so that the core end is always reset and released behind it, whatever
+  // the length of the pulse.
+  always @(posedge reg_clk or negedge reset_n_synced) begin
     if (!reset_n_synced) begin
       port_reset <= 1'b1;
       reset_count <= 4'd0;
@@ -65,13 +67,15 @@ module wsb_reg_port (
     end
   end
 
-  assign port_in_reset = port_reset || !reset_n_synced;
+  assign port_in_reset = port_reset;
 
-  // The core end is held in reset only once the request level is seen low, so it can never leave reset
-  // while an old request is still on its synchronizer. The hold ends four cycles before the port takes
-  // accesses again, which lets the core end leave reset with its answer low even with clk as slow as reg_clk.
-  always @(posedge reg_clk) begin
-    core_end_hold <= port_in_reset && !request && reset_count < HOLD_CYCLES;
+  // The hold ends four cycles before the port takes accesses again, which lets the core end leave reset with
+  // its answer low even with clk as slow as reg_clk.
+  always @(posedge reg_clk or negedge reset_n_synced) begin
+    if (!reset_n_synced)
+      core_end_hold <= 1'b1;
+    else
+      core_end_hold <= port_in_reset && reset_count < HOLD_CYCLES;
   end
 
   // reg_req must be high at two edges in a row, so the access is loaded at the first and taken at the second
@@ -83,12 +87,13 @@ module wsb_reg_port (
   // data, so nothing is taken or acknowledged until the stretch has run and the core end has been reset.
   assign take = !port_in_reset && !request && !answer_synced && request_seen && reg_req;
 
-  always @(posedge reg_clk) begin
-    if (port_in_reset) begin
+  always @(posedge reg_clk or negedge reset_n_synced) begin
+    if (!reset_n_synced) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
-      reg_err <= 1'b0;
+    end else if (port_in_reset) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
     end else begin
       reg_ack <= 1'b0;
       if (take)
@@ -96,9 +101,17 @@ module wsb_reg_port (
       if (request && answer_synced) begin
         request <= 1'b0;
         reg_ack <= 1'b1;
-        reg_rdata <= answer_rdata;
-        reg_err <= answer_error;
       end
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (port_in_reset) begin
+      reg_rdata <= 32'd0;
+      reg_err <= 1'b0;
+    end else if (request && answer_synced) begin
+      reg_rdata <= answer_rdata;
+      reg_err <= answer_error;
     end
   end
 
