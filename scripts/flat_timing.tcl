@@ -128,47 +128,13 @@ figure spef_partial_drivers [expr {$partial < 0 ? "NA" : $partial}]
 stage "annotation checked"
 # Constraints: the top's mode, on a built tree. The SRAMs have only a
 # typical view, so they take 10% as at the bank's own sign-off.
-# OpenSTA passes no edge through an ICG whose SE is held at 1, so with
-# scan_en at 1 the banks and the spine's gated registers would lose their
-# clock. Shift is judged with scan_en free instead, which times every path
-# at the shift period. The SDC is read with scan_en's case analysis left
-# out, since its port budgets take their reference from the mean clock
-# arrival of the registers as the SDC is read: with scan_en at 1 then, only
-# the ungated registers counted, and the reference came out 9.2 ps earlier
-# at FF than in the top's own sign-off (flat hold -1.0 ps on
-# mc_drn_old[110] on the fourth pass).
 set ::clock_tree_built 1
-if {$mode eq "shift"} {
-  rename ::set_case_analysis ::flat_set_case_analysis
-  proc ::set_case_analysis {value objects} {
-    set names [lmap object $objects { get_full_name $object }]
-    if {"scan_en" ni $names} {
-      ::flat_set_case_analysis $value $objects
-    } elseif {[llength $names] > 1} {
-      error "set_case_analysis on scan_en with other objects: $names"
-    }
-  }
-}
 set failed 0
 if {[present $root/flow/wsb_top/$mode.sdc]} {
   set failed [catch {source $root/flow/wsb_top/$mode.sdc} message]
 }
-if {$mode eq "shift"} {
-  rename ::set_case_analysis {}
-  rename ::flat_set_case_analysis ::set_case_analysis
-}
 if {$failed} {
   error $message
-}
-if {$mode eq "shift"} {
-  # scan_en also enables chain 19 on reg_clk, so it is timed against that
-  # clock as well, with the same half-period budget. Neither copy is timed
-  # into the other clock's flops: the two clocks are asynchronous, and the
-  # tester sets scan_en against the clock of each chain.
-  set_input_delay {*}[at_mean_arrival reg_clk] -max 5000 -add_delay [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival reg_clk] -min 0 -add_delay [get_ports scan_en]
-  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 set_propagated_clock [all_clocks]
 foreach chosen [array names ::clock_arrival::chosen] { puts "flat_timing: port delays of $chosen" }

@@ -10,8 +10,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Mode
-# Scan shift is on: every flop takes its scan input and every bank clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free. OpenSTA passes no clock edge through an ICG whose SE
+# is held at 1 by case analysis, so holding scan_en would leave the banks and
+# every register behind a spine clock gate unclocked. Free, it times the scan
+# and functional paths of every register at the shift period.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -42,6 +44,14 @@ set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[19]}]
 set reg_outputs [get_ports {reg_ack reg_rdata* reg_err scan_out[19]}]
 set_input_delay {*}$reg_outside -max 5000 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
+
+# scan_en also enables chain 19 on reg_clk, so it is timed against that clock
+# too. Neither copy is timed into the other clock's flops, because the clocks
+# are asynchronous and the tester sets scan_en against the clock of each chain.
+set_input_delay {*}$reg_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$reg_outside -max 5000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
