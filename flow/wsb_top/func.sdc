@@ -82,8 +82,9 @@ set_output_delay {*}$reg_outside -max 5000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
 # Asynchronous resets
-# rst_n and reg_rst_n reach only the first stage of their reset synchronizers,
-# so each gets a one-cycle bound instead of an input delay, and no hold check.
+# rst_n reaches only the first stage of its reset synchronizer, and reg_rst_n
+# only the asynchronous clears of its own, so each gets a one-cycle bound
+# instead of an input delay, and no hold check.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -45,19 +45,23 @@ set reg_outputs [get_ports {reg_ack reg_rdata* reg_err scan_out[19]}]
 set_input_delay {*}$reg_outside -max 5000 $reg_inputs
 set_input_delay {*}$reg_outside -min 0 $reg_inputs
 
-# scan_en also enables chain 19 on reg_clk, so it is timed against that clock
-# too. Neither copy is timed into the other clock's flops, because the clocks
-# are asynchronous and the tester sets scan_en against the clock of each chain.
-set_input_delay {*}$reg_outside -max 5000 -add_delay [get_ports scan_en]
-set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 set_output_delay {*}$reg_outside -max 5000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
+# scan_en also enables chain 19 on reg_clk, so it is timed against that clock
+# too. The tester holds scan_en through a whole shift, so each copy reaches the
+# other clock's flops within one shift period, and takes no hold check there.
+set_input_delay {*}$reg_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$reg_outside -min 0 -add_delay [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # Asynchronous resets
-# rst_n and reg_rst_n reach only the first stage of their reset synchronizers,
-# so each gets a one-cycle bound instead of an input delay, and no hold check.
+# rst_n reaches only the first stage of its reset synchronizer, and reg_rst_n
+# only the asynchronous clears of its own, so each gets a one-cycle bound
+# instead of an input delay, and no hold check.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
