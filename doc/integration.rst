@@ -326,7 +326,7 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
 Open items
 ----------
 
-``signoff/pending`` holds no open item. What a chip team should know:
+Open items are listed in ``signoff/pending`` and in the README. What a chip team should know:
 
 .. list-table::
    :header-rows: 1

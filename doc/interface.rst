@@ -199,7 +199,7 @@ Ingest
 
 The link sends a line as beat 0 (``lnk_wr_last`` = 0) and then beat 1 (``lnk_wr_last`` = 1). Once beat 0 has been taken, ``lnk_wr_ready`` is high in the next cycle, and the link must present beat 1 in that cycle, so the two beats of a line always transfer in consecutive cycles. Lines are never interleaved. The host tag must be the same on both beats. A beat with ``lnk_wr_last`` = 1 where a beat 0 is expected is taken at the port and discarded. Whatever is taken in the cycle after a beat 0 is stored as its beat 1, and if the link breaks the rule and sends nothing then, the line is finished with no mask bits in its upper half and the tag of beat 0. A line whose beats carry different tags is still stored, with its tag mismatch flag set and the tag of beat 1 kept.
 
-The buffer chooses the bank at beat 0, by round robin among the banks that have a free entry, starting after the bank that took the last line. The bank stores the line in its lowest-numbered FREE entry. ``lnk_wr_ready`` is low while no bank has a free entry, while the staged notice queue could not hold the notice of one more line, and while ``lnk_online`` is low. It may also be low for a cycle while a beat waits for its SRAM slot. The buffer takes one beat per cycle at most, so a line every two cycles.
+The buffer chooses the bank at beat 0, by round robin among the banks that have a free entry, starting after the bank that took the last line. The bank stores the line in its lowest-numbered FREE entry. ``lnk_wr_ready`` is low while no bank has a free entry, while the staged notice queue could not hold the notice of one more line (a place freed by an ``mc_stg`` handshake counts from the second cycle after it), and while ``lnk_online`` is low. It may also be low for a cycle while a beat waits for its SRAM slot. The buffer takes one beat per cycle at most, so a line every two cycles.
 
 The link holds one credit for each entry. It starts with none, and ``lnk_online`` rising tells it that its count is zero. ``lnk_crd_valid`` is low while ``lnk_online`` is low, and the link counts a credit only in a cycle where ``lnk_online`` is high. After each reset the buffer returns one credit in each cycle until it has returned one for every entry (1,024 at 256 entries a bank). Later it returns one credit for each acknowledge that frees an entry. The link sends a line only while it holds a credit, and spends the credit at beat 0. A line sent without a credit is not detected. It is taken if some entry is free, and otherwise waits at ``lnk_wr_ready``.
 
@@ -211,7 +211,7 @@ When the mask and tag of a line have been written, the buffer queues a staged no
 Drain
 -----
 
-The controller drains an entry with two beats on ``mc_drn_*``. Beat 0 carries the entry and old bytes 0 to 31, and beat 1 carries old bytes 32 to 63 with ``mc_drn_last`` set. As on the link, ``mc_drn_ready`` is high in the cycle after beat 0 is taken, and the controller must present beat 1 in that cycle. Entries can be drained in any order, and an entry can be drained again until its completion is accepted.
+The controller drains an entry with two beats on ``mc_drn_*``. Beat 0 carries the entry and old bytes 0 to 31, and beat 1 carries old bytes 32 to 63 with ``mc_drn_last`` set. ``mc_drn_ready`` is high whenever ``mc_online`` is high. As on the link, the controller must present beat 1 in the cycle after beat 0 is taken. Entries can be drained in any order, and an entry can be drained again until its completion is accepted.
 
 The buffer merges the line byte by byte: a byte whose mask bit is set comes from the host line, and a byte whose mask bit is clear comes from ``mc_drn_old``. Each merged 64-bit word gets 8 check bits (see SEC-DED code), and the two coded beats leave on ``mc_rsp_*`` in consecutive cycles, beat 0 first, in the order of the drain requests. There is no backpressure on responses.
 
@@ -236,7 +236,7 @@ A drain request accepted in cycle 0 with beat 1 in cycle 1 gives coded beat 0 at
 Completion, done response and acknowledge
 -----------------------------------------
 
-After the DRAM write of a drained entry, the controller sends its entry on ``mc_cmp_*``. ``mc_cmp_ready`` is low while the completion queue (8 places) is full. A completion for an entry in DRAINED is accepted: the entry becomes COMPLETE, and its tag word is read back to form a done response. A completion for an entry in any other state, or for an index at or above ``ENTRIES_PER_BANK``, is dropped and counted in ``COMPLETION_ERRORS``.
+After the DRAM write of a drained entry, the controller sends its entry on ``mc_cmp_*``. ``mc_cmp_ready`` is low while the completion queue (8 places) is full. A completion for an entry in DRAINED is accepted: the entry becomes COMPLETE, and its tag word is read back to form a done response. A completion for an entry in any other state, or for an index at or above ``ENTRIES_PER_BANK``, is dropped and counted in ``COMPLETION_ERRORS``. A drain or completion is judged by the state of its entry when it reaches the bank, which for a completion can be long after the port, because completions wait in their queue while the done queue is full. A completion for an entry that is not DRAINED can therefore complete a later line in that entry, so the controller must never send one.
 
 Done responses leave on ``lnk_done_*`` in the order in which their completions were accepted. ``lnk_done_err`` is set when the line was staged with a tag mismatch, or when the tag word read back fails its check bits. When the link takes a done response, the entry becomes NOTIFIED. The link must acknowledge each done response it has taken, with its entry on ``lnk_ack_*``, no earlier than the cycle after taking it. An acknowledge for an entry in NOTIFIED frees the entry and returns one credit. Acknowledges while ``lnk_online`` is low are ignored and not counted. An acknowledge for an entry in any other state, or for an index at or above ``ENTRIES_PER_BANK``, is dropped and counted in ``ACK_ERRORS``.
 
@@ -252,6 +252,8 @@ Requests reach an entry through separate queues, so two events at the ports in o
      - Outcome
    * - drain and completion of one entry, at the ports in one cycle or in flight together
      - order free. If the drain reaches the entry first it is served normally, and the completion is then accepted. If the completion reaches it first, the drain gets the error response. The controller avoids this by sending a completion only after the responses of every drain it has sent for that entry.
+   * - drain of an entry and the fill of its line, possible only as an error (before the staged notice)
+     - the error response if the drain reaches the entry before the line's mask and tag are written, and the whole line after
    * - two drains of one entry, back to back
      - both are served, with equal data
    * - completion and acknowledge of one entry
@@ -272,7 +274,7 @@ Requests reach an entry through separate queues, so two events at the ports in o
 Registers
 ---------
 
-The register port uses ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` is high for one cycle. ``reg_rdata`` and ``reg_err`` are valid in that cycle and hold their values until the next ``reg_ack``. The master lowers ``reg_req`` in the next cycle and may raise it again one cycle later. An access takes about 8 ``reg_clk`` cycles, since the request and its answer each cross into the other clock domain. A write to a read-only register ends without error and changes nothing, and a write to a register ignores the bits of ``reg_wdata`` above its fields. An access to a register number not in the table ends with ``reg_err`` = 1, with ``reg_rdata`` = 0. Register fields are on the core clock and keep their values through a register port reset.
+The register port uses ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` is high for one cycle. ``reg_rdata`` and ``reg_err`` are valid in that cycle and hold their values until the next ``reg_ack``. The master lowers ``reg_req`` in the next cycle and may raise it again one cycle later. ``reg_ack`` comes in the sixth ``reg_clk`` cycle counting the one in which ``reg_req`` rises, so back-to-back accesses take seven cycles each. A write to a read-only register ends without error and changes nothing, and a write to a register ignores the bits of ``reg_wdata`` above its fields. An access to a register number not in the table ends with ``reg_err`` = 1, with ``reg_rdata`` = 0. Register fields are on the core clock and keep their values through a register port reset.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +293,7 @@ The register port uses ``reg_clk``. The master raises ``reg_req`` with ``reg_wri
      - ``THROTTLE``
      - RW
      - 16
-     - [15:0] the least number of cycles between credits while over temperature; 0 acts as 1
+     - [15:0] cycles between credits while over temperature
    * - 0x02
      - ``SAMPLE_INTERVAL``
      - RW
@@ -333,14 +335,18 @@ The register port uses ``reg_clk``. The master raises ``reg_req`` with ``reg_wri
      - 0
      - [15:0] lines staged with a tag mismatch, saturating
 
-The sensor is sampled every ``SAMPLE_INTERVAL`` cycles. Each reading updates ``SENSOR``. The over-temperature flag is set by a reading whose temperature code is at or above ``TEMP_LIMIT`` and cleared by one below it. While it is set, two credits are never returned less than ``THROTTLE`` cycles apart. ``STATUS`` entries free counts entries that are FREE and not reserved for a line in flight.
+Bits outside the fields read 0.
+
+The sensor is sampled every ``SAMPLE_INTERVAL`` cycles. The interval starts when the spine leaves reset, so with the sensor's 8-cycle answer the first reading reaches ``SENSOR`` ``SAMPLE_INTERVAL`` + 10 cycles after the online outputs rise. Each reading updates ``SENSOR``. The over-temperature flag is set by a reading whose temperature code is at or above ``TEMP_LIMIT`` and cleared by one below it. While it is set, a credit goes out only once ``THROTTLE`` cycles (0 acts as 1) have passed since the last credit, even one returned before the flag was set, so owed credits go out exactly ``THROTTLE`` apart. Credits go out one a cycle again as soon as the flag clears.
+
+``STATUS`` entries free counts entries that are FREE and not reserved for a line in flight. For a beat 0 taken in cycle 0 the count is one lower from cycle 2. It rises again in the cycle in which the credit for the freeing acknowledge is returned, provided that credit is not held back by earlier credits or by the throttle.
 
 Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is synchronized into its own clock and applied synchronously, so its clock must run while it is low. At power-up, when every register starts unknown, ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. After that, a pulse of any length resets the core fully.
 
-A core reset (``rst_n`` alone) discards every line and every request in flight, cuts any response in flight, clears the credit count and the core registers, and restarts the credit return. ``lnk_online`` and ``mc_online`` fall within 3 cycles of ``rst_n`` falling, and ``lnk_wr_ready``, ``mc_drn_ready`` and ``mc_cmp_ready`` fall with them. ``lnk_crd_valid`` is low while ``lnk_online`` is low. A coded beat, staged notice or done response can still be offered in the two cycles after the online outputs fall, and the partners ignore it. From then until the online outputs rise, ``mc_rsp_valid``, ``mc_stg_valid`` and ``lnk_done_valid`` are low. The core stays in reset for at least 16 cycles for any pulse on ``rst_n`` that spans a rising ``clk`` edge (a shorter one can be missed, since it is sampled), and the readies and the online outputs rise together once the whole core, banks included, is out of reset. A transfer offered in the first cycle that the ready is high is taken. While ``lnk_online`` is low the link must drop all its credits, withdraw a beat it is offering, abandon any line that is part-way sent (the next line starts at beat 0), and discard every done response and acknowledge it holds. While ``mc_online`` is low the controller must drop every staged entry it knows of, withdraw a drain beat it is offering, abandon a drain whose beat 0 was taken, drop every drain and completion it has not sent, discard a coded beat 0 whose beat 1 has not come, and ignore ``mc_rsp_*``. The register port is not affected: an access during a core reset ends with ``reg_err`` = 1 and no effect.
+A core reset (``rst_n`` alone) discards every line and every request in flight, cuts any response in flight, clears the credit count and the core registers, and restarts the credit return. ``lnk_online`` and ``mc_online`` fall within 3 cycles of ``rst_n`` falling, and ``lnk_wr_ready``, ``mc_drn_ready`` and ``mc_cmp_ready`` fall with them. ``lnk_crd_valid`` is low while ``lnk_online`` is low. A coded beat, staged notice or done response can still be offered in the two cycles after the online outputs fall, and the partners ignore it. From then until the online outputs rise, ``mc_rsp_valid``, ``mc_stg_valid`` and ``lnk_done_valid`` are low. The core stays in reset for at least 16 cycles for any pulse on ``rst_n`` that spans a rising ``clk`` edge (a shorter one can be missed, since it is sampled), and the readies and the online outputs rise together once the whole core, banks included, is out of reset. For a pulse of any length they are set at the 20th rising ``clk`` edge after the first edge at which ``rst_n`` is high. A transfer offered in the first cycle that the ready is high is taken. While ``lnk_online`` is low the link must drop all its credits, withdraw a beat it is offering, abandon any line that is part-way sent (the next line starts at beat 0), and discard every done response and acknowledge it holds. While ``mc_online`` is low the controller must drop every staged entry it knows of, withdraw a drain beat it is offering, abandon a drain whose beat 0 was taken, drop every drain and completion it has not sent, discard a coded beat 0 whose beat 1 has not come, and ignore ``mc_rsp_*``. The register port is not affected: an access during a core reset ends with ``reg_err`` = 1 and no effect.
 
 A register port reset (``reg_rst_n`` alone) aborts the access in flight, which then has no effect on the core registers if the core has not yet performed it, and leaves core traffic and core registers alone. ``reg_ack`` stays low while the register port is in reset and until the core end of the port has been reset too. A pulse on ``reg_rst_n`` acts only if it spans a rising ``reg_clk`` edge, which a pulse longer than one ``reg_clk`` period always does. A shorter pulse can go unseen, and the access in flight then completes as if there had been no reset. A pulse that acts, of any length and at any phase, never performs an access twice and never performs one that the master had not requested.
 

@@ -246,7 +246,7 @@ The spine guarantees the following, and the bank relies on it:
 Register port
 -------------
 
-The register port crosses between ``reg_clk`` and ``clk`` with a four-phase level handshake. The register side captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers one ``reg_clk`` cycle before it raises its request level, so they have settled a whole cycle before the core end samples them. The core end synchronizes the level, decides once whether to perform the access (only while the core is out of reset) or refuse it, and raises its answer level with held read data and error. The register side synchronizes the answer, pulses ``reg_ack`` for one cycle, drops its request, and waits for the answer to fall before it takes the next access. ``reg_req`` must be high at two ``reg_clk`` edges in a row before an access is taken, which keeps a request raised just after a short reset from being taken twice. ``reg_ack`` comes in the sixth ``reg_clk`` cycle counting the one in which ``reg_req`` rises, and back-to-back accesses run one every seven cycles.
+The register port crosses between ``reg_clk`` and ``clk`` with a four-phase level handshake. The register side captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers one ``reg_clk`` cycle before it raises its request level, so they have settled a whole cycle before the core end samples them. The core end synchronizes the level, decides once whether to perform the access (only while the core is out of reset) or refuse it, and raises its answer level with held read data and error. The register side synchronizes the answer, pulses ``reg_ack`` for one cycle, drops its request, and waits for the answer to fall before it takes the next access. ``reg_req`` must be high at two ``reg_clk`` edges in a row before an access is taken, which keeps a request raised just after a short reset from being taken twice. The interface specification, Registers, gives the cycles of an access.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -293,7 +293,7 @@ The spine holds the port registers, the bank-facing and return registers, the qu
      - 8 cycles, 9 after a skid wait
    * - completion
      - south input (1), queue head (2), issue (3), bank (4), tag result (6), pair return register (7), head of the done queue, which drives ``lnk_done_*`` (8)
-     - 8 cycles
+     - 8 cycles, 9 after a wait for the bank's tag write
    * - done taken
      - north register (1), bank-facing register (2), bank (3)
      -
@@ -303,7 +303,7 @@ The spine holds the port registers, the bank-facing and return registers, the qu
 
 The done-taken and acknowledge paths are equally long, so a done event reaches its bank at least one cycle before an acknowledge sent after the done handshake.
 
-The buffer's own part of a line's residence is therefore about 8 cycles from beat 0 to the staged notice, 8 from completion to done response, and 6 from acknowledge to credit, 22 cycles in all. At 256 entries a bank a line may hold its entry for 2,048 cycles (1.82 us) at full rate, so the partners have 2,026 cycles (1.80 us) for their own part.
+The buffer's own part of a line's residence is therefore up to 9 cycles from beat 0 to the staged notice (when beat 0 waits in the skid), up to 9 from completion to done response (when the completion waits for its bank's tag write, see below), and 6 from acknowledge to credit. At full rate every line can take both waits, so the buffer's part is 24 cycles. At 256 entries a bank a line may hold its entry for 2,048 cycles (1.82 us) at full rate, so the partners have 2,024 cycles (1.799 us) for their own part.
 
 The pins of banks 0 and 1 sit at the same heights, and so do those of banks 2 and 3, but the two pairs are about 230 um apart, so no one register can sit close to the pins of all four banks. Every bank-facing field that goes to more than one bank is therefore held twice at the same stage, in a south copy that drives banks 0 and 1 and a north copy that drives banks 2 and 3, and the flow places each copy beside its pair's pins. The two copies load the same value and are kept apart in synthesis. The valids (``ing_valid``, ``drn_valid``, ``cmp_valid``, ``dne_valid`` and ``ack_valid``) already have a bit for each bank and are not copied. The drain issue's entry delay line reads the south copy, because the response leaves at the south pins.
 
