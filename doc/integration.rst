@@ -158,7 +158,7 @@ The chip must meet the outside share of each port budget. Budgets count from the
      - 13.6, 70.5
    * - ``rst_n``, ``reg_rst_n``
      - asynchronous
-     - 888.8 to the first synchronizer stage, no hold
+     - 888.8 to the synchronizer, no hold
      - the same
      - 751.4, 826.7
      -
@@ -168,7 +168,7 @@ On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8
 Resets
 ------
 
-Each reset is asynchronous and active low, synchronized into its own clock and applied synchronously, so its clock must run while it is low. The two are independent and may be asserted and released in either order. A register access during a core reset ends with ``reg_err`` = 1 and has no effect, and a register port reset leaves core traffic and the core registers alone.
+Each reset is asynchronous and active low. ``rst_n`` is synchronized into ``clk`` and applied synchronously, so ``clk`` must run while it is low. ``reg_rst_n`` resets the register port as soon as it falls and is released on ``reg_clk``. The two are independent and may be asserted and released in either order. A register access during a core reset ends with ``reg_err`` = 1 and has no effect, and a register port reset leaves core traffic and the core registers alone.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +185,9 @@ Each reset is asynchronous and active low, synchronized into its own clock and a
      - the readies and the online outputs rise together once the banks are out of reset, three edges after the stretched reset ends
    * - register port
      - ``reg_rst_n``
-     - ``reg_clk``
-     - 4 ``reg_clk`` cycles; later any pulse that spans a rising edge
-     - ``reg_ack`` stays low until the core end of the port has been reset too
+     - ``reg_clk``, and ``clk`` for the core end of the port
+     - 4 ``reg_clk`` cycles; later any pulse of 1 ns or more, at any phase
+     - ``reg_ack`` falls with ``reg_rst_n``, and the first access is taken at the 11th rising ``reg_clk`` edge after ``reg_rst_n`` rises
 
 The online outputs fall within 3 cycles of ``rst_n`` falling, and the partners then drop their state as the interface specification, Resets, requires. The sensor has no reset pin.
 

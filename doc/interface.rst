@@ -274,7 +274,7 @@ Requests reach an entry through separate queues, so two events at the ports in o
 Registers
 ---------
 
-The register port uses ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` is high for one cycle. ``reg_rdata`` and ``reg_err`` are valid in that cycle and hold their values until the next ``reg_ack``. The master lowers ``reg_req`` in the next cycle and may raise it again one cycle later. ``reg_ack`` comes in the sixth ``reg_clk`` cycle counting the one in which ``reg_req`` rises, so back-to-back accesses take seven cycles each. A write to a read-only register ends without error and changes nothing, and a write to a register ignores the bits of ``reg_wdata`` above its fields. An access to a register number not in the table ends with ``reg_err`` = 1, with ``reg_rdata`` = 0. Register fields are on the core clock and keep their values through a register port reset.
+The register port uses ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds them until ``reg_ack`` is high for one cycle. ``reg_rdata`` and ``reg_err`` are valid in that cycle and hold their values until the next ``reg_ack`` or register port reset. The master lowers ``reg_req`` in the next cycle and may raise it again one cycle later. ``reg_ack`` comes in the sixth ``reg_clk`` cycle counting the one in which ``reg_req`` rises, so back-to-back accesses take seven cycles each. A write to a read-only register ends without error and changes nothing, and a write to a register ignores the bits of ``reg_wdata`` above its fields. An access to a register number not in the table ends with ``reg_err`` = 1, with ``reg_rdata`` = 0. Register fields are on the core clock and keep their values through a register port reset.
 
 .. list-table::
    :header-rows: 1
@@ -344,11 +344,13 @@ The sensor is sampled every ``SAMPLE_INTERVAL`` cycles. The interval starts when
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each is synchronized into its own clock and applied synchronously, so its clock must run while it is low. At power-up, when every register starts unknown, ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. After that, a pulse of any length resets the core fully.
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low. ``rst_n`` is synchronized into ``clk`` and applied synchronously, so ``clk`` must run while it is low. ``reg_rst_n`` resets the register port as soon as it falls, and the port comes out of reset on ``reg_clk`` while the core end of the port is reset on ``clk``, so both clocks must run after ``reg_rst_n`` rises. At power-up, when every register starts unknown, ``rst_n`` must be held low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. After that, a pulse of any length resets the core fully.
 
 A core reset (``rst_n`` alone) discards every line and every request in flight, cuts any response in flight, clears the credit count and the core registers, and restarts the credit return. ``lnk_online`` and ``mc_online`` fall within 3 cycles of ``rst_n`` falling, and ``lnk_wr_ready``, ``mc_drn_ready`` and ``mc_cmp_ready`` fall with them. ``lnk_crd_valid`` is low while ``lnk_online`` is low. A coded beat, staged notice or done response can still be offered in the two cycles after the online outputs fall, and the partners ignore it. From then until the online outputs rise, ``mc_rsp_valid``, ``mc_stg_valid`` and ``lnk_done_valid`` are low. The core stays in reset for at least 16 cycles for any pulse on ``rst_n`` that spans a rising ``clk`` edge (a shorter one can be missed, since it is sampled), and the readies and the online outputs rise together once the whole core, banks included, is out of reset. For a pulse of any length they are set at the 20th rising ``clk`` edge after the first edge at which ``rst_n`` is high. A transfer offered in the first cycle that the ready is high is taken. While ``lnk_online`` is low the link must drop all its credits, withdraw a beat it is offering, abandon any line that is part-way sent (the next line starts at beat 0), and discard every done response and acknowledge it holds. While ``mc_online`` is low the controller must drop every staged entry it knows of, withdraw a drain beat it is offering, abandon a drain whose beat 0 was taken, drop every drain and completion it has not sent, discard a coded beat 0 whose beat 1 has not come, and ignore ``mc_rsp_*``. The register port is not affected: an access during a core reset ends with ``reg_err`` = 1 and no effect.
 
-A register port reset (``reg_rst_n`` alone) aborts the access in flight, which then has no effect on the core registers if the core has not yet performed it, and leaves core traffic and core registers alone. ``reg_ack`` stays low while the register port is in reset and until the core end of the port has been reset too. A pulse on ``reg_rst_n`` acts only if it spans a rising ``reg_clk`` edge, which a pulse longer than one ``reg_clk`` period always does. A shorter pulse can go unseen, and the access in flight then completes as if there had been no reset. A pulse that acts, of any length and at any phase, never performs an access twice and never performs one that the master had not requested.
+A register port reset (``reg_rst_n`` alone) leaves core traffic and the core registers alone. A pulse of 1 ns or more resets the port whatever its phase, so a pulse between two ``reg_clk`` edges acts too. ``reg_ack`` falls as soon as ``reg_rst_n`` falls, without waiting for a ``reg_clk`` edge, and at power-up it is unknown until ``reg_rst_n`` is low. ``reg_rdata`` and ``reg_err`` read 0 from the first rising ``reg_clk`` edge after the fall. The access in flight is cut. It may or may not have been performed, and it gets no ``reg_ack``.
+
+The port comes out of reset at the 10th rising ``reg_clk`` edge after ``reg_rst_n`` rises. It can take an access from the 11th, when ``reg_req`` is high at the 10th and the 11th. The master may drop ``reg_req`` and raise a new request in any cycle after ``reg_rst_n`` rises, or it may hold ``reg_req`` through the pulse. In both cases that access is taken once the port's reset has ended, performed once and ended by its own ``reg_ack``. A write held through the pulse can therefore be performed twice in all, once as the cut access and once after the reset.
 
 SEC-DED code
 ------------

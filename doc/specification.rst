@@ -22,7 +22,7 @@ Clocks and modes
      - 10 ns in both modes
      - the register port side of the register handshake
 
-The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and every clock gate is open.
+The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The register port reset is the exception, since its synchronizer (``wsb_reset_sync``) is cleared asynchronously by ``reg_rst_n`` and released on ``reg_clk`` (Register port). The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and every clock gate is open.
 
 The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree balances the registers at the two ends of every spine-to-bank hop, so that they are within 40 ps of each other at SS. Only those registers count: the spine's registers that start a path to a bank input or end one from a bank output (979 on the fourth pass, before the pair registers of Spine), and the bank's 947 port registers, whose mean insertion the bank's views summary gives apart from that of all its registers (182.6 against 186.8 ps at SS on the fourth pass's bank). The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
 
@@ -103,7 +103,7 @@ Resets
 
 ``rst_n`` is synchronized into ``clk`` and stretched so that the core stays in reset for at least 16 cycles, however short the pulse. A registered reset tree takes it to each bank, where the last stage runs on the gated bank clock. The bank gates are open through the reset and for the tree depth plus one edge after it, counted by a spine counter that also releases ``lnk_wr_ready``, ``mc_drn_ready``, ``mc_cmp_ready``, ``lnk_online`` and ``mc_online`` together. No port accepts a transfer while the logic behind it is in reset.
 
-``reg_rst_n`` is synchronized into ``reg_clk`` and stretched there. The core end of the register handshake is reset from the register side's own reset register, synchronized into ``clk``, and is released only after the register side has cleared its request level, so a short pulse at any phase never lets the core end see a stale request. The core end is never reset by ``rst_n``. It refuses every access while the core is in reset, with ``reg_err``, and decides once per access.
+``reg_rst_n`` resets the register side of the register handshake as soon as it falls, and is released through a reset synchronizer on ``reg_clk`` and stretched there. The core end of the handshake is reset from the register side's hold of it, synchronized into ``clk``, and released before the register side takes accesses again (Register port). The core end is never reset by ``rst_n``. It refuses every access while the core is in reset, with ``reg_err``, and decides once per access.
 
 Bank
 ----
@@ -246,7 +246,7 @@ The spine guarantees the following, and the bank relies on it:
 Register port
 -------------
 
-The register port crosses between ``reg_clk`` and ``clk`` with a four-phase level handshake. The register side captures ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers one ``reg_clk`` cycle before it raises its request level, so they have settled a whole cycle before the core end samples them. The core end synchronizes the level, decides once whether to perform the access (only while the core is out of reset) or refuse it, and raises its answer level with held read data and error. The register side synchronizes the answer, pulses ``reg_ack`` for one cycle, drops its request, and waits for the answer to fall before it takes the next access. ``reg_req`` must be high at two ``reg_clk`` edges in a row before an access is taken, which keeps a request raised just after a short reset from being taken twice. The interface specification, Registers, gives the cycles of an access.
+The register port crosses between ``reg_clk`` and ``clk`` with a four-phase level handshake. The register side loads ``reg_write``, ``reg_addr`` and ``reg_wdata`` into held registers at the first ``reg_clk`` edge at which ``reg_req`` is high, and raises its request level at the next edge if ``reg_req`` is still high, so they have settled a whole cycle before the core end samples them. The core end synchronizes the level, decides once whether to perform the access (only while the core is out of reset) or refuse it, and raises its answer level with held read data and error. The register side synchronizes the answer, pulses ``reg_ack`` for one cycle, drops its request, and waits for the answer to fall before it takes the next access. The interface specification, Registers, gives the cycles of an access.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -256,7 +256,7 @@ The register port crosses between ``reg_clk`` and ``clk`` with a four-phase leve
      - Carries
    * - ``u_regs.u_port.u_reset_sync``
      - ``reg_rst_n`` pin into ``reg_clk``
-     - register port reset
+     - register port reset, asserted asynchronously and released synchronously
    * - ``u_regs.u_port.u_answer_sync``
      - ``clk`` into ``reg_clk``
      - answer level, which qualifies the held read data and error
@@ -267,7 +267,7 @@ The register port crosses between ``reg_clk`` and ``clk`` with a four-phase leve
      - ``reg_clk`` into ``clk``
      - request level, which qualifies the held write, number and data; cleared by the core end reset
 
-A register port reset is stretched to 8 ``reg_clk`` cycles after the synchronized reset ends. The register side asks for the core end reset only once its request level has been cleared, and releases it 4 cycles before it takes accesses again, so the core end never sees a stale request. An access that the core end has already taken may still be performed in the few ``clk`` cycles before its reset arrives, and never after. A ``reg_rst_n`` pulse that spans no rising ``reg_clk`` edge can go unseen, since no flop has an asynchronous reset. Writes and refused accesses return ``reg_rdata`` = 0.
+``reg_rst_n`` clears both stages of the register side's reset synchronizer (``wsb_reset_sync``) asynchronously, and the synchronizer's output resets the port's reset flag, stretch count, core end hold, request level and ``reg_ack`` asynchronously in turn. The port is therefore in reset as soon as ``reg_rst_n`` falls, a pulse of 1 ns or more acts at any phase, and no register samples the fall as data. The synchronizer releases at the second ``reg_clk`` edge at which ``reg_rst_n`` is high, and a stretch then holds the port in reset for 8 more cycles. The request level is cleared and the core end reset is asked for at once. The register side releases the core end reset 4 cycles before it takes accesses again, so the core end never sees a stale request and leaves reset with its answer low, even with ``clk`` as slow as ``reg_clk``. An access that the core end has already taken may still be performed in the few ``clk`` cycles before its reset arrives, and never after. Writes and refused accesses return ``reg_rdata`` = 0.
 
 The sensor controller requests a sample every ``SAMPLE_INTERVAL`` cycles, exactly that far apart from 11 cycles up, and as fast as the answers allow below that. The 11 cycles are an estimate, since they rest on the 8-cycle conversion of the sensor's behavioural model. It waits for the answer with a time-out of 64 cycles, so a lost answer never stops sampling. The sensor's outputs arrive 320 ps after the clock edge in its black-box timing view (an estimate until the macro's own views come), so they go straight into flops with no logic in front.
 
@@ -554,7 +554,7 @@ Every hop meets flat on the fourth pass, by at least 15.6 ps of setup at SS (``u
 Scan and reset
 ~~~~~~~~~~~~~~
 
-The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. A chain port runs straight from a top port to a bank, so its outside share cannot be the hop's 500 ps in functional mode. On the fourth pass the spine's side took 661.7 ps into a bank and 566.8 ps out of it, and the bank used 120.1 and 244.0 ps inside. Since the fifth pass the bank gives its chain inputs 700 ps outside and its chain outputs 600 ps in functional mode, which leaves it 161.8 and 261.8 ps. In that window the first flop of a chain whose clock comes late needs a hold cell, so the bank's flow times chain inputs from a BUFx2, as sign-off does, rather than at the 150 ps slew of data inputs, and gives each chain's first flop 20 ps more hold at its tree stage (trial ``bank-d``, ``runs/release_1_1.rst``: hold +4.9 ps at FF and setup +17.9 ps at SS on the chain inputs). In shift mode they take 5,500 ps each way, the top's 5,000 ps and up to 500 ps of wire from the edge. The reset ports of the top reach only the first stage of their synchronizers, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
+The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. A chain port runs straight from a top port to a bank, so its outside share cannot be the hop's 500 ps in functional mode. On the fourth pass the spine's side took 661.7 ps into a bank and 566.8 ps out of it, and the bank used 120.1 and 244.0 ps inside. Since the fifth pass the bank gives its chain inputs 700 ps outside and its chain outputs 600 ps in functional mode, which leaves it 161.8 and 261.8 ps. In that window the first flop of a chain whose clock comes late needs a hold cell, so the bank's flow times chain inputs from a BUFx2, as sign-off does, rather than at the 150 ps slew of data inputs, and gives each chain's first flop 20 ps more hold at its tree stage (trial ``bank-d``, ``runs/release_1_1.rst``: hold +4.9 ps at FF and setup +17.9 ps at SS on the chain inputs). In shift mode they take 5,500 ps each way, the top's 5,000 ps and up to 500 ps of wire from the edge. ``rst_n`` reaches only the first stage of its synchronizer, and ``reg_rst_n`` only the asynchronous clears of the two stages of its own, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
 
 .. list-table:: Scan and reset budgets at the bank, ps (flat, ``signoff-budgets`` and its shift-mode twin ``signoff-budgets-shift``, fourth pass)
    :header-rows: 1
@@ -731,4 +731,6 @@ The spine's wide data registers were put behind five clock gates (see Clocks and
 The spine's bank-facing and return registers were split by bank pair (see Spine). The reason is flat timing of the fourth pass with the split at the bank boundary (run ``signoff-budgets``), in which the spine's outside share of the hop at SS was missed by up to 145.5 ps, because single registers served pins in all four banks, and the pins of the two pairs are about 230 um apart. The placer put each such register near the ports on its other side, so the worst hops ran 300 to 420 um through four to seven buffers (``runs/top5_diagnosis.rst``). Each copy is at the same stage as the register it replaces, so no cycle changes at any port. Synthesis keeps every copy and takes the spine from 3,925 to 4,876 flops. The lockstep check against release 1.0 (``tests/lockstep``) found no difference at any of the 24 output ports (three seeds of 200,000 cycles, with 45 to 56 core resets each). Every bench run passes with the same figures as before (36.004 GB/s each way, drain latency 9 cycles), 27 of 30 general and 20 of 20 control mutants are caught, with the same three survivors, and 100% of lines and branches are covered (810 lines, 316 branches). Verilator lint (``-Wall``) gives no new warning, and the four-state reset check and the ``old_load`` proof pass. The change was reviewed on its own (design review, P1 to P10).
 
 The coded beat pair registers then took the plain OR of their banks' ``rsp_data`` in place of the AND-OR with ``rsp_valid`` (see Spine). The reason is the routed trial of release 1.1 (run ``top5-b-budgets``, ``runs/top5_diagnosis.rst``), on which the drain-out hop missed the spine's share by 54.8 ps at ``rsp_valid``, since one valid qualified 288 data bits through a seven-stage buffer tree. The review of the change (design review, P11 to P15) found that a bank's reset clears ``rsp_valid`` but not ``rsp_data``, so the response output now zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls. With both parts, the lockstep check against release 1.0 found no difference at any port (three seeds of 200,000 cycles, with 45 to 56 core resets each), every bench run passes with the same figures, 27 of 30 general and 20 of 20 control mutants are caught with the same three survivors, and 100% of lines and branches are covered (821 lines, 321 branches, with the assertion's guard below). A planted fault that leaks bank data fails the new assertion in every bench run and in the lockstep. Sign-off's gate-level runs of the bank then failed ``latency`` on the assertion at the run's closing shift, where the bank netlist shifted chain data into ``rsp_data``, so the assertion stands aside from a shift until the next reset (design review, P16).
+
+The register port's reset was then made to act as soon as ``reg_rst_n`` falls (see Register port). Its synchronizer became ``wsb_reset_sync``, whose two stages ``reg_rst_n`` clears asynchronously and which releases on ``reg_clk``, and the synchronizer's output resets the port's own registers asynchronously, so that none of them samples the fall of ``reg_rst_n`` as data or can go metastable on it. The reason is the port's earlier reset, which ``reg_rst_n`` reached only through a two-stage synchronizer: an access answered in the two edges before the synchronized reset put its ``reg_ack`` out after a short pulse, where a master reset with the port took it as the end of its next access. Bench, lockstep, mutant and coverage figures for this change are not recorded yet.
 
