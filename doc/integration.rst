@@ -116,7 +116,7 @@ Clocks
      - the register port side of the register handshake, chain 19
      - about 73 ps (one path of ``top2-eco-budgets``)
 
-The two clocks are asynchronous. Every signal that crosses between them goes through a two-stage synchronizer, and the constraints bound each crossing with one ``clk`` period (888.8 ps) and no hold check. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In ``shift`` mode ``scan_en`` is 1, every flop takes its scan input and every clock gate is open. The insertion of each corner is in the top's Liberty views.
+The two clocks are asynchronous. Every signal that crosses between them goes through a two-stage synchronizer, and the constraints bound each crossing with one ``clk`` period (888.8 ps) and no hold check. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In ``shift`` mode the tester holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is open. The shift constraints leave ``scan_en`` free all the same, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and they time it against both clocks. The insertion of each corner is in the top's Liberty views.
 
 Port budgets
 ------------
@@ -163,7 +163,7 @@ The chip must meet the outside share of each port budget. Budgets count from the
      - 751.4, 826.7
      -
 
-On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. A chip that times this block in shift mode must read the shift constraints with ``scan_en`` free, since OpenSTA passes no edge through a clock gate whose test enable is held at 1: with ``scan_en`` at 1, only the ungated spine registers counted, the reference came out 9.2 ps early at FF, and hold read -1.0 ps on ``mc_drn_old[110]``.
+On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. The handed-off shift constraints (``wsb_top_shift.sdc``) leave ``scan_en`` free, so every register is clocked when they are read.
 
 Resets
 ------

@@ -22,7 +22,7 @@ Clocks and modes
      - 10 ns in both modes
      - the register port side of the register handshake
 
-The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The register port reset is the exception, since its synchronizer (``wsb_reset_sync``) is cleared asynchronously by ``reg_rst_n`` and released on ``reg_clk`` (Register port). The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 and every clock gate is open.
+The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The register port reset is the exception, since its synchronizer (``wsb_reset_sync``) is cleared asynchronously by ``reg_rst_n`` and released on ``reg_clk`` (Register port). The modes are ``func`` and ``shift``. In shift the tester holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is open. The top's shift constraints leave ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 by case analysis, which would leave the banks and every register behind a spine clock gate unclocked. With ``scan_en`` free, every path is timed at the 10 ns shift period. ``scan_en`` is timed against ``reg_clk`` as well for chain 19, and each copy is cut from the other clock's flops. Flat timing reads the same constraints unchanged. The bank's shift constraints hold ``scan_en`` at 1, which is right for the bank, since it has no clock gate.
 
 The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree balances the registers at the two ends of every spine-to-bank hop, so that they are within 40 ps of each other at SS. Only those registers count: the spine's registers that start a path to a bank input or end one from a bank output (979 on the fourth pass, before the pair registers of Spine), and the bank's 947 port registers, whose mean insertion the bank's views summary gives apart from that of all its registers (182.6 against 186.8 ps at SS on the fourth pass's bank). The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
 
@@ -595,7 +595,7 @@ The test ports at the top take half the period of their chain's clock, 444.4 ps 
      - 3,839.1
      - 371.1
 
-The least setup slack of the whole functional mode at SS is the 4.4 ps of a chain input into bank 1 (``u_bank1/scan_in[0]``), which only switches in shift mode but is timed as a port at 500 ps. ``scan_en`` has only a hold budget in functional mode, where sign-off holds it at 0 and the flow times only its hold. In shift mode the bank's sign-off holds ``scan_en`` at 1, so the bank gives it no budget there, and flat timing times it at the shift period: it reaches the bank pins about 5.7 ns after the bank's mean edge, the 5.0 ns that the top's port is given and its balanced tree, and meets setup by 3,839.1 ps. At FF the bank's ``rst_n`` changes up to 13.6 ps ahead of the bank's mean edge, against the 0 ps least, and the bank's 49.2 ps of inside margin covers it. The top's own test and reset ports are judged by the top's sign-off (``wsb_top-release``) and by flat timing as a whole (both modes met, ``signoff-b``); their split was not run again on the fourth pass. On the second pass (``top2-eco-budgets``) the top's ``rst_n`` and ``reg_rst_n`` met their 888.8 ps bound to the first synchronizer stage by 751.4 and 826.7 ps.
+The least setup slack of the whole functional mode at SS is the 4.4 ps of a chain input into bank 1 (``u_bank1/scan_in[0]``), which only switches in shift mode but is timed as a port at 500 ps. ``scan_en`` has only a hold budget in functional mode, where sign-off holds it at 0 and the flow times only its hold. In shift mode the bank's sign-off holds ``scan_en`` at 1, so the bank gives it no budget there. The top's constraints leave it free (Clocks and modes), so the top's sign-off and flat timing time it at the shift period. It reaches the bank pins about 5.7 ns after the bank's mean edge, the 5.0 ns that the top's port is given and its balanced tree, and meets setup by 3,839.1 ps. At FF the bank's ``rst_n`` changes up to 13.6 ps ahead of the bank's mean edge, against the 0 ps least, and the bank's 49.2 ps of inside margin covers it. The top's own test and reset ports are judged by the top's sign-off (``wsb_top-release``) and by flat timing as a whole (both modes met, ``signoff-b``); their split was not run again on the fourth pass. On the second pass (``top2-eco-budgets``) the top's ``rst_n`` and ``reg_rst_n`` met their 888.8 ps bound to the first synchronizer stage by 751.4 and 826.7 ps.
 
 Clock
 ~~~~~
