@@ -116,7 +116,7 @@ Clocks
      - the register port side of the register handshake, chain 19
      - about 73 ps (one path of ``top2-eco-budgets``)
 
-The two clocks are asynchronous. Every signal that crosses between them goes through a two-stage synchronizer, and the constraints bound each crossing with one ``clk`` period (888.8 ps) and no hold check. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In ``shift`` mode ``scan_en`` is 1, every flop takes its scan input and every clock gate is open. The insertion of each corner is in the top's Liberty views.
+The two clocks are asynchronous. Every signal that crosses between them goes through a two-stage synchronizer, and the constraints bound each crossing with one ``clk`` period (888.8 ps) and no hold check. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In ``shift`` mode the tester holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is open. The shift constraints leave ``scan_en`` free all the same, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and they time it against both clocks. The insertion of each corner is in the top's Liberty views.
 
 Port budgets
 ------------
@@ -158,17 +158,17 @@ The chip must meet the outside share of each port budget. Budgets count from the
      - 13.6, 70.5
    * - ``rst_n``, ``reg_rst_n``
      - asynchronous
-     - 888.8 to the first synchronizer stage, no hold
+     - 888.8 to the synchronizer, no hold
      - the same
      - 751.4, 826.7
      -
 
-On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. A chip that times this block in shift mode must read the shift constraints with ``scan_en`` free, since OpenSTA passes no edge through a clock gate whose test enable is held at 1: with ``scan_en`` at 1, only the ungated spine registers counted, the reference came out 9.2 ps early at FF, and hold read -1.0 ps on ``mc_drn_old[110]``.
+On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. The handed-off shift constraints (``wsb_top_shift.sdc``) leave ``scan_en`` free, so every register is clocked when they are read.
 
 Resets
 ------
 
-Each reset is asynchronous and active low, synchronized into its own clock and applied synchronously, so its clock must run while it is low. The two are independent and may be asserted and released in either order. A register access during a core reset ends with ``reg_err`` = 1 and has no effect, and a register port reset leaves core traffic and the core registers alone.
+Each reset is asynchronous and active low. ``rst_n`` is synchronized into ``clk`` and applied synchronously, so ``clk`` must run while it is low. ``reg_rst_n`` resets the register port as soon as it falls and is released on ``reg_clk``. The two are independent and may be asserted and released in either order. A register access during a core reset ends with ``reg_err`` = 1 and has no effect, and a register port reset leaves core traffic and the core registers alone.
 
 .. list-table::
    :header-rows: 1
@@ -185,9 +185,9 @@ Each reset is asynchronous and active low, synchronized into its own clock and a
      - the readies and the online outputs rise together once the banks are out of reset, three edges after the stretched reset ends
    * - register port
      - ``reg_rst_n``
-     - ``reg_clk``
-     - 4 ``reg_clk`` cycles; later any pulse that spans a rising edge
-     - ``reg_ack`` stays low until the core end of the port has been reset too
+     - ``reg_clk``, and ``clk`` for the core end of the port
+     - 4 ``reg_clk`` cycles; later any pulse of 1 ns or more, at any phase
+     - ``reg_ack`` falls with ``reg_rst_n``, and the first access is taken at the 11th rising ``reg_clk`` edge after ``reg_rst_n`` rises
 
 The online outputs fall within 3 cycles of ``rst_n`` falling, and the partners then drop their state as the interface specification, Resets, requires. The sensor has no reset pin.
 
@@ -326,7 +326,7 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
 Open items
 ----------
 
-``signoff/pending`` holds no open item. What a chip team should know:
+Open items are listed in ``signoff/pending`` and in the README. What a chip team should know:
 
 .. list-table::
    :header-rows: 1
