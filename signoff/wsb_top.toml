@@ -515,41 +515,36 @@ names = ["reg_rdata[21]", "reg_rdata[23]", "reg_rdata[27]", "reg_rdata[29]"]
 reason = "bits 21, 23, 27 and 29 are 0 in every register of the register map (interface specification, Register map): ID's upper half is 0x5753, and no other field reaches them"
 
 # Crossings of the resets and the register port
+# They are the same in both modes, since shift mode leaves scan_en free.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "asynchronous core reset, synchronized into clk by the reset controller and applied synchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous register port reset, synchronized into reg_clk by the port and applied synchronously"
+reason = "asynchronous register port reset, which clears both stages of the port's reset synchronizer at once and is released through it on reg_clk; the synchronizer's output resets the port's registers"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_core.answer", "u_regs.u_port.core_end_hold"]
-modes = ["func"]
 reason = "the answer level of the four-phase handshake back into reg_clk, and the port's hold on the core end into clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_port.request"]
 gated_by = ["u_regs.u_core.u_reset_sync.second_stage"]
-modes = ["func"]
 reason = "the request level into clk; its synchronizer is cleared by the core end's own reset, which comes from the port through a synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_port.request_write", "u_regs.u_port.request_addr", "u_regs.u_port.request_wdata"]
-modes = ["func"]
 reason = "held on reg_clk from before the request rises until the answer returns, and used only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_core.answer_rdata", "u_regs.u_core.answer_error"]
-modes = ["func"]
 reason = "held on clk from before the answer rises until the request falls, and loaded on reg_clk only after the synchronized answer"
 
 # The project's own checks, each seen to fail on a planted fault
