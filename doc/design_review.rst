@@ -9,6 +9,8 @@ The later change that loads each coded beat pair register with the plain OR of i
 
 The guard that lets that assertion stand aside after a scan shift, added because sign-off's gate-level runs of the bank failed ``latency`` on it at the bench's closing shift, was reviewed from the change, the bench, the lockstep and a model of a scanned bank, and gave P16. It is safe at power-up and meets the gate-level failure, but it cost the lockstep most of its judgement and cleared too early when a shift ends in the last cycles of a reset. Both were then mended as P16 proposes.
 
+The register port's reset synchronizer, which now clears both of its stages as soon as ``reg_rst_n`` falls and releases them through two ``reg_clk`` edges, was reviewed from the change, the port, the core end of the handshake, the constraints, the sign-off configuration, the scan flow and the specification, and gave P17 to P21. It repairs the case it was made for, and in no case that we ran does it lose or repeat an access for a master that is reset with the port. It leaves a landing check failing and the repair untested, a double write for a master that holds its request through the pulse, reset paths that no timing check sees, and stale text.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 28 22
@@ -203,3 +205,28 @@ The guard that lets that assertion stand aside after a scan shift, added because
      - The bank data assertion now skips every falling edge with ``scan_en`` high and, through the flag ``shift_seen``, every edge from the first one with ``scan_en`` high until ``bank_reset_seen[3]`` is seen with ``scan_en`` low. A bank netlist holds chain data in those cycles, but the RTL bank never shifts, so in RTL runs the flag only hides cycles that were judged before. In the lockstep the flag is set 30 or 31 times a seed and stays set until the next core reset, so the assertion judged 61,023, 66,941 and 97,661 of the 199,990 falling edges of seeds 1 to 3 (30.5% to 48.8%). Of the 110 bank cycles with non-zero data in the masked cycles of a reset (the case of P11), 67 came while it was set. While the flag was set, no cycle outside the masked ones had non-zero data with ``rsp_valid`` low, so nothing is hidden in the present RTL. The bench loses nothing, because only ``latency`` raises ``scan_en``, at its end, and holds it high until the run stops, where ``!scan_en`` alone would have been enough. The comment above the flag says the bench shifts at the end of each run. The flag also clears too early. It clears at any edge that samples ``bank_reset_seen[3]`` high and ``scan_en`` low, and that stage is still sampled high at the two edges after the bank's own reset has taken its last edge. If the last shift edge comes two or three edges after the last edge that samples the spine reset, the bank sees no reset edge after it, chain data is still in the drain pipeline, and the assertion fails on it once the flag has cleared. The flag is a two-state bit that starts at 0. By our reading, an X on ``scan_en`` does not set it and skips the check, and an X on ``bank_reset_seen`` does not clear it, so power-up is safe. A core reset inside a shift leaves the flag set until the next reset with ``scan_en`` low, which is the safe side. The Spine section still gives the assertion's window without the scan cycles, and RTL freeze has no entry for the change.
      - Made as proposed: the flag clears only while the spine reset is high, and the lockstep's harness holds it low. The proposal as reviewed: we propose that the flag clears only while the spine reset is still high (``reset && bank_reset_seen[3]``), so that at least two edges of the bank's own reset follow the last shift edge. The lockstep, whose banks are RTL, should hold the flag low (``force u_new.u_return_mux.shift_seen = 1'b0`` in its harness), so that only the ``scan_en`` cycles are skipped there. Dropping the flag and keeping ``!scan_en`` would also serve every present run, but a gate-level run that lowers ``scan_en`` before a reset would then fail. The Spine section and RTL freeze should state the scan cycles and the reason.
      - our model of a scanned bank, in which every drain register and the bank's reset register load random data at each edge with ``scan_en`` high and ``rsp_valid`` is held low there, simulated in the whole ``wsb_top`` under Verilator 5.046. The old guard failed at a closing shift like the bench's (8 messages), and the change and the proposed clear passed it. With ``scan_en`` raised inside a core reset and lowered so that the last shift edge came from two edges before to eleven after the spine reset's last one, the change failed at two and three after and the proposed clear at none. A one-cycle leak forced on bank 0 after a clean reset failed the assertion with both, and one forced after a reset inside a shift was silent with both. The lockstep with counters in a copy of the mux (three seeds of 200,000 cycles), and with the flag held low, which judged 199,714 to 199,756 edges and all 110 of those cycles. The four-state reset check builds the change from an all-X start, with ``scan_en`` held low, and passes. The planted leak still fails the lockstep at 43 ns and sign-off's fault check on ``workload``, and with the change the landing checks pass (lockstep, all twelve bench runs, 27 of 30 and 20 of 20 mutants, 821 of 821 lines and 321 of 321 branches). No netlist was simulated, and sign-off's gate-level runs were not repeated.
+   * - P17
+     - moderate
+     - No run covers the repaired case, and the lockstep now fails. Sign-off's bench passes all twelve runs on the parent of the change as well as on the change, ``reg_reset`` included, because its monitor excuses ``reg_ack`` for three ``reg_clk`` periods after each fall of ``reg_rst_n``, which is where the fault lived. The lockstep against release 1.0 stops at the first register port reset of every seed. In seed 3 that is cycle 925, where the release gives ``reg_ack`` with the ID value and the change gives none. A copy of its harness that goes on past a mismatch found 152, 104 and 160 differing samples in seeds 1 to 3, over 22, 24 and 27 register port resets. All of them are on ``reg_ack``, ``reg_rdata`` and ``reg_err`` between the first and the third rising ``reg_clk`` edge after a fall, where the release's port still acts on the old state, and every ``reg_ack`` difference is an acknowledge that the release gives and the change does not. No other port differs. RTL freeze has no entry for the change.
+     - We propose that the lockstep excuses those three ports from a fall of ``reg_rst_n`` to the third rising ``reg_clk`` edge after it, with the reason in its notes, and stays a listed miss until then. The ``reg_reset`` run should get the repaired case itself (a pulse of about one period that falls just after the edge after the take, with the master raising a new write in the first cycle after its own reset), and its monitor should excuse only the first rising edge after a fall. RTL freeze should list the change with its reason and the checks that it passed. None of this was made.
+     - sign-off's bench (``--only bench``) on the parent and on the change, 16 of 16 items passed on each, and ``tests/lockstep/run.py`` with its defaults on the change, 0 of 3 seeds, then our copy of its harness, which logs every mismatch with its distance from the last fall. Our sweep of P21 fails the parent on the repaired case and passes the change.
+   * - P18
+     - minor
+     - A master that is not reset with the port and holds ``reg_req`` through the pulse, as the interface specification, Registers, lets it, gets a write performed twice with one ``reg_ack``. The port takes the held request again after the stretch, and when the pulse comes between the take and the answer, the core end has already performed the first take. In our sweep this happened in 360 of 960 such cases with the change and in 249 with its parent. The change adds every pulse that spans no rising edge, which the parent did not see, so that the write completed once there (a 0.3 ns pulse 25 ns after the edge before the take, for example). When the second take meets a core reset, the master gets ``reg_err`` for a write that took effect (89 cases with a 20-cycle core reset that starts 120 ns after the fall). The interface promises that a pulse never performs an access twice, and it does not say that the master must drop its request.
+     - We propose that the interface specification, Resets, says that the master must lower ``reg_req`` while ``reg_rst_n`` is low and take its access as aborted, as the bench's master does. A port that refused a request held across its reset would leave such a master waiting forever, so no RTL change is proposed. Not made.
+     - our sweep (P21) on the change and on its parent. The bench's master always drops its request, so no bench run reaches this case.
+   * - P19
+     - minor
+     - ``reg_rst_n`` now reaches the clear pins of both stages, and through the second stage's clear the data pins of nearly all the port's registers, while both modes' constraints give it 888.8 ps and no hold check on the ground that it reaches only the first stage. We synthesized the port alone with Yosys 0.69 to the kit's RVT cells at SS and timed it with OpenSTA 3.1.0 and the reset lines of the constraints. The two RESETN pins get recovery checks and nothing else, and a report from ``reg_rst_n`` to any data pin finds no path, because the timer passes no edge through a clear arc unless it is asked to, and sign-off does not ask. With that arc on, the fall reaches the data pins of 66 registers, all but ``request_seen`` and the answer synchronizer, 129 to 642 ps after the port, unplaced and without wires: ``port_reset`` and ``reset_count`` at 129 to 166 ps, ``core_end_hold`` at 208, ``reg_ack`` at 260, ``request`` at 306, ``reg_rdata`` and ``reg_err`` at 326 and the held access registers at 642 ps. A fall inside that spread before an edge is taken by some registers at that edge and not by others. In this order that does no harm, because ``reg_ack`` takes the reset no later than its data, so an acknowledge at that edge carries the answer. Nothing keeps the order after placement. By our reading, with the data pins ahead of ``reg_ack`` by more than a setup time, the edge after a late fall puts out ``reg_ack`` with cleared or partly loaded ``reg_rdata`` and no ``reg_err``, and a master that is still running at the next edge takes it as its answer. The release is safe. The first stage may go metastable when the clear lifts near an edge, and it has a whole period to settle, while the second stage stays at 0 at that edge because its data is the first stage, still cleared.
+     - We propose that ``reg_ack`` is the AND of its register and ``reset_n_synced``, so that it falls with ``reg_rst_n`` and no edge after a fall can put out an acknowledge, whatever the order. We tried this in our sweep. A master reset with the port passed every case, the 105 acknowledges that the change leaves high at the first edge after a fall (each given before the fall) were gone, and the holding master of P18 met a double write in 480 cases instead of 360, since an acknowledge given just before a fall is now withdrawn too. Clearing the ``reg_ack`` register from ``reset_n_synced`` would do the same at the cost of a third flop with no scan twin. The reset comments of both constraint files and Scan and reset should then say that ``reg_rst_n`` reaches both stages of its synchronizer, bounded by 888.8 ps to their clear pins. Not made.
+     - our synthesis and timing of the port alone, which is not the flow's netlist and has no placement, and our sweep with the AND. No netlist was simulated, so the case with the order reversed is argued, not shown.
+   * - P20
+     - minor
+     - Text that no longer matches the port. The interface specification, Resets, says that each reset is synchronized and applied synchronously, that a ``reg_rst_n`` pulse acts only if it spans a rising ``reg_clk`` edge, and that a shorter one can go unseen while the access completes. Now every pulse that clears the synchronizer acts, at any phase. The specification says the same in Resets and in Register port (no flop has an asynchronous reset), gives the two-edge rule on ``reg_req`` the late reset as its reason, says in Clocks and modes that every crossing goes through ``wsb_sync``, and in Scan and reset that the reset ports reach only the first stage. The integration notes give ``reg_rst_n`` the same budget to the first stage, say that each reset is applied synchronously, and count 62 flops on chain 19. The two synchronizer flops are now DFFASRHQNx1, which the flow does not swap (``flow/lib/scan.tcl`` swaps DFFHQN only), so they leave that chain. The reason of the ``reg_rst_n`` crossing entry in the top's sign-off configuration says that it is applied synchronously, and the bench's comment on ``reg_rdata`` says that the port sees the reset through a synchronizer, up to 4 edges late.
+     - We propose that these places say that ``reg_rst_n`` clears the synchronizer at once and is released through two ``reg_clk`` edges, that every pulse that clears it acts, and that the two-edge rule now loads the held access a cycle before the take. Chain 19 is counted again on the next layout run. Not made.
+     - this reading
+   * - P21
+     - none
+     - The repaired case and its neighbours were checked in our sweep. Each case raises a write, pulses ``reg_rst_n`` with its fall 1.15 to 80.15 ns after the edge before ``reg_req`` rises, which covers every edge from the take to the answer and the cycle after it, for one of twelve widths from 0.3 to 45 ns, so between edges and across one to four of them. The master is reset with the port and raises a second write 0, 1 or 2 edges after its reset ends, or a second pulse follows 20 to 76 ns after the first. The parent lost the second write in 263 of these 3,840 cases, among them the case that the change repairs (the take at an edge F+1, a fall 1.15 ns after F+2 and a rise about 10 ns later, and the new write raised 1 ns after F+4), where the new write was acknowledged and never performed and the aborted write took effect. The change lost none, and no ``reg_ack`` rose after a fall before the core end had been reset. With core resets of 20 and 100 ``clk`` cycles that start 80 and 120 ns after the fall, the second write was refused with ``reg_err`` in up to 3,296 cases and was never performed when refused. From an all-X start with ``reg_rst_n`` low for four edges, a write raised in the first cycle after the release was performed once and acknowledged, with no X on ``reg_ack``, ``request`` or ``core_end_hold``. The stretch and ``core_end_hold`` start two edges earlier than before and keep their lengths, and the core end and the answer synchronizer are unchanged. By our reading of sign-off's crossing check, the later stage of a reset synchronizer may take the raw reset at its clear pin, so the ``reg_rst_n`` entry should still pass. The scan flow leaves the new flops out without error, since they have no scan input.
+     - none needed
+     - our sweep under Icarus 13.0, with ``wsb_regs`` alone, ``clk`` at 888.8 ps and ``reg_clk`` at 10 ns (4,800 cases on the change and on its parent, 960 of them with a holding master, and four runs with core resets), our power-up case, and the four-state reset check (``tests/xcheck``) with ``+reg_reset_cycles`` 4, 2 and 1. Sign-off's crossings, slack and gate-level runs and the scan shift need a netlist or a layout of the change and were not run.
