@@ -23,7 +23,7 @@
                  "+test=done_stalls +seed=6",
                  "+test=capacity +seed=7",
                  "+test=core_reset +seed=8",
-                 "+test=reg_reset +seed=9",
+                 "+test=reg_reset,reg_reset_abort +seed=9",
                  "+test=registers +seed=10",
                  "+test=credits +seed=11",
                  "+test=sensor +seed=12"]

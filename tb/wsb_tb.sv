@@ -1240,21 +1240,29 @@ module wsb_tb;
 
   // Register master on reg_clk
 
-  bit reg_abort = 0;
-  real reg_reset_fall_ns = -1000.0;
+  // A reset of the master with the port ends the access that it has started. Counting the resets, rather than
+  // holding a flag, lets a new access start while the cut one still waits for its next edge.
+  int reg_master_resets = 0;
   bit reg_busy = 0;
+  logic reg_ack_at_edge = 1'b0;
+  logic [32:0] reg_answer_at_edge = '0;
 
+  // A master at_edge takes reg_ack, reg_rdata and reg_err as sampled at the reg_clk edge, as a flop would,
+  // rather than 1 ns after it, so it sees an acknowledge that the port put out at the edge where it raised
+  // reg_req
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
-                            output logic [31:0] data, output bit err, output bit done);
+                            output logic [31:0] data, output bit err, output bit done, input bit at_edge = 0);
     int waited;
+    int resets;
     data = '0;
     err = 1'b0;
     done = 0;
     waited = 0;
+    resets = reg_master_resets;
     // Register port inputs change, and outputs are read, 1 ns after each reg_clk edge, clear of the edge
     @(posedge reg_clk);
     #1;
-    if (reg_abort) return;
+    if (reg_master_resets != resets) return;
     reg_busy = 1;
     reg_req <= 1'b1;
     reg_write <= write;
@@ -1263,11 +1271,8 @@ module wsb_tb;
     forever begin
       @(posedge reg_clk);
       #1;
-      if (reg_abort) begin
-        reg_busy = 0;
-        return;
-      end
-      if (reg_ack) break;
+      if (reg_master_resets != resets) return;
+      if (at_edge ? reg_ack_at_edge : reg_ack) break;
       waited++;
       if (waited > 64) begin
         fail($sformatf("no reg_ack in 64 reg_clk cycles for %s of register %02h", write ? "write" : "read", address));
@@ -1276,14 +1281,15 @@ module wsb_tb;
         return;
       end
     end
-    data = reg_rdata;
-    err = reg_err;
+    {data, err} = at_edge ? reg_answer_at_edge : {reg_rdata, reg_err};
     done = 1;
     reg_req <= 1'b0;
     @(posedge reg_clk);
     #1;
-    reg_busy = 0;
-    if (reg_ack && !reg_abort) fail("reg_ack high for more than one reg_clk cycle");
+    if (reg_master_resets == resets) begin
+      reg_busy = 0;
+      if (at_edge ? reg_ack_at_edge : reg_ack) fail("reg_ack high for more than one reg_clk cycle");
+    end
     if (write && !err) model.register_write(address, value);
   endtask
 
@@ -1307,38 +1313,60 @@ module wsb_tb;
     if (err || data !== expected) fail($sformatf("%s: register %02h read %08h err %0d, expected %08h", what, address, data, err, expected));
   endtask
 
-  // Register port reset pulse. The master is reset with it and drops its request
-  task automatic reg_reset_pulse(real width_ns);
+  // Register port reset. The master is reset with it and drops its request, unless it holds the request
+  // through the pulse.
+  task automatic reg_reset_fall(bit master_too);
     reg_rst_n = 1'b0;
-    reg_abort = 1;
-    reg_req = 1'b0;
-    reg_reset_fall_ns = $realtime;
+    if (master_too) begin
+      reg_master_resets++;
+      reg_req = 1'b0;
+      reg_busy = 0;
+    end
+  endtask
+
+  task automatic reg_reset_pulse(real width_ns, bit master_too = 1);
+    reg_reset_fall(master_too);
     #(width_ns);
     reg_rst_n = 1'b1;
   endtask
 
-  // reg_ack answers a request, and stays low through a register port reset once that has acted
-  always @(posedge reg_clk) begin
-    if (reg_ack && $realtime > 100.0) begin
-      if (!reg_busy && $realtime - reg_reset_fall_ns > 3.0 * REG_PERIOD_NS) fail("reg_ack without a request");
-      if (!reg_rst_n && $realtime - reg_reset_fall_ns > 3.0 * REG_PERIOD_NS) fail("reg_ack high during a register port reset");
-    end
-  end
-
-  // reg_rdata and reg_err hold between acknowledges. A register port reset may clear them up to 4 edges
-  // after reg_rst_n, because the port sees it through a synchronizer
+  // The port is in reset from the first reg_clk edge after reg_rst_n falls to the 10th edge after it rises
+  // (two synchronizer edges and the 8-cycle stretch), and reg_ack put out at those edges must be low. The
+  // reset may clear reg_rdata and reg_err at the edges before reg_rst_n has risen. Outputs seen at an edge
+  // were put out at the edge before, so each edge's state is kept for the next one.
+  localparam int REG_RESET_EDGES_AFTER_RISE = 10;
+  bit reg_reset_fell = 0;
+  int reg_edges_since_rise = 0;
+  bit reg_edge_in_reset = 1;
+  bit reg_edge_clears = 1;
+  bit reg_edge_busy = 0;
   logic [32:0] reg_answer_held = '0;
-  int reg_reset_edges = 0;
+
+  always @(negedge reg_rst_n) reg_reset_fell = 1;
+
+  // reg_ack answers a request, and reg_rdata and reg_err hold between acknowledges
   always @(posedge reg_clk) begin
-    if (!reg_rst_n) reg_reset_edges = 5;
-    if (reg_reset_edges > 0 || reg_ack) begin
+    reg_ack_at_edge = reg_ack;
+    reg_answer_at_edge = {reg_rdata, reg_err};
+    if (reg_ack && $realtime > 100.0) begin
+      if (reg_edge_in_reset) fail("reg_ack high during a register port reset");
+      if (!reg_edge_busy) fail("reg_ack without a request");
+    end
+    if (reg_ack || reg_edge_clears) begin
       reg_answer_held = {reg_rdata, reg_err};
-      if (reg_reset_edges > 0) reg_reset_edges--;
     end else if ({reg_rdata, reg_err} !== reg_answer_held) begin
       fail($sformatf("reg_rdata %08h reg_err %0d changed without reg_ack, from %08h %0d", reg_rdata, reg_err,
                      reg_answer_held[32:1], reg_answer_held[0]));
       reg_answer_held = {reg_rdata, reg_err};
     end
+
+    reg_edge_clears = !reg_rst_n || reg_reset_fell;
+    if (!reg_rst_n) reg_edges_since_rise = 0;
+    else if (reg_reset_fell) reg_edges_since_rise = 1;
+    else if (reg_edges_since_rise <= REG_RESET_EDGES_AFTER_RISE) reg_edges_since_rise++;
+    reg_reset_fell = 0;
+    reg_edge_in_reset = reg_edges_since_rise <= REG_RESET_EDGES_AFTER_RISE;
+    reg_edge_busy = reg_busy;
   end
 
   // Counters and STATUS, read when nothing is in flight
@@ -2072,7 +2100,6 @@ module wsb_tb;
         end
       join
       if (done && (err || data !== model.register_value(REG_ID))) fail($sformatf("ID read %08h err %0d", data, err));
-      reg_abort = 0;
       reg_expect(REG_THROTTLE, model.register_value(REG_THROTTLE), "THROTTLE through a register port reset");
       reg_expect(REG_TEMP_LIMIT, model.register_value(REG_TEMP_LIMIT), "TEMP_LIMIT through a register port reset");
     end
@@ -2094,7 +2121,6 @@ module wsb_tb;
             reg_reset_pulse(widths[w]);
           end
         join
-        reg_abort = 0;
         if (done && err) fail("write ended with reg_err before a register port reset");
 
         // First access in the first reg_clk cycle after the reset
@@ -2167,6 +2193,111 @@ module wsb_tb;
       end
     end
     check_counters("after core resets");
+  endtask
+
+  // A write of THROTTLE cut by a reg_rst_n pulse that falls fall_ns after edge F + fall_edge and rises rise_ns
+  // after edge F + rise_edge, where F is the first reg_clk edge at which reg_req is high. A master reset with
+  // the port writes another value from the first reg_clk cycle after the pulse, and one that is not holds its
+  // write through it. The write left standing must end with its own reg_ack, and THROTTLE must read its value.
+  int cut_writes = 0;
+  int ack_edge_first = 1000;
+  int ack_edge_last = 0;
+
+  task automatic cut_write(int fall_edge, real fall_ns, int rise_edge, real rise_ns, bit master_reset);
+    logic [31:0] cut_value;
+    logic [31:0] next_value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [31:0] next_data;
+    bit err;
+    bit next_err;
+    bit done;
+    bit next_done;
+    real first_ns;
+    real rise_at_ns;
+    int ack_edge;
+    string how;
+    string what;
+    cut_value = {16'd0, 8'(cut_writes), 8'hac};
+    next_value = {16'd0, 8'(cut_writes), 8'hea};
+    if (master_reset) how = "cut by";
+    else how = "held through";
+    what = $sformatf("write of %04h %s reg_rst_n low from %0.1f ns after F+%0d to %0.1f ns after F+%0d", cut_value[15:0], how,
+                     fall_ns, fall_edge, rise_ns, rise_edge);
+    cut_writes++;
+    next_done = 0;
+    next_err = 0;
+    rise_at_ns = 0.0;
+
+    fork
+      reg_access(1, REG_THROTTLE, cut_value, data, err, done, 1);
+      begin
+        @(posedge reg_clk);
+        first_ns = $realtime + REG_PERIOD_NS;
+        #(first_ns + fall_edge * REG_PERIOD_NS + fall_ns - $realtime);
+        reg_reset_fall(master_reset);
+        #(first_ns + rise_edge * REG_PERIOD_NS + rise_ns - $realtime);
+        reg_rst_n = 1'b1;
+        rise_at_ns = $realtime;
+        if (master_reset) reg_access(1, REG_THROTTLE, next_value, next_data, next_err, next_done, 1);
+      end
+    join
+
+    if (master_reset) begin
+      if (done) fail({what, ": the cut write ended with reg_ack"});
+      if (!next_done || next_err) fail($sformatf("%s: the next write ended with done %0d err %0d", what, next_done, next_err));
+      expected = next_value;
+    end else begin
+      if (!done || err) fail($sformatf("%s: the write ended with done %0d err %0d", what, done, err));
+      expected = cut_value;
+    end
+    // The access returns 1 ns after the second edge after the one that put out its reg_ack. The port is in
+    // reset through the 10th edge after reg_rst_n rises, takes the write left standing at the 11th, with reg_req
+    // high at the 10th and 11th, and puts out reg_ack 3 edges after the take, as for any access.
+    ack_edge = int'($ceil(($realtime - 1.0 - 2.0 * REG_PERIOD_NS - rise_at_ns) / REG_PERIOD_NS));
+    if (ack_edge < ack_edge_first) ack_edge_first = ack_edge;
+    if (ack_edge > ack_edge_last) ack_edge_last = ack_edge;
+    if (ack_edge != REG_RESET_EDGES_AFTER_RISE + 4) fail($sformatf("%s: reg_ack at edge %0d after reg_rst_n rose, expected %0d", what, ack_edge, REG_RESET_EDGES_AFTER_RISE + 4));
+
+    reg_read(REG_THROTTLE, data, err);
+    if (err || data !== expected) fail($sformatf("%s: THROTTLE read %08h err %0d, expected %08h", what, data, err, expected));
+    repeat (random_range(0, 3)) @(posedge reg_clk);
+  endtask
+
+  // Writes cut by register port resets at each edge of the access, with core traffic running
+  task automatic test_reg_reset_abort();
+    real phases[7] = '{0.2, 1.5, 3.3, 5.0, 6.7, 8.5, 9.8};
+    real held_phases[3] = '{0.2, 5.0, 9.8};
+    real short_phases[3] = '{0.2, 2.5, 4.7};
+    start_up();
+    random_traffic();
+
+    // A TEMP_LIMIT above every reading keeps the THROTTLE values written here out of the credit return
+    reg_write_value(REG_TEMP_LIMIT, 32'h0fff);
+
+    // Pulses of about one period, each spanning one edge from F+1 to F+4
+    for (int span = 1; span <= 4; span++) begin
+      foreach (phases[p]) begin
+        real rise_ns;
+        rise_ns = phases[p] + random_range(-15, 15) / 10.0;
+        if (rise_ns < 0.2) rise_ns = 0.2;
+        if (rise_ns > 9.8) rise_ns = 9.8;
+        cut_write(span - 1, phases[p], span, rise_ns, 1);
+      end
+      foreach (held_phases[p]) cut_write(span - 1, held_phases[p], span, held_phases[p], 0);
+    end
+
+    // Pulses of 1 to 5 ns between two edges, from F to F+4
+    for (int gap = 0; gap < 4; gap++) begin
+      foreach (short_phases[p]) cut_write(gap, short_phases[p], gap, short_phases[p] + random_range(10, 50) / 10.0, 1);
+      cut_write(gap, 3.0, gap, 3.0 + random_range(10, 50) / 10.0, 0);
+    end
+
+    $display("reg_reset_abort: %0d writes cut or held, the write left standing acknowledged at reg_clk edge %0d to %0d after reg_rst_n rose",
+             cut_writes, ack_edge_first, ack_edge_last);
+    link_enable = 0;
+    wait_all_free(4000, "register port resets in traffic");
+    check_counters("after register port resets");
   endtask
 
   // Register map, sensor readings and the over-temperature throttle
@@ -2428,6 +2559,25 @@ module wsb_tb;
 
   // Run
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "masks": test_masks();
+      "errors": test_errors();
+      "same_bank": test_same_bank();
+      "done_stalls": test_done_stalls();
+      "capacity": test_capacity();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reg_reset_abort": test_reg_reset_abort();
+      "registers": test_registers();
+      "credits": test_credits();
+      "sensor": test_sensor();
+      default: fail({"unknown test ", name});
+    endcase
+  endtask
+
   // Watchdog on every run
   initial begin
     #(watchdog_us * 1000.0);
@@ -2467,21 +2617,13 @@ module wsb_tb;
     $display("test %s, seed %0d, clk period %0.4f ns, %0d entries a bank", test_name, seed, period_ns, ENTRIES_PER_BANK);
     run_clocks();
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "masks": test_masks();
-      "errors": test_errors();
-      "same_bank": test_same_bank();
-      "done_stalls": test_done_stalls();
-      "capacity": test_capacity();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "registers": test_registers();
-      "credits": test_credits();
-      "sensor": test_sensor();
-      default: fail({"unknown test ", test_name});
-    endcase
+    // A run may chain tests, with commas between their names, because sign-off allows twelve runs
+    for (int start = 0, i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
     if (errors == 0 && lines_accepted + drains_seen == 0 && test_name != "registers" && test_name != "sensor") fail("no traffic was checked");
     if (bubbles) begin
       $display("bubbles: %0d empty beat 1 slots, %0d stray beats 1 discarded", empty_slots, stray_beats);
