@@ -164,6 +164,16 @@ module lockstep_tb;
       mismatch = 1'b1; \
     end
 
+  // Release 1.0 takes reg_rst_n into the port through a two-edge synchronizer, and the working tree takes the
+  // port as soon as reg_rst_n falls. So only the release can put out reg_ack, with its answer on reg_rdata and
+  // reg_err, at the first two rising reg_clk edges after reg_rst_n falls. At the third both ports are in reset.
+  int unsigned reg_edges_since_fall = 3;
+  longint unsigned reg_ack_excused_samples = 0;
+  wire reg_ack_excused = reg_edges_since_fall inside {1, 2} && ref_reg_ack === 1'b1 && new_reg_ack === 1'b0;
+
+  always @(negedge reg_rst_n) reg_edges_since_fall = 0;
+  always @(posedge reg_clk) if (reg_edges_since_fall < 3) reg_edges_since_fall++;
+
   task automatic compare_outputs(string domain);
     `COMPARE(lnk_wr_ready)
     `COMPARE(lnk_done_valid)
@@ -185,9 +195,13 @@ module lockstep_tb;
     `COMPARE(mc_rsp_data)
     `COMPARE(mc_cmp_ready)
     `COMPARE(mc_online)
-    `COMPARE(reg_ack)
-    `COMPARE(reg_rdata)
-    `COMPARE(reg_err)
+    if (reg_ack_excused) begin
+      reg_ack_excused_samples++;
+    end else begin
+      `COMPARE(reg_ack)
+      `COMPARE(reg_rdata)
+      `COMPARE(reg_err)
+    end
     `COMPARE(scan_out)
     samples++;
     if (mismatch) begin
@@ -225,6 +239,7 @@ module lockstep_tb;
              seed, mc_rsp_errors, lnk_done_errors, fewest_free);
     $display("lockstep: seed %0d: core resets %0d, register port resets %0d, scan_en bursts %0d",
              seed, core_resets, reg_resets, scan_bursts);
+    $display("lockstep: seed %0d: reg_ack excused in %0d samples after a register port reset", seed, reg_ack_excused_samples);
   endfunction
 
   // Entries seen at the outputs, offered back so that lines go through every
