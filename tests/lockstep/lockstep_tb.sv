@@ -165,11 +165,15 @@ module lockstep_tb;
     end
 
   // Release 1.0 takes reg_rst_n into the port through a two-edge synchronizer, and the working tree takes the
-  // port as soon as reg_rst_n falls. So only the release can put out reg_ack, with its answer on reg_rdata and
-  // reg_err, at the first two rising reg_clk edges after reg_rst_n falls. At the third both ports are in reset.
+  // port as soon as reg_rst_n falls. So only the release can hold or put out reg_ack, with its answer on
+  // reg_rdata and reg_err, from the fall to the second rising reg_clk edge after it, and only the working tree
+  // has cleared reg_rdata and reg_err at the first two edges. At the third both ports are in reset.
   int unsigned reg_edges_since_fall = 3;
   longint unsigned reg_ack_excused_samples = 0;
-  wire reg_ack_excused = reg_edges_since_fall inside {1, 2} && ref_reg_ack === 1'b1 && new_reg_ack === 1'b0;
+  longint unsigned reg_data_excused_samples = 0;
+  wire reg_ack_excused = reg_edges_since_fall inside {0, 1, 2} && ref_reg_ack === 1'b1 && new_reg_ack === 1'b0;
+  wire reg_data_excused = reg_edges_since_fall inside {1, 2} && new_reg_ack === 1'b0 &&
+                          new_reg_rdata === 32'd0 && new_reg_err === 1'b0;
 
   always @(negedge reg_rst_n) reg_edges_since_fall = 0;
   always @(posedge reg_clk) if (reg_edges_since_fall < 3) reg_edges_since_fall++;
@@ -197,6 +201,9 @@ module lockstep_tb;
     `COMPARE(mc_online)
     if (reg_ack_excused) begin
       reg_ack_excused_samples++;
+    end else if (reg_data_excused) begin
+      `COMPARE(reg_ack)
+      if (ref_reg_rdata !== new_reg_rdata || ref_reg_err !== new_reg_err) reg_data_excused_samples++;
     end else begin
       `COMPARE(reg_ack)
       `COMPARE(reg_rdata)
@@ -239,7 +246,8 @@ module lockstep_tb;
              seed, mc_rsp_errors, lnk_done_errors, fewest_free);
     $display("lockstep: seed %0d: core resets %0d, register port resets %0d, scan_en bursts %0d",
              seed, core_resets, reg_resets, scan_bursts);
-    $display("lockstep: seed %0d: reg_ack excused in %0d samples after a register port reset", seed, reg_ack_excused_samples);
+    $display("lockstep: seed %0d: after a register port reset, reg_ack excused in %0d samples and cleared reg_rdata or reg_err in %0d",
+             seed, reg_ack_excused_samples, reg_data_excused_samples);
   endfunction
 
   // Entries seen at the outputs, offered back so that lines go through every

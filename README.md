@@ -6,7 +6,7 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 
 **Both levels are signed off: release 1.0 is `a823a1b`.** On it, the release runs (`make release`, `signoff run --release`, with the lock compared and every figure within 2% of the committed record) gave SIGNOFF PASS at `wsb_bank` (29 passed) and at `wsb_top` (31 passed). They judged the layouts that `make signoff` built from a clean checkout (a fresh clone of `a396a4a` with an empty build folder under `/var/cache`); the steps after the top's layout ran in the same checkout at `c9c95bc`, which fixed only the step script's sign-off options, and `a823a1b` adds the figures that those runs recorded. The top's record came from a run of the checks that write the recorded figures, and its whole run is the release run. Every own check passes on those layouts: flat timing in both modes at both corners with 37.2 ps of hop skew (run `signoff-b`, after `ebaaa0f` fixed the flat timing script, whose first run in `make signoff` read a 1.0 ps shift-hold miss that the script itself caused), idle power, SLVT share, scan shift at both levels, the four-state check, both floorplan checks, and the hand-off views with the top model check (`make handoff` on `f49b7b9`, after its tolerance took in the bank's 150 ps input slew). `runs/fourth_pass.rst` records each run, its cause and its figures. Run names are output folders under `build/signoff` (sign-off) and `build/flat` (flat timing) of that checkout, all on this machine.
 
-**Release 1.1 is in progress on `main` and is not signed off.** It moves every spine-to-bank hop inside the share that the bank's budgets give the spine (500 ps of the cycle), with nothing changed at the ports. On release 1.0 the spine took up to 641.4 ps, because single spine registers served pins in all four banks, 230 um apart, and sat near the ports on their other side (`runs/top5_diagnosis.rst`). The RTL now has one copy of each such register per bank pair at the same pipeline stage, and the coded beat's pair registers take the plain OR of their banks' data, with the response output masked through a reset (specification, Spine and RTL freeze; design review P1 to P16). Every port behaves as in 1.0, except the register port just after a register port reset, which 1.1 takes into reset as soon as `reg_rst_n` falls. The testbench passes with the same figures. The lockstep check against 1.0 excuses `reg_ack` where only the release acknowledges, at the first two rising `reg_clk` edges after `reg_rst_n` falls. It still fails, because at those edges the working tree has already cleared `reg_rdata` and `reg_err`, which the release clears at the third, and that difference is not excused (`tests/lockstep/README.md`). The flow holds each hop register beside its pair's pins through global placement (`flow/lib/hop_place.tcl`), pads the registers that capture bank outputs at the tree stage, and its timing ECO legalises only new and resized cells.
+**Release 1.1 is in progress on `main` and is not signed off.** It moves every spine-to-bank hop inside the share that the bank's budgets give the spine (500 ps of the cycle), with nothing changed at the ports. On release 1.0 the spine took up to 641.4 ps, because single spine registers served pins in all four banks, 230 um apart, and sat near the ports on their other side (`runs/top5_diagnosis.rst`). The RTL now has one copy of each such register per bank pair at the same pipeline stage, and the coded beat's pair registers take the plain OR of their banks' data, with the response output masked through a reset (specification, Spine and RTL freeze; design review P1 to P16). Every port behaves as in 1.0, except the register port just after a register port reset, which 1.1 takes into reset as soon as `reg_rst_n` falls. The testbench passes with the same figures. The lockstep check against 1.0 excuses only the register port's answer from the fall of `reg_rst_n` to the second rising `reg_clk` edge after it, where 1.0's port still runs (`tests/lockstep/README.md`). The flow holds each hop register beside its pair's pins through global placement (`flow/lib/hop_place.tcl`), pads the registers that capture bank outputs at the tree stage, and its timing ECO legalises only new and resized cells.
 
 The first clean `make signoff` of 1.1 (runs `clean-1.1*`, `runs/release_1_1.rst`) did not end. At its global route the spine's outside setup share was met in every port group by at least 130.7 ps at SS (ingest; -141.4 ps on 1.0), and the top met setup (+0.6 ps). The rebuilt bank was not signed off (hold -14.2 ps at a chain input, and the bank's gate-level latency run on the new assertion); both causes are fixed, and a trial bank with the fixes gave SIGNOFF PASS at `wsb_bank` (run `bank-d`). The top's ECO stopped in detailed routing (DRT-1231), after extraction had spread the hop registers' clocks over 115 ps; the ECO now keeps a free site beside each new cell. The table below still gives release 1.0 until a clean `make signoff` and `make release` have ended on 1.1; `signoff/pending` lists what is open. Release 1.0 is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone, as its record describes.
 

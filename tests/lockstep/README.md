@@ -1,6 +1,6 @@
 # Lockstep against release 1.0
 
-The lockstep check simulates the working tree's `wsb_top` beside the released one and requires every output port to agree at every clock edge. The one exception is `reg_ack` just after a register port reset (see Register port reset). We use it for spine changes that must stay invisible at the ports, such as a register split into one copy per bank pair at the same pipeline stage. The reference is release 1.0 (`a823a1b`) unless another commit is named.
+The lockstep check simulates the working tree's `wsb_top` beside the released one and requires every output port to agree at every clock edge. The one exception is the register port's answer just after a register port reset (see Register port reset). We use it for spine changes that must stay invisible at the ports, such as a register split into one copy per bank pair at the same pipeline stage. The reference is release 1.0 (`a823a1b`) unless another commit is named.
 
 ```
 python3 tests/lockstep/run.py
@@ -58,28 +58,14 @@ lockstep: FAIL, 0 of 3 seeds of 200000 cycles in 54 s
 
 ## Register port reset
 
-Release 1.1 takes the register port into reset as soon as `reg_rst_n` falls, through a reset synchronizer that is cleared at once and released on the second `reg_clk` edge. Release 1.0 sees the fall only at the output of its two-flop synchronizer, so its port still runs at the first two rising `reg_clk` edges after `reg_rst_n` falls, and can put out `reg_ack` for the access in flight at either of them. The working tree's port is in reset at both. From the third edge both ports are in reset, and the release of the reset and the 8-cycle stretch after it are the same in both.
+The working tree takes the register port into reset as soon as `reg_rst_n` falls: its reset synchronizer is cleared at once and released on the second `reg_clk` edge, and it clears the port's `reg_ack` at once. Release 1.0 sees the fall only at the output of its two-flop synchronizer, so its port still runs until the second rising `reg_clk` edge after `reg_rst_n` falls, and can hold or put out `reg_ack` for the access in flight until then. From the third edge both ports are in reset, and the release of the reset and the 8-cycle stretch after it are the same in both.
 
-The comparison therefore excuses a sample taken after the first or the second rising `reg_clk` edge after `reg_rst_n` falls in which the release's `reg_ack` is 1 and the working tree's is 0, and `reg_rdata` and `reg_err` in that sample only. Every other port, and these three in every other sample, is compared as before. Each seed prints how many samples were excused.
+The comparison therefore excuses two kinds of sample, both from the fall of `reg_rst_n` to the second rising `reg_clk` edge after it:
 
-The check still fails. The working tree also clears `reg_rdata` and `reg_err` at the first edge after the fall, and the release at the third, so after the first and the second edge the two differ wherever the last answer was not zero, while `reg_ack` is 0 in both. That difference is not excused. `python3 tests/lockstep/run.py` on the commit that added the excuse stopped on it in every seed:
+- the release's `reg_ack` is 1 and the working tree's is 0, with `reg_rdata` and `reg_err` in that sample;
+- the working tree's `reg_ack` is 0 and its `reg_rdata` and `reg_err` are cleared (the working tree clears them at the first edge after the fall and the release at the third), while `reg_ack` is still compared.
 
-| Seed | First mismatch | `reg_ack` samples excused before it |
-|---|---|---|
-| 1 | cycle 10,860, `reg_rdata` 0x12 in the release, 0 in the working tree | 0 |
-| 2 | cycle 7,435, `reg_rdata` 0x817 against 0 | 0 |
-| 3 | cycle 928, `reg_rdata` 0x57530100 against 0 | 4 |
-
-Seed 1 around its mismatch, as the probe below printed it at each falling `reg_clk` edge. A read of `THROTTLE` is acknowledged by both, and a one-cycle pulse on `reg_rst_n` starts at that sample:
-
-```
-reg_cycle 3614  reg_rst_n 1  reg_req 1  release ack 1 rdata 00000012  working tree ack 1 rdata 00000012
-reg_cycle 3615  reg_rst_n 0  reg_req 0  release ack 0 rdata 00000012  working tree ack 0 rdata 00000000
-reg_cycle 3616  reg_rst_n 1  reg_req 0  release ack 0 rdata 00000012  working tree ack 0 rdata 00000000
-reg_cycle 3617  reg_rst_n 1  reg_req 0  release ack 0 rdata 00000000  working tree ack 0 rdata 00000000
-```
-
-A probe of the harness that also excused `reg_rdata` and `reg_err` at those two edges, whatever `reg_ack` did, was run and not kept. With it the three default seeds passed 200,000 cycles each, with 22, 24 and 27 register port resets, 24, 32 and 24 samples of `reg_ack` excused, and no other port differing.
+Every other port, and these three in every other sample, is compared as before. Each seed prints how many samples were excused. On the merge that added the second kind, `python3 tests/lockstep/run.py` passed all three seeds of 200,000 cycles with 22, 24 and 27 register port resets, `reg_ack` excused in 27, 41 and 28 samples and cleared data in 128, 72 and 136, and no other port differing.
 
 ## Other simulators
 
