@@ -208,22 +208,22 @@ The register port's reset synchronizer, which now clears both of its stages as s
    * - P17
      - moderate
      - No run covers the repaired case, and the lockstep now fails. Sign-off's bench passes all twelve runs on the parent of the change as well as on the change, ``reg_reset`` included, because its monitor excuses ``reg_ack`` for three ``reg_clk`` periods after each fall of ``reg_rst_n``, which is where the fault lived. The lockstep against release 1.0 stops at the first register port reset of every seed. In seed 3 that is cycle 925, where the release gives ``reg_ack`` with the ID value and the change gives none. A copy of its harness that goes on past a mismatch found 152, 104 and 160 differing samples in seeds 1 to 3, over 22, 24 and 27 register port resets. All of them are on ``reg_ack``, ``reg_rdata`` and ``reg_err`` between the first and the third rising ``reg_clk`` edge after a fall, where the release's port still acts on the old state, and every ``reg_ack`` difference is an acknowledge that the release gives and the change does not. No other port differs. RTL freeze has no entry for the change.
-     - We propose that the lockstep excuses those three ports from a fall of ``reg_rst_n`` to the third rising ``reg_clk`` edge after it, with the reason in its notes, and stays a listed miss until then. The ``reg_reset`` run should get the repaired case itself (a pulse of about one period that falls just after the edge after the take, with the master raising a new write in the first cycle after its own reset), and its monitor should excuse only the first rising edge after a fall. RTL freeze should list the change with its reason and the checks that it passed. None of this was made.
+     - We propose that the lockstep excuses those three ports from a fall of ``reg_rst_n`` to the third rising ``reg_clk`` edge after it, with the reason in its notes, and stays a listed miss until then. The ``reg_reset`` run should get the repaired case itself (a pulse of about one period that falls just after the edge after the take, with the master raising a new write in the first cycle after its own reset), and its monitor should excuse only the first rising edge after a fall. RTL freeze should list the change with its reason and the checks that it passed. Made: the bench's run ``reg_reset,reg_reset_abort`` (seed 9) holds 56 cases of a write cut by a pulse across each edge from the take to the answer, at several phases and between edges, with a master reset with the port and one that holds its request, and checks that the standing write ends with its own ``reg_ack`` at the 14th ``reg_clk`` edge after the rise and is read back. The monitor now checks ``reg_ack`` from the first edge after a fall. It failed on the parent of the change (125 errors) and passes on the change. The lockstep excuses only the register port's answer from the fall to the second edge after it (``tests/lockstep/README.md``), and RTL freeze has the entry.
      - sign-off's bench (``--only bench``) on the parent and on the change, 16 of 16 items passed on each, and ``tests/lockstep/run.py`` with its defaults on the change, 0 of 3 seeds, then our copy of its harness, which logs every mismatch with its distance from the last fall. Our sweep of P21 fails the parent on the repaired case and passes the change.
    * - P18
      - minor
      - A master that is not reset with the port and holds ``reg_req`` through the pulse, as the interface specification, Registers, lets it, gets a write performed twice with one ``reg_ack``. The port takes the held request again after the stretch, and when the pulse comes between the take and the answer, the core end has already performed the first take. In our sweep this happened in 360 of 960 such cases with the change and in 249 with its parent. The change adds every pulse that spans no rising edge, which the parent did not see, so that the write completed once there (a 0.3 ns pulse 25 ns after the edge before the take, for example). When the second take meets a core reset, the master gets ``reg_err`` for a write that took effect (89 cases with a 20-cycle core reset that starts 120 ns after the fall). The interface promises that a pulse never performs an access twice, and it does not say that the master must drop its request.
-     - We propose that the interface specification, Resets, says that the master must lower ``reg_req`` while ``reg_rst_n`` is low and take its access as aborted, as the bench's master does. A port that refused a request held across its reset would leave such a master waiting forever, so no RTL change is proposed. Not made.
+     - We propose that the interface specification, Resets, says that the master must lower ``reg_req`` while ``reg_rst_n`` is low and take its access as aborted, as the bench's master does. A port that refused a request held across its reset would leave such a master waiting forever, so no RTL change is proposed. Made differently: a master may hold ``reg_req`` through the pulse, and the interface specification, Resets, now says that such a write can be performed twice in all, once as the cut access and once after the reset, and that the access after the pulse is performed once and acknowledged once.
      - our sweep (P21) on the change and on its parent. The bench's master always drops its request, so no bench run reaches this case.
    * - P19
      - minor
      - ``reg_rst_n`` now reaches the clear pins of both stages, and through the second stage's clear the data pins of nearly all the port's registers, while both modes' constraints give it 888.8 ps and no hold check on the ground that it reaches only the first stage. We synthesized the port alone with Yosys 0.69 to the kit's RVT cells at SS and timed it with OpenSTA 3.1.0 and the reset lines of the constraints. The two RESETN pins get recovery checks and nothing else, and a report from ``reg_rst_n`` to any data pin finds no path, because the timer passes no edge through a clear arc unless it is asked to, and sign-off does not ask. With that arc on, the fall reaches the data pins of 66 registers, all but ``request_seen`` and the answer synchronizer, 129 to 642 ps after the port, unplaced and without wires: ``port_reset`` and ``reset_count`` at 129 to 166 ps, ``core_end_hold`` at 208, ``reg_ack`` at 260, ``request`` at 306, ``reg_rdata`` and ``reg_err`` at 326 and the held access registers at 642 ps. A fall inside that spread before an edge is taken by some registers at that edge and not by others. In this order that does no harm, because ``reg_ack`` takes the reset no later than its data, so an acknowledge at that edge carries the answer. Nothing keeps the order after placement. By our reading, with the data pins ahead of ``reg_ack`` by more than a setup time, the edge after a late fall puts out ``reg_ack`` with cleared or partly loaded ``reg_rdata`` and no ``reg_err``, and a master that is still running at the next edge takes it as its answer. The release is safe. The first stage may go metastable when the clear lifts near an edge, and it has a whole period to settle, while the second stage stays at 0 at that edge because its data is the first stage, still cleared.
-     - We propose that ``reg_ack`` is the AND of its register and ``reset_n_synced``, so that it falls with ``reg_rst_n`` and no edge after a fall can put out an acknowledge, whatever the order. We tried this in our sweep. A master reset with the port passed every case, the 105 acknowledges that the change leaves high at the first edge after a fall (each given before the fall) were gone, and the holding master of P18 met a double write in 480 cases instead of 360, since an acknowledge given just before a fall is now withdrawn too. Clearing the ``reg_ack`` register from ``reset_n_synced`` would do the same at the cost of a third flop with no scan twin. The reset comments of both constraint files and Scan and reset should then say that ``reg_rst_n`` reaches both stages of its synchronizer, bounded by 888.8 ps to their clear pins. Not made.
+     - We propose that ``reg_ack`` is the AND of its register and ``reset_n_synced``, so that it falls with ``reg_rst_n`` and no edge after a fall can put out an acknowledge, whatever the order. We tried this in our sweep. A master reset with the port passed every case, the 105 acknowledges that the change leaves high at the first edge after a fall (each given before the fall) were gone, and the holding master of P18 met a double write in 480 cases instead of 360, since an acknowledge given just before a fall is now withdrawn too. Clearing the ``reg_ack`` register from ``reset_n_synced`` would do the same at the cost of a third flop with no scan twin. The reset comments of both constraint files and Scan and reset should then say that ``reg_rst_n`` reaches both stages of its synchronizer, bounded by 888.8 ps to their clear pins. Made in a stronger form: the synchronizer's output now clears ``reg_ack`` and ``request`` and sets ``port_reset``, ``reset_count`` and ``core_end_hold`` asynchronously, so ``reg_ack`` falls with ``reg_rst_n`` and no control register samples the fall as data. Their release is a recovery check on ``reg_clk`` (met by 9,786.6 ps at SS on the routed top, before its ECO). ``reg_rdata``, ``reg_err`` and the held access registers still take the fall at their data pins. They are read only with ``reg_ack`` or loaded again before the next take, so a late or split capture there is harmless. The constraint comments say that ``reg_rst_n`` reaches only its synchronizer's clears.
      - our synthesis and timing of the port alone, which is not the flow's netlist and has no placement, and our sweep with the AND. No netlist was simulated, so the case with the order reversed is argued, not shown.
    * - P20
      - minor
      - Text that no longer matches the port. The interface specification, Resets, says that each reset is synchronized and applied synchronously, that a ``reg_rst_n`` pulse acts only if it spans a rising ``reg_clk`` edge, and that a shorter one can go unseen while the access completes. Now every pulse that clears the synchronizer acts, at any phase. The specification says the same in Resets and in Register port (no flop has an asynchronous reset), gives the two-edge rule on ``reg_req`` the late reset as its reason, says in Clocks and modes that every crossing goes through ``wsb_sync``, and in Scan and reset that the reset ports reach only the first stage. The integration notes give ``reg_rst_n`` the same budget to the first stage, say that each reset is applied synchronously, and count 62 flops on chain 19. The two synchronizer flops are now DFFASRHQNx1, which the flow does not swap (``flow/lib/scan.tcl`` swaps DFFHQN only), so they leave that chain. The reason of the ``reg_rst_n`` crossing entry in the top's sign-off configuration says that it is applied synchronously, and the bench's comment on ``reg_rdata`` says that the port sees the reset through a synchronizer, up to 4 edges late.
-     - We propose that these places say that ``reg_rst_n`` clears the synchronizer at once and is released through two ``reg_clk`` edges, that every pulse that clears it acts, and that the two-edge rule now loads the held access a cycle before the take. Chain 19 is counted again on the next layout run. Not made.
+     - We propose that these places say that ``reg_rst_n`` clears the synchronizer at once and is released through two ``reg_clk`` edges, that every pulse that clears it acts, and that the two-edge rule now loads the held access a cycle before the take. Chain 19 is counted again on the next layout run. Made in the interface specification, the specification, the integration notes, both constraint files and the crossing entry's reason. Ten flops of the port have no scan twin now and leave chain 19.
      - this reading
    * - P21
      - none
