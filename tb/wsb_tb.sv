@@ -1332,8 +1332,9 @@ module wsb_tb;
 
   // The port is in reset from the first reg_clk edge after reg_rst_n falls to the 10th edge after it rises
   // (two synchronizer edges and the 8-cycle stretch), and reg_ack put out at those edges must be low. The
-  // reset may clear reg_rdata and reg_err at the edges before reg_rst_n has risen. Outputs seen at an edge
-  // were put out at the edge before, so each edge's state is kept for the next one.
+  // reset may clear reg_rdata and reg_err at the edges before reg_rst_n has risen. A fall also withdraws a
+  // reg_ack put out just before it, so the withdrawn answer may first be seen at the edge after the fall.
+  // Outputs seen at an edge were put out at the edge before, so each edge's state is kept for the next one.
   localparam int REG_RESET_EDGES_AFTER_RISE = 10;
   bit reg_reset_fell = 0;
   int reg_edges_since_rise = 0;
@@ -1352,7 +1353,7 @@ module wsb_tb;
       if (reg_edge_in_reset) fail("reg_ack high during a register port reset");
       if (!reg_edge_busy) fail("reg_ack without a request");
     end
-    if (reg_ack || reg_edge_clears) begin
+    if (reg_ack || reg_edge_clears || reg_reset_fell) begin
       reg_answer_held = {reg_rdata, reg_err};
     end else if ({reg_rdata, reg_err} !== reg_answer_held) begin
       fail($sformatf("reg_rdata %08h reg_err %0d changed without reg_ack, from %08h %0d", reg_rdata, reg_err,
