@@ -42,97 +42,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock balance against the extracted tree
-# Extraction made the spine's tree faster and the bank branches slower than
-# the estimates that the tree was balanced with, so the root gets its
-# buffers again before any data path is repaired.
-# One buffer at a time goes ahead of the side that is early, and is kept
-# only if it brings the means closer. The wires stay as extracted, so the
-# new buffers' short nets go without parasitics.
-proc eco_clock_difference {bank_insertion} {
-  lassign [top_clock_arrivals $bank_insertion] spine_mean - - - banks
-  set difference [expr {[tcl::mathop::+ {*}$banks] / 4.0 - $spine_mean}]
-  utl::info FLW 962 [format "Spine mean %.1f ps, banks %s ps, difference %.1f ps." $spine_mean \
-    [join [lmap value $banks {format %.1f $value}] " "] $difference]
-  return $difference
-}
-
-# Hop leaves at one arrival again, as extracted
-# The hop registers sit beside both bank pairs, and extraction spread their
-# leaves wider than the estimates that the tree stage trimmed them with.
-top_clock_trim_leaves 0
-
-set root [top_clock_root [[$block findBTerm clk] getNet]]
-lassign [[[$root getFirstOutput] getInst] getLocation] root_x root_y
-
-# Each step tries the buffer sizes in turn and keeps the one that brings the
-# means closest. With BUFx4 alone the fifth pass's trial stopped 11.9 ps
-# apart, since the next buffer overshot by 12 ps, and its banks' mean sat
-# 46 ps from the latest hop leaf.
-proc eco_root_loads {root side} {
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set bank_side [expr {[string match u_bank_gate* [$inst getName]] || [string match clk*_banks* [$inst getName]]}]
-    if {($side eq "banks") == $bank_side} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc eco_root_buffer {name master root loads x y} {
-  set output [top_clock_buffer $name $master $root $x $y]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  return $output
-}
-
-proc eco_root_remove {name root loads output} {
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $root
-  }
-  odb::dbInst_destroy [[ord::get_db_block] findInst $name]
-  odb::dbNet_destroy $output
-}
-
-set difference [eco_clock_difference $bank_insertion]
-set step 0
-while {abs($difference) > 5.0 && $step < 6} {
-  set side [expr {$difference > 0 ? "spine" : "banks"}]
-  set loads [eco_root_loads $root $side]
-  set best {}
-  set best_difference $difference
-  foreach master {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
-    set output [eco_root_buffer clkeco_$side$step $master $root $loads $root_x $root_y]
-    set next [eco_clock_difference $bank_insertion]
-    eco_root_remove clkeco_$side$step $root $loads $output
-    if {abs($next) < abs($best_difference)} {
-      set best $master
-      set best_difference $next
-    }
-  }
-  if {$best eq ""} {
-    utl::info FLW 963 "No buffer ahead of the $side brings the means closer."
-    break
-  }
-  eco_root_buffer clkeco_$side$step $best $root $loads $root_x $root_y
-  set difference [eco_clock_difference $bank_insertion]
-  incr step
-}
+# The clock tree stays as routed
+# An earlier ECO balanced the root and trimmed the hop leaves again on the
+# extracted tree, but the new buffers' nets had no parasitics and took the
+# moved loads' wires with them. On run clean-1.1b-eco the balance put the
+# banks within 3.5 ps of the spine's hop registers by that estimate, and
+# extraction then read them 86 to 96 ps late: setup -162.7 ps at SS from a
+# bank to its chain output port and hold -144.6 ps from a chain input port
+# into a bank. The tree stage balances them.
 
 # Clock sinks far from their leaf buffer
 # The tree builder left a few registers on leaf buffers 80 um away, and their
 # clock pins saw 92 ps of slew at TT against 60 ps. Each moves to the nearest
 # leaf buffer of the same tree whose output sees the clock within 10 ps of
-# its own leaf's, so that the trim of the hop registers' leaves holds, and
-# both nets are routed again.
+# its own leaf's, so that the tree stage's trim of the hop registers' leaves
+# holds, and both nets are routed again.
 proc eco_leaf_arrival {leaf} {
   return [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
 }
@@ -202,12 +126,6 @@ foreach index {0 1 2 3} {
   utl::info FLW 965 [format "Bank %d reset: %d BUFx2 ahead of the pin, which changes %.1f ps after the bank's mean edge at FF." \
     $index $step [expr {$early - $mean}]]
 }
-
-# Hold at the registers that capture bank outputs
-# The tree stage has padded them already. The leaf trim above moves their
-# clocks again, so they are padded once more on the extracted wires.
-lassign [top_clock_pad_captures hold_data_eco] data_buffers data_pins
-utl::info FLW 966 "$data_buffers BUFx2 ahead of the data inputs of $data_pins registers that capture bank outputs."
 
 # Repair
 # Extraction took 38 ps of setup slack from the global route's estimate on
