@@ -732,5 +732,5 @@ The spine's bank-facing and return registers were split by bank pair (see Spine)
 
 The coded beat pair registers then took the plain OR of their banks' ``rsp_data`` in place of the AND-OR with ``rsp_valid`` (see Spine). The reason is the routed trial of release 1.1 (run ``top5-b-budgets``, ``runs/top5_diagnosis.rst``), on which the drain-out hop missed the spine's share by 54.8 ps at ``rsp_valid``, since one valid qualified 288 data bits through a seven-stage buffer tree. The review of the change (design review, P11 to P15) found that a bank's reset clears ``rsp_valid`` but not ``rsp_data``, so the response output now zeroes ``mc_rsp_data`` from four edges after the spine reset rises until four edges after it falls. With both parts, the lockstep check against release 1.0 found no difference at any port (three seeds of 200,000 cycles, with 45 to 56 core resets each), every bench run passes with the same figures, 27 of 30 general and 20 of 20 control mutants are caught with the same three survivors, and 100% of lines and branches are covered (821 lines, 321 branches, with the assertion's guard below). A planted fault that leaks bank data fails the new assertion in every bench run and in the lockstep. Sign-off's gate-level runs of the bank then failed ``latency`` on the assertion at the run's closing shift, where the bank netlist shifted chain data into ``rsp_data``, so the assertion stands aside from a shift until the next reset (design review, P16).
 
-The register port's reset was then made to act as soon as ``reg_rst_n`` falls (see Register port). Its synchronizer became ``wsb_reset_sync``, whose two stages ``reg_rst_n`` clears asynchronously and which releases on ``reg_clk``, and the synchronizer's output resets the port's own registers asynchronously, so that none of them samples the fall of ``reg_rst_n`` as data or can go metastable on it. The reason is the port's earlier reset, which ``reg_rst_n`` reached only through a two-stage synchronizer: an access answered in the two edges before the synchronized reset put its ``reg_ack`` out after a short pulse, where a master reset with the port took it as the end of its next access. Bench, lockstep, mutant and coverage figures for this change are not recorded yet.
+The register port's reset was then made to act as soon as ``reg_rst_n`` falls (see Register port). Its synchronizer became ``wsb_reset_sync``, whose two stages ``reg_rst_n`` clears asynchronously and which releases on ``reg_clk``, and the synchronizer's output resets the port's control registers (``port_reset``, ``reset_count``, ``core_end_hold``, ``request`` and ``reg_ack``) asynchronously, so that none of them samples the fall of ``reg_rst_n`` as data. ``reg_rdata``, ``reg_err`` and the held access registers still do, which is harmless because they are read only with ``reg_ack`` or loaded again before the next take. The reason is the port's earlier reset, which ``reg_rst_n`` reached only through a two-stage synchronizer: an access answered in the two edges before the synchronized reset put its ``reg_ack`` out after a short pulse, where a master reset with the port took it as the end of its next access. The bench's register port reset run now also cuts a write at each edge from the take to the answer (``+test=reg_reset,reg_reset_abort``), and the lockstep against release 1.0 excuses only the register port's answer from the fall of ``reg_rst_n`` to the second ``reg_clk`` edge after it. On the landing checks of ``c8d2065`` the bench passed all twelve runs, the lockstep three seeds of 200,000 cycles, mutants 27 of 30 and 20 of 20, and coverage 836 of 836 lines and 329 of 329 branches.
 
