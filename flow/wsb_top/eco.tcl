@@ -277,7 +277,45 @@ if {[llength $unguided] > 0} {
 }
 
 # Detailed route of the open nets, then the filler cells again
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A pin can still lose every access point to the new cells' wires, in a row
+# above or below as well, and the router stops with DRT-1231 (run
+# clean-1.1b-eco2, at a scan input 55 minutes in). The wires of every net
+# within 2 um of that pin's cell are then destroyed too, and the route runs
+# again, at most three times. The pin is read from this run's log, since the
+# error itself carries only its number.
+proc eco_free_pin {pin} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 969 "DRT-1231 named $pin, which is not an instance pin."
+  }
+  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set box [$inst getBBox]
+  set count 0
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+        [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  utl::info FLW 968 "DRT-1231 at $pin: wires of $count nets around it destroyed, routing again."
+}
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 0} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {incr attempt} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $log]]]
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    error $message
+  }
+  eco_free_pin [string map {\\ {}} [lindex $pins end]]
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
