@@ -8,18 +8,18 @@ wsb_bank,bench_ingest_gbyte_per_s,36.004
 wsb_bank,bench_load_end_ns,6062.9
 wsb_bank,bench_load_start_ns,2422.4
 wsb_bank,bench_stalled_ingest_gbyte_per_s,36.004
-wsb_bank,cell_area_um2,2203.24
+wsb_bank,cell_area_um2,2205.81
 wsb_bank,core_area_um2,16644.5
 wsb_bank,die_area_um2,17453.3
 wsb_bank,excepted_endpoints,0
 wsb_bank,exceptions,2
-wsb_bank,hold_slack_ns,0.008954
+wsb_bank,hold_slack_ns,0.004863
 wsb_bank,period_ns,0.8888
-wsb_bank,power_mw,45.8522
-wsb_bank,setup_slack_ns,0.034958
+wsb_bank,power_mw,45.8357
+wsb_bank,setup_slack_ns,0.01785
 wsb_bank,synth_cells,14023
 wsb_bank,timed_endpoints,12680
-wsb_bank,wire_length_um,130417
+wsb_bank,wire_length_um,129935
 wsb_top,bench_credit_limited_gbyte_per_s,34.375
 wsb_top,bench_drain_gbyte_per_s,36.004
 wsb_top,bench_drain_latency_cycles,9

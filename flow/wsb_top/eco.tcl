@@ -279,7 +279,7 @@ if {[llength $unguided] > 0} {
 # Detailed route of the open nets, then the filler cells again
 # A pin can still lose every access point to the new cells' wires, in a row
 # above or below as well, and the router stops with DRT-1231 (run
-# clean-1.1b-eco2, at a scan input 55 minutes in). The wires of every net
+# clean-1.1b-eco2, at a scan input 18 minutes in). The wires of every net
 # within 2 um of that pin's cell are then destroyed too, and the route runs
 # again, at most three times. The pin is read from this run's log, since the
 # error itself carries only its number.
