@@ -287,6 +287,9 @@ proc eco_free_pin {pin} {
   set block [ord::get_db_block]
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
   if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+  }
+  if {$inst eq "NULL"} {
     utl::error FLW 969 "DRT-1231 named $pin, which is not an instance pin."
   }
   set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
@@ -314,7 +317,7 @@ for {set attempt 0} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_ec
   if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
     error $message
   }
-  eco_free_pin [string map {\\ {}} [lindex $pins end]]
+  eco_free_pin [lindex $pins end]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
