@@ -19,7 +19,13 @@ read_spef $::env(VIEWS_SPEF)
 # 10 fF on every output, which would otherwise put the chip's load on top of
 # it (40 ps late at SS on lnk_done_valid).
 set ::clock_tree_built 1
+set ::env(WSB_ROOT) $root
 views_read_sdc $root/flow/wsb_top/func.sdc
+
+# The flow's extra hold margins at the capture registers and bank clock pins
+# are for repair, not for the chip, so the model takes the clock's 8 ps there.
+set_clock_uncertainty -hold 8 [top_clock_capture_pins]
+set_clock_uncertainty -hold 8 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
