@@ -218,7 +218,7 @@ The register port's reset synchronizer, which now clears both of its stages as s
    * - P19
      - minor
      - ``reg_rst_n`` now reaches the clear pins of both stages, and through the second stage's clear the data pins of nearly all the port's registers, while both modes' constraints give it 888.8 ps and no hold check on the ground that it reaches only the first stage. We synthesized the port alone with Yosys 0.69 to the kit's RVT cells at SS and timed it with OpenSTA 3.1.0 and the reset lines of the constraints. The two RESETN pins get recovery checks and nothing else, and a report from ``reg_rst_n`` to any data pin finds no path, because the timer passes no edge through a clear arc unless it is asked to, and sign-off does not ask. With that arc on, the fall reaches the data pins of 66 registers, all but ``request_seen`` and the answer synchronizer, 129 to 642 ps after the port, unplaced and without wires: ``port_reset`` and ``reset_count`` at 129 to 166 ps, ``core_end_hold`` at 208, ``reg_ack`` at 260, ``request`` at 306, ``reg_rdata`` and ``reg_err`` at 326 and the held access registers at 642 ps. A fall inside that spread before an edge is taken by some registers at that edge and not by others. In this order that does no harm, because ``reg_ack`` takes the reset no later than its data, so an acknowledge at that edge carries the answer. Nothing keeps the order after placement. By our reading, with the data pins ahead of ``reg_ack`` by more than a setup time, the edge after a late fall puts out ``reg_ack`` with cleared or partly loaded ``reg_rdata`` and no ``reg_err``, and a master that is still running at the next edge takes it as its answer. The release is safe. The first stage may go metastable when the clear lifts near an edge, and it has a whole period to settle, while the second stage stays at 0 at that edge because its data is the first stage, still cleared.
-     - We propose that ``reg_ack`` is the AND of its register and ``reset_n_synced``, so that it falls with ``reg_rst_n`` and no edge after a fall can put out an acknowledge, whatever the order. We tried this in our sweep. A master reset with the port passed every case, the 105 acknowledges that the change leaves high at the first edge after a fall (each given before the fall) were gone, and the holding master of P18 met a double write in 480 cases instead of 360, since an acknowledge given just before a fall is now withdrawn too. Clearing the ``reg_ack`` register from ``reset_n_synced`` would do the same at the cost of a third flop with no scan twin. The reset comments of both constraint files and Scan and reset should then say that ``reg_rst_n`` reaches both stages of its synchronizer, bounded by 888.8 ps to their clear pins. Made in a stronger form: the synchronizer's output now clears ``reg_ack`` and ``request`` and sets ``port_reset``, ``reset_count`` and ``core_end_hold`` asynchronously, so ``reg_ack`` falls with ``reg_rst_n`` and no control register samples the fall as data. Their release is a recovery check on ``reg_clk`` (met by 9,786.6 ps at SS on the routed top, before its ECO). ``reg_rdata``, ``reg_err`` and the held access registers still take the fall at their data pins. They are read only with ``reg_ack`` or loaded again before the next take, so a late or split capture there is harmless. The constraint comments say that ``reg_rst_n`` reaches only its synchronizer's clears.
+     - We propose that ``reg_ack`` is the AND of its register and ``reset_n_synced``, so that it falls with ``reg_rst_n`` and no edge after a fall can put out an acknowledge, whatever the order. We tried this in our sweep. A master reset with the port passed every case, the 105 acknowledges that the change leaves high at the first edge after a fall (each given before the fall) were gone, and the holding master of P18 met a double write in 480 cases instead of 360, since an acknowledge given just before a fall is now withdrawn too. Clearing the ``reg_ack`` register from ``reset_n_synced`` would do the same at the cost of a third flop with no scan twin. The reset comments of both constraint files and Scan and reset should then say that ``reg_rst_n`` reaches both stages of its synchronizer, bounded by 888.8 ps to their clear pins. Made in a stronger form: the synchronizer's output now clears ``reg_ack`` and ``request`` and sets ``port_reset``, ``reset_count`` and ``core_end_hold`` asynchronously, so ``reg_ack`` falls with ``reg_rst_n`` and no control register samples the fall as data. Their release is a recovery check on ``reg_clk`` (met by 9,786.6 ps at SS on the routed top of run ``clean-1.1b-final``, before its ECO). ``reg_rdata``, ``reg_err`` and the held access registers still take the fall at their data pins. They are read only with ``reg_ack`` or loaded again before the next take, so a late or split capture there is harmless. The constraint comments say that ``reg_rst_n`` reaches only its synchronizer's clears.
      - our synthesis and timing of the port alone, which is not the flow's netlist and has no placement, and our sweep with the AND. No netlist was simulated, so the case with the order reversed is argued, not shown.
    * - P20
      - minor

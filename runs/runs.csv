@@ -70,3 +70,10 @@ clean-1.1-final,2026-12-22,top,final,-46.2,-170.0,-36.8,0,,,routed (59 min) and 
 clean-1.1-eco,2026-12-22,top,eco,,,,,,,ECO: 469 trim buffers; root balance -0.3 ps; 1714 capture pads; 2710 hold buffers; 5175 cells changed; 17475 nets rerouted (first pass 25 min; 15895 then 627 violations)
 bank-d,2026-12-22,bank,final,17.9,0,4.9,,,,chain inputs from a BUFx2; 20 ps more hold at the chain heads; last hold pass at 10 ps of setup margin; with the release RTL: wsb_bank SIGNOFF PASS (28 passed; least setup scan_in[3] +17.9 ps at SS)
 clean-1.1-eco2,2026-12-22,top,eco,,,,,0,,ECO again on clean-1.1's routed top with a free site beside each new or resized cell: 17209 nets rerouted in 53.6 min with 0 violations; final report and sign-off not run
+clean-1.1b,2026-12-22,bank,final,17.9,0,4.9,0,0,17453,make signoff on main at 8665497 from an empty build: bank to GDS and views in 17 min; wsb_bank SIGNOFF PASS (28 passed) with the final bench; least setup scan_in[3]
+clean-1.1b-grt,2026-12-22,top,grt,-20.5,-243.8,-43.6,0,,,register port reset repair and shift constraints; hold left to the ECO; worst setup u_return_mux.notice_err_north to the staged queue store
+clean-1.1b-final,2026-12-22,top,final,-79.4,-2159.2,-55.4,0,,,detailed route 25.9 min; extracted before the ECO; 106 of 124 missing endpoints from the north notice registers into the staged queue (store clocked 511.1 ps against hop registers 582.2 to 686.4)
+clean-1.1b-eco,2026-12-22,top,eco,-162.7,-34967.4,-144.6,0,0,,ECO with the extracted root balance and leaf trim: banks 86 to 96 ps late once extracted; chain ports miss (bank0 to scan_out[1] setup; scan_in[7] into bank1 hold at SS)
+clean-1.1b-eco2,2026-12-22,top,eco,,,,,,,ECO without the clock balance: swaps took setup to -21.3 ps by estimate; 2699 hold buffers; 10940 nets; stopped with DRT-1231 at u_ingest_steer.u_skid.skid_data[189] SI in the third iteration
+clean-1.1b-eco3,2026-12-22,top,eco,,,,,,,the same with a retry on DRT-1231; stopped with FLW-0969 (the pin's escaped name was stripped)
+clean-1.1b-eco4,2026-12-22,top,eco,-82.1,-1234.2,-15.6,0,0,104761,retry destroyed the wires of 99 nets around the pin and routed clean; wsb_top SIGNOFF FAIL: setup -82.1 ps func SS (skid_valid to u_bank_gate2.hold_count); shift met (setup +151.2 SS; hold +2.9 FF); clock slew 249 ps on 12 pins; port skew 72.5 ps; IR VSS 2.12%

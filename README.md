@@ -2,46 +2,50 @@
 
 Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer chip, in ASAP7 at 1.125 GHz. It takes 64-byte host writes from the link as two 32-byte beats, stages up to 1,024 lines in four hardened banks (`wsb_bank`, ten SRAMs each) on either side of a north-south spine, and returns each line to the memory controller merged with old DRAM data and coded with SEC-DED. A thermal sensor and droop monitor macro (`tsdm`) sits at the centre of the spine. The design is implemented in two levels, the bank and the top (`wsb_top`).
 
-![Routed top: four banks beside the spine, the sensor at the centre](runs/top_routed.png)
+![Routed top of release 1.0: four banks beside the spine, the sensor at the centre](runs/top_routed.png)
 
-**Both levels are signed off: release 1.0 is `a823a1b`.** On it, the release runs (`make release`, `signoff run --release`, with the lock compared and every figure within 2% of the committed record) gave SIGNOFF PASS at `wsb_bank` (29 passed) and at `wsb_top` (31 passed). They judged the layouts that `make signoff` built from a clean checkout (a fresh clone of `a396a4a` with an empty build folder under `/var/cache`); the steps after the top's layout ran in the same checkout at `c9c95bc`, which fixed only the step script's sign-off options, and `a823a1b` adds the figures that those runs recorded. The top's record came from a run of the checks that write the recorded figures, and its whole run is the release run. Every own check passes on those layouts: flat timing in both modes at both corners with 37.2 ps of hop skew (run `signoff-b`, after `ebaaa0f` fixed the flat timing script, whose first run in `make signoff` read a 1.0 ps shift-hold miss that the script itself caused), idle power, SLVT share, scan shift at both levels, the four-state check, both floorplan checks, and the hand-off views with the top model check (`make handoff` on `f49b7b9`, after its tolerance took in the bank's 150 ps input slew). `runs/fourth_pass.rst` records each run, its cause and its figures. Run names are output folders under `build/signoff` (sign-off) and `build/flat` (flat timing) of that checkout, all on this machine.
+**Release 1.0 (`a823a1b`) is the signed-off release.** Its release runs gave SIGNOFF PASS at `wsb_bank` (29 passed) and `wsb_top` (31 passed) on layouts that `make signoff` built from a clean checkout, and every own check passed (`runs/fourth_pass.rst`). It is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone. Two faults found since then are in it: a `reg_rst_n` pulse about one `reg_clk` period long can let the aborted access's `reg_ack` out after the pulse, where a master reset with the port takes it as the end of its next access and that access is lost; and its shift constraints hold `scan_en` at 1, which stops every clock gate's edge in OpenSTA, so its top-level sign-off in shift mode timed neither the banks nor about 3,400 gated spine registers (only flat timing did).
 
-**Release 1.1 is in progress on `main` and is not signed off.** It moves every spine-to-bank hop inside the share that the bank's budgets give the spine (500 ps of the cycle), with nothing changed at the ports. On release 1.0 the spine took up to 641.4 ps, because single spine registers served pins in all four banks, 230 um apart, and sat near the ports on their other side (`runs/top5_diagnosis.rst`). The RTL now has one copy of each such register per bank pair at the same pipeline stage, and the coded beat's pair registers take the plain OR of their banks' data, with the response output masked through a reset (specification, Spine and RTL freeze; design review P1 to P16). Every port behaves as in 1.0, except the register port just after a register port reset, which 1.1 takes into reset as soon as `reg_rst_n` falls. The testbench passes with the same figures. The lockstep check against 1.0 excuses only the register port's answer from the fall of `reg_rst_n` to the second rising `reg_clk` edge after it, where 1.0's port still runs (`tests/lockstep/README.md`). The flow holds each hop register beside its pair's pins through global placement (`flow/lib/hop_place.tcl`), pads the registers that capture bank outputs at the tree stage, and its timing ECO legalises only new and resized cells.
+**`main` is not signed off at the top.** It holds release 1.1's hop changes (hop registers per bank pair beside their pins, the coded beat's pair registers on the plain OR of their banks' data, design review P1 to P16) and the repair of both faults: the register port is reset as soon as `reg_rst_n` falls, through a reset synchronizer that is asserted asynchronously and released on `reg_clk` (design review P17 to P21, specification, RTL freeze), and the top's shift constraints leave `scan_en` free. Every port behaves as in 1.0 except the register port's answer just after a register port reset, which is all that the lockstep check against 1.0 excuses (`tests/lockstep/README.md`). The bench's register port reset run now cuts a write at each edge from the take to the answer.
 
-The first clean `make signoff` of 1.1 (runs `clean-1.1*`, `runs/release_1_1.rst`) did not end. At its global route the spine's outside setup share was met in every port group by at least 130.7 ps at SS (ingest; -141.4 ps on 1.0), and the top met setup (+0.6 ps). The rebuilt bank was not signed off (hold -14.2 ps at a chain input, and the bank's gate-level latency run on the new assertion); both causes are fixed, and a trial bank with the fixes gave SIGNOFF PASS at `wsb_bank` (run `bank-d`). The top's ECO stopped in detailed routing (DRT-1231), after extraction had spread the hop registers' clocks over 115 ps; the ECO now keeps a free site beside each new cell. The table below still gives release 1.0 until a clean `make signoff` and `make release` have ended on 1.1; `signoff/pending` lists what is open. Release 1.0 is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone, as its record describes.
+The clean run of `main` (`clean-1.1b`, `runs/clean_1_1b.rst`: `make signoff` from an empty build at `8665497`, its ECO and later steps run again on the final commit) gave SIGNOFF PASS at `wsb_bank` (28 passed) and SIGNOFF FAIL at `wsb_top` (26 passed). The top meets every slack item in shift mode, and every function, logic, DRC and LVS check, but misses functional setup at SS by 82.1 ps, port skew (72.5 ps against 44.4), clock slew on 12 pins, data slew on 5 pins and the VSS drop (2.12% against 1.5%). The setup miss comes from the hop registers' clocks: beside the bank pins their leaves arrive at 582 to 688 ps at SS, while the free spine is clocked at 548 ps and the staged queue's gated store at 514 ps, so paths out of the hop registers into the spine lose up to 125 ps. The ECO's clock balance on the extracted tree made this worse (banks 86 to 96 ps late) and was taken out. `make release` was not run on `main`. The table gives `main`'s clean run; the Release 1.0 column repeats the signed-off figures. Each miss stands in `signoff/pending`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, bank | 888.8 ps (1.125 GHz) at SS, hold at FF | setup +35.0 ps at SS, hold +9.0 ps at FF, extracted | `wsb_bank-release` |
-| Core clock, top, on the bank's timing model | 888.8 ps at SS, hold at FF | setup +4.6 ps at SS, hold +8.2 ps at FF, in sign-off's own extraction | `wsb_top-release` |
-| Flat timing, both levels, with each level's SPEF, functional mode | setup and hold met at SS and FF | setup +4.4 ps at SS (at `u_bank1`), hold +8.4 ps at FF | `signoff-b` |
-| Flat timing, shift mode | setup and hold met at SS and FF | setup +222.3 ps at SS, hold +8.4 ps at FF | `signoff-b` |
-| Sensor pin checks, flat | met at SS and FF | `sample_req` setup +332.6 ps and hold +191.3 ps at SS, setup +517.9 ps and hold +74.1 ps at FF; outputs met | `signoff-b` |
-| Spine-to-bank hop skew (R10) | at most 40 ps at SS | 37.2 ps on the worst of 5,200 register pairs | `signoff-b` |
-| Ingest throughput | at least 36.0 GB/s | 36.004 GB/s | bench `+test=workload` |
-| Drain throughput | at least 36.0 GB/s | 36.004 GB/s | bench `+test=workload` |
-| Drain latency, uncontended | at most 10 cycles | 9 cycles (8 without a phase wait) | bench `+test=latency` |
-| Bank utilization | 54% | 53.9% routed | `make bank-check` on the routed bank |
-| Outline | bank at most 17,600 um2, top at most 105,800 um2 | bank 79.218 x 220.32 um (17,453 um2), top 222.48 x 470.88 um (104,760 um2) | `wsb_bank-release`, `wsb_top-release` |
-| Channels between partitions | at most 12 um | 8.74 um north to south | `make top-check` on the routed top |
-| Cells | about 23,000 a bank and 14,000 in the spine | bank 14,023 synthesized and 16,142 routed; spine 15,416 synthesized and 24,394 routed; 88,962 in all as routed | `wsb_bank-release`, `wsb_top-release`, `scripts/slvt_share.py` |
-| SLVT share | at most 28% | 0.0% of 88,962 cells | `scripts/slvt_share.py` on the routed netlists |
-| Static IR drop, bank | at most 0.5% per rail | VDD 0.28%, VSS 0.27% | `wsb_bank-release` |
-| Static IR drop, top | at most 1.5% per rail, `VDD_TS` included | VDD 0.87%, VSS 0.87%, `VDD_TS` 0.21% | `wsb_top-release` |
-| Idle standard-cell power | at most 15% of full load at SS | 7.0% (3.70 of 53.12 mW) | `scripts/idle_power/idle_power.py` in `make signoff` |
-| DRC and LVS, bank | clean | clean (stock markers only, as a stock block has) | `wsb_bank-release` |
-| DRC and LVS, top | clean | clean; DRC on 221 of 1,104 windows, every marker in the 15 rules that stock blocks break too; LVS traced the metal to the cells' pins (0 of 26,136 nets open, 0 shorts), the sensor a black box taken as its LEF pins | `wsb_top-release` |
-| Mutants and coverage | 85% general and 70% control mutants, 90% lines and branches | top: 90% (27 of 30) and 100% (20 of 20), 100% of 761 lines and 308 branches; bank: 87% (26 of 30) and 100% (20 of 20), 100% of lines and branches | `wsb_top-release`, `wsb_bank-release` |
+| Target | Limit | Release 1.0 | `main`, `clean-1.1b` | Run on `main` |
+|---|---|---|---|---|
+| Core clock, bank | 888.8 ps (1.125 GHz) at SS, hold at FF | setup +35.0 ps, hold +9.0 ps | setup +17.9 ps at SS, hold +4.9 ps at FF | `wsb_bank` |
+| Core clock, top, functional mode | 888.8 ps at SS, hold at FF | setup +4.6 ps, hold +8.2 ps | **setup -82.1 ps at SS** (51 of 12,175 endpoints), hold +2.9 ps at FF | `wsb_top` |
+| Core clock, top, shift mode (every register clocked on `main`) | 10 ns at SS, hold at FF | gated registers untimed | setup +151.2 ps at SS, hold +2.9 ps at FF | `wsb_top` |
+| Flat timing, functional mode | setup and hold met at SS and FF | setup +4.4 ps, hold +8.4 ps | **setup -82.1 ps at SS**, hold met | `build/flat/signoff` |
+| Flat timing, shift mode | setup and hold met at SS and FF | setup +222.3 ps, hold +8.4 ps | setup met at both corners, hold +2.9 ps at FF | `build/flat/signoff` |
+| Sensor pin checks, flat | met at SS and FF | met | `sample_req` setup +263.4 ps and hold +249.0 ps at SS; outputs met | `build/flat/signoff` |
+| Spine-to-bank hop skew (R10) | at most 40 ps at SS | 37.2 ps | **116.7 ps** over 4,044 pairs | `build/flat/signoff` |
+| Hop split at the bank pins | outside and inside slack at least 0 | outside setup -141.4 ps on ingest | **outside setup -21.7 ps** on drain in, outside hold -3.6 ps; flat slack positive in every group | `build/flat/signoff-budgets` |
+| Ingest and drain throughput | at least 36.0 GB/s each | 36.004 GB/s | 36.004 GB/s | bench `+test=workload` |
+| Drain latency, uncontended | at most 10 cycles | 9 cycles | 9 cycles (8 without a phase wait) | bench `+test=latency` |
+| Bank utilization | 54% | 53.9% | 54.0% routed | `make bank-check` |
+| Outline | bank at most 17,600 um2, top at most 105,800 um2 | bank 17,453 um2, top 104,760 um2 | bank 79.218 x 220.32 um (17,453 um2), top 222.48 x 470.88 um (104,761 um2) | `wsb_bank`, `wsb_top` |
+| Channels between partitions | at most 12 um | 8.74 um | 8.74 um north to south | `make top-check` |
+| Cells | about 23,000 a bank and 14,000 in the spine | 88,962 routed in all | bank 14,023 synthesized and 16,183 placed; spine 17,122 synthesized and 36,840 placed; 101,572 in all | `wsb_bank`, `wsb_top`, `scripts/slvt_share.py` |
+| SLVT share | at most 28% | 0.0% | 0.0% of 101,572 cells | `scripts/slvt_share.py` |
+| Static IR drop, bank | at most 0.5% per rail | VDD 0.28%, VSS 0.27% | VDD 0.28%, VSS 0.32% | `wsb_bank` |
+| Static IR drop, top | at most 1.5% per rail, `VDD_TS` included | VDD 0.87%, VSS 0.87%, `VDD_TS` 0.21% | VDD 0.89%, **VSS 2.12%**, `VDD_TS` 0.21% | `wsb_top` |
+| Idle standard-cell power | at most 15% of full load at SS | 7.0% | 6.9% (4.21 of 60.60 mW) | `scripts/idle_power/idle_power.py` |
+| Clock slew and port skew, top | 60 ps at TT; port registers within 44.4 ps | met | **249 ps on 12 pins; port skew 72.5 ps at SS** | `wsb_top` |
+| DRC and LVS | clean | clean | clean at both levels (stock markers only, as a stock block has) | `wsb_bank`, `wsb_top` |
+| Mutants and coverage | 85% general and 70% control mutants, 90% lines and branches | met | top 90% (27 of 30) and 100% (20 of 20), 100% of 836 lines and 329 branches; bank 87% (26 of 30) and 100% (20 of 20), 100% of 151 lines and 48 branches | `wsb_top`, `wsb_bank` |
 
-Open items of release 1.1 stand in `signoff/pending`. Known weaknesses:
+Run names are output folders under `build/signoff` and `build/flat` of the checkout that ran them, on this machine. Known weaknesses:
 
-- The bank's port budgets give the spine 500 ps of each hop, and the spine's side takes up to 641.4 ps at SS on ingest (run `signoff-budgets`). The bank gives that back (at least 101.5 ps of inside slack in every group), so the hop closes only flat (specification, Budgets), and a change to either level must be timed flat again.
-- The hop skew has 2.8 ps to spare. Once extracted, bank 1's branch came out 9.1 ps after the spine's hop mean, which the tree stage had put within 1.2 ps, and the worst pair is on bank 1. The ECO balances at the root, which moves all four banks together.
-- The top's timing model is pessimistic on setup through a bank (the scan inputs) by up to 40.3 ps at SS, because the bank's views take every input's setup at the 150 ps of slew that they allow; the model check allows that (`scripts/check_top_model.py`).
-- Two mutants survive at the top, both of which change only power: the bank gates' `gate_force` stuck at 1 and the ingest skid gate's test enable inverted. Every bench run checks the gating rule with assertions in the gate modules, but sign-off's mutant runs leave assertions out. A third survivor, `old_load` of the drain issue stuck at 1, is proved invisible to every bank and to the return mux (`model/formal/old_load.sh`, in the landing tests).
-- Four mutants survive at the bank and are not caught by any bench run (run `wsb_bank-release`): two of `'state == DRAINED'` and one of `'state == STAGED'` stuck at 1 in `entries.drainable`, and one in `entries.notified`, in the entry states of `rtl/wsb_bank_entries.v`. No bench run drains or acknowledges an entry in each state that should refuse it, at enough entry indices to reach the mutated logic. The bench is locked as released at 1.0, so the better test waits for a change of the bench.
-- On release 1.0, and unchanged in 1.1 (the lockstep compares it), a core reset that cuts a response can leave `mc_rsp_data` non-zero for a few cycles while `mc_rsp_valid` and `mc_online` are low (35 samples over the twelve bench runs, found by a probe of the bench). The interface tells the controller to ignore `mc_rsp_*` while `mc_online` is low.
-- The top's layout takes about two hours here: detailed routing 57 minutes and the timing ECO's reroute of 7,506 nets 49 minutes. `make signoff` from nothing took about three and a half hours on this pass, with its steps side by side.
+- `main`'s top misses functional setup, port skew, clock and data slew and the VSS drop (above). The hop registers' late leaves are the cause of the first two. A fix at the tree stage, where the gated spine branches and the hop leaves can still be balanced against each other, was not tried. The clock slew, data slew and VSS drop were not diagnosed.
+- The ECO's detailed route stopped twice on `DRT-1231` at a scan input beside new cells. It now destroys the wires of every net within 2 um of such a pin and routes again. Before `8076c98` the ECO also balanced the root, trimmed the hop leaves and padded the capture registers on the extracted tree; that version of `flow/wsb_top/eco.tcl` runs at `c8d2065`.
+- A master that holds `reg_req` through a register port reset can have its write performed twice, once as the cut access and once after the reset (interface specification, Resets). The bench checks that such a write is acknowledged once; a second write of the same value leaves no trace, so "performed once" is not observable there.
+- Ten register port flops (the reset synchronizer, the stretch, the core end hold, `request` and `reg_ack`) have asynchronous resets and no scan twin, so they are off chain 19, which holds 52 flops.
+- The top's timing model is pessimistic on setup through a bank (the scan inputs) by up to 25.6 ps at SS, because the bank's views take every input's setup at the 150 ps of slew that they allow; the model check allows that (`scripts/check_top_model.py`).
+- Three mutants survive at the top: the bank gates' `gate_force` held on (reported as `wake_count != WAKE_LAST` stuck at 1) and the ingest skid gate's test enable inverted, which change only power and are checked by assertions that sign-off's mutant runs leave out, and `old_load` of the drain issue stuck at 1, which `model/formal/old_load.sh` proves invisible to every bank and to the return mux.
+- Four mutants survive at the bank (run `wsb_bank`): two of `'state == DRAINED'` and one of `'state == STAGED'` stuck at 1 in `entries.drainable`, and one in `entries.notified` (`rtl/wsb_bank_entries.v`). No bench run drains or acknowledges an entry in each state that should refuse it at enough entry indices.
+- A core reset that cuts a response can leave `mc_rsp_data` non-zero for a few cycles while `mc_rsp_valid` and `mc_online` are low, in release 1.0 as in `main`. The interface tells the controller to ignore `mc_rsp_*` while `mc_online` is low.
+- At full rate the buffer's part of a line's residence is up to 24 cycles, which leaves the partners 2,024 cycles (1.799 us) of the 2,048 (specification, Spine).
+- On this 15-core machine the bank takes 17 minutes to GDS, the top about 40 minutes to its routed database and 35 to 60 minutes for its ECO.
 
 ## Building and testing
 
