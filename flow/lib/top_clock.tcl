@@ -465,19 +465,9 @@ proc top_clock_leaf_means {} {
   return $means
 }
 
-# With estimate 0, as in the ECO, the wires keep their extracted parasitics
-# and the trim buffers' short nets go without. New trim buffers are numbered
-# on from those that the database holds already.
-proc top_clock_trim_leaves {{estimate 1}} {
+proc top_clock_trim_leaves {} {
   set ::top_clock_trims 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clktrim_(\d+)$} [$inst getName] -> number]} {
-      set ::top_clock_trims [expr {max($::top_clock_trims, $number)}]
-    }
-  }
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
+  estimate_parasitics -placement
   set means [top_clock_leaf_means]
   set sorted [lsort -real [dict values $means]]
   set target [expr {[lindex $sorted end] - 5.0}]
@@ -501,9 +491,7 @@ proc top_clock_trim_leaves {{estimate 1}} {
     if {$count == 0} {
       break
     }
-    if {$estimate} {
-      estimate_parasitics -placement
-    }
+    estimate_parasitics -placement
     set means [top_clock_leaf_means]
     set sorted [lsort -real [dict values $means]]
     # The step, from the leaves that kept their driver. A leaf whose first

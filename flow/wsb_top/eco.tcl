@@ -285,9 +285,10 @@ if {[llength $unguided] > 0} {
 # error itself carries only its number.
 proc eco_free_pin {pin} {
   set block [ord::get_db_block]
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    set inst [$block findInst [string map {\\ {}} $name]]
   }
   if {$inst eq "NULL"} {
     utl::error FLW 969 "DRT-1231 named $pin, which is not an instance pin."
@@ -313,7 +314,9 @@ proc eco_free_pin {pin} {
 }
 set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 0} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {incr attempt} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read [open $log]]]
+  set channel [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
   if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
     error $message
   }
