@@ -205,7 +205,7 @@ proc top_clock_arrivals {bank_insertion} {
 # does not bring the means closer is taken out again. A buffer ahead of the
 # gates also speeds the spine, because the root net loses their wires.
 proc top_clock_difference {bank_insertion} {
-  estimate_parasitics -placement
+  top_clock_estimate
   lassign [top_clock_arrivals $bank_insertion] spine_mean - - - banks
   set difference [expr {[tcl::mathop::+ {*}$banks] / 4.0 - $spine_mean}]
   utl::info FLW 949 [format "Spine mean %.1f ps, banks %s ps, difference %.1f ps." $spine_mean \
@@ -349,169 +349,391 @@ proc top_clock_bank_pin {index} {
 }
 
 # Each bank's port registers at the spine's hop registers
-# A bank's branch gets BUFx4 cells ahead of its middle buffer, about 15 ps
-# each at SS, while its port registers are early by more than 10 ps, and
-# then the middle buffer's size that brings them nearest is kept. A buffer
+# A bank's branch gets BUFx4 cells ahead of its middle buffer while its port
+# registers are early by more than 10 ps: one first, whose delay sets the
+# branch's step (15 ps at SS on M5 estimates, 25 ps on M3's), then as many
+# as keep the branch early. The middle buffer's size that brings them
+# nearest is kept at the end. A buffer
 # ahead of all four gates moved them by about 50 ps, and the branches differ
-# by up to 13 ps anyway.
+# by up to 13 ps anyway. The four branches are apart below the root, so each
+# estimate serves all four.
+proc top_clock_bank_gaps {target bank_insertion} {
+  return [lmap index {0 1 2 3} {expr {$target - [top_clock_bank_pin $index] - $bank_insertion}}]
+}
+
 proc top_clock_banks_to_spine {bank_insertion} {
   set block [ord::get_db_block]
   set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L
              BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-  estimate_parasitics -placement
+  top_clock_estimate
   set spine [dict values [top_clock_hop_arrivals]]
   set target [expr {[tcl::mathop::+ {*}$spine] / [llength $spine]}]
-  foreach index {0 1 2 3} {
-    set buffer [$block findInst clkmid_bank$index]
-    set gap [expr {$target - [top_clock_bank_pin $index] - $bank_insertion}]
-    set added 0
-    while {$gap > 10.0 && $added < 8} {
-      set input [$buffer findITerm A]
-      set net [$input getNet]
+  set added {0 0 0 0}
+  set steps {0 0 0 0}
+  set gaps [top_clock_bank_gaps $target $bank_insertion]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set counts {0 0 0 0}
+    foreach index {0 1 2 3} gap $gaps step $steps {
+      if {$gap <= 10.0} {
+        continue
+      }
+      set buffer [$block findInst clkmid_bank$index]
       lassign [$buffer getLocation] x y
-      set output [top_clock_buffer clkdelay_bank${index}_$added BUFx4_ASAP7_75t_L $net $x $y]
-      $input disconnect
-      $input connect $output
-      incr added
-      estimate_parasitics -placement
-      set gap [expr {$target - [top_clock_bank_pin $index] - $bank_insertion}]
+      set count [expr {$step > 0 ? max(1, int(floor(($gap - 5.0) / $step))) : 1}]
+      for {set one 0} {$one < $count} {incr one} {
+        set number 0
+        while {[$block findInst clkdelay_bank${index}_$number] ne "NULL"} {
+          incr number
+        }
+        set input [$buffer findITerm A]
+        set output [top_clock_buffer clkdelay_bank${index}_$number BUFx4_ASAP7_75t_L [$input getNet] $x $y]
+        $input disconnect
+        $input connect $output
+      }
+      lset counts $index $count
+      lset added $index [expr {[lindex $added $index] + $count}]
     }
-    set best [[$buffer getMaster] getName]
-    set best_gap $gap
-    foreach size $sizes {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set gap [expr {$target - [top_clock_bank_pin $index] - $bank_insertion}]
-      if {abs($gap) < abs($best_gap)} {
-        set best $size
-        set best_gap $gap
+    if {[tcl::mathop::+ {*}$counts] == 0} {
+      break
+    }
+    top_clock_estimate
+    set next [top_clock_bank_gaps $target $bank_insertion]
+    # Each branch's step, from its first buffer
+    foreach index {0 1 2 3} count $counts {
+      if {$count > 0 && [lindex $steps $index] == 0} {
+        lset steps $index [expr {max(5.0, ([lindex $gaps $index] - [lindex $next $index]) / $count)}]
       }
     }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
-    utl::info FLW 953 [format "Bank %d clock: %d BUFx4 and a %s in its branch, port registers %.1f ps before the spine's." \
-      $index $added $best $best_gap]
+    set gaps $next
   }
-  estimate_parasitics -placement
+  set best [lmap index {0 1 2 3} {[[$block findInst clkmid_bank$index] getMaster] getName}]
+  set best_gaps [top_clock_bank_gaps $target $bank_insertion]
+  foreach size $sizes {
+    foreach index {0 1 2 3} {
+      [$block findInst clkmid_bank$index] swapMaster [[ord::get_db] findMaster $size]
+    }
+    top_clock_estimate
+    foreach index {0 1 2 3} gap [top_clock_bank_gaps $target $bank_insertion] {
+      if {abs($gap) < abs([lindex $best_gaps $index])} {
+        lset best $index $size
+        lset best_gaps $index $gap
+      }
+    }
+  }
+  foreach index {0 1 2 3} {
+    [$block findInst clkmid_bank$index] swapMaster [[ord::get_db] findMaster [lindex $best $index]]
+    utl::info FLW 953 [format "Bank %d clock: %d BUFx4 added to its branch and a %s in its middle, port registers %.1f ps before the spine's." \
+      $index [lindex $added $index] [lindex $best $index] [lindex $best_gaps $index]]
+  }
+  top_clock_estimate
 }
 
-# A chain of COUNT BUFx2 that delays the registers clocked by INST
-# Where INST is a buffer that clocks registers alone, the chain goes ahead of
-# its input. A clock gate or a buffer that also drives the tree further down
-# would pass the delay to every leaf below it, so there a BUFx12 takes over
-# INST's registers instead, and the next pass puts its chain ahead of that.
-# A BUFx2 there, with the whole leaf's wire to drive, added up to 40 ps more
-# than a step.
-proc top_clock_delay_ahead {inst count} {
+# Clock sinks far from their leaf buffer
+# The tree builder left a few registers on leaf buffers 80 to 150 um away,
+# and their clock pins saw up to 249 ps of slew at TT against 60 ps
+# (u_return_mux.return_rsp_data_north[224] in clean-1.1b). Each register
+# more than 40 um from its leaf moves to the nearest leaf buffer of the same
+# tree whose output sees the clock within 10 ps of its own leaf's. Returns
+# the nets that lost or gained a pin.
+proc top_clock_leaf_arrival {leaf} {
+  return [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
+}
+
+proc top_clock_near_leaves {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+      dict lappend leaves $tree $inst
+    }
+  }
+  set far [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+  set nets {}
+  dict for {tree buffers} $leaves {
+    foreach leaf $buffers {
+      set net [[$leaf findITerm Y] getNet]
+      lassign [$leaf getLocation] leaf_x leaf_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $far} {
+          continue
+        }
+        set nearest $leaf
+        set nearest_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        set arrival [top_clock_leaf_arrival $leaf]
+        foreach other $buffers {
+          lassign [$other getLocation] other_x other_y
+          set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$distance < $nearest_distance && abs([top_clock_leaf_arrival $other] - $arrival) <= 10.0} {
+            set nearest $other
+            set nearest_distance $distance
+          }
+        }
+        if {$nearest eq $leaf} {
+          continue
+        }
+        set target [[$nearest findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $target
+        lappend nets $net $target
+        utl::info FLW 964 "Clock pin of [[$iterm getInst] getName] moved from [$leaf getName] to [$nearest getName]."
+      }
+    }
+  }
+  return $nets
+}
+
+# Parasitics of the balance
+# The tree stage estimates from placement. The global route stage balances
+# again on the global route's parasitics, with ::top_clock_routed set and an
+# incremental route open: each estimate routes the nets edited since the last
+# one and opens the next round.
+proc top_clock_estimate {} {
+  if {[info exists ::top_clock_routed] && $::top_clock_routed} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Clock arrival at SS in ps of every register clock pin of clk, by name
+proc top_clock_register_arrivals {} {
+  set arrivals [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $arrivals
+}
+
+# The tree below a node: a node is a clock buffer or a spine clock gate.
+# Returns the nodes that its output drives and the clock pins of the
+# registers that it drives directly, by name.
+proc top_clock_node_loads {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  set nodes {}
+  set registers {}
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    return [list {} {}]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend nodes $load
+    } elseif {[top_clock_is_register $load]} {
+      lappend registers [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return [list $nodes $registers]
+}
+
+# Arrivals of every register below INST
+proc top_clock_below {inst arrivals} {
+  lassign [top_clock_node_loads $inst] nodes registers
+  set values {}
+  foreach pin $registers {
+    if {[dict exists $arrivals $pin]} {
+      lappend values [dict get $arrivals $pin]
+    }
+  }
+  foreach node $nodes {
+    lappend values {*}[top_clock_below $node $arrivals]
+  }
+  return $values
+}
+
+# The spine's tree: every load of the root net but the bank gates and the
+# bank side's delay chain
+proc top_clock_spine_nodes {root} {
+  set nodes {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match u_bank_gate* [$inst getName]] && ![string match clkdelay_banks* [$inst getName]]} {
+      lappend nodes $inst
+    }
+  }
+  return $nodes
+}
+
+# Mean arrival of the registers that each node drives directly, by node
+proc top_clock_leaf_means {nodes arrivals} {
+  set means [dict create]
+  foreach node $nodes {
+    lassign [top_clock_node_loads $node] children registers
+    set values {}
+    foreach pin $registers {
+      if {[dict exists $arrivals $pin]} {
+        lappend values [dict get $arrivals $pin]
+      }
+    }
+    if {$values ne ""} {
+      dict set means [$node getName] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    dict for {name mean} [top_clock_leaf_means $children $arrivals] {
+      dict set means $name $mean
+    }
+  }
+  return $means
+}
+
+# COUNT BUFx2 between a node's clock input and the net that drives it
+proc top_clock_chain_ahead {inst count} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  lassign [$inst getLocation] x y
+  set net [$input getNet]
+  set first ""
+  for {set step 0} {$step < $count} {incr step} {
+    set name $::top_clock_prefix[incr ::top_clock_trims]
+    if {$first eq ""} {
+      set first $name
+    }
+    set net [top_clock_buffer $name BUFx2_ASAP7_75t_L $net $x $y]
+  }
+  $input disconnect
+  $input connect $net
+  lappend ::top_clock_chains [list $first $name $count]
+}
+
+# A BUFx12 at a node that takes over the registers that the node drives
+# directly, where the node also drives the tree further down or is a clock
+# gate, so that the registers can be delayed alone
+proc top_clock_take_registers {inst} {
   set output [$inst findITerm Y]
   if {$output eq "NULL"} {
     set output [$inst findITerm GCLK]
   }
   set registers {}
-  set others 0
   foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[top_clock_is_register [$iterm getInst]]} {
+    if {[$iterm isInputSignal] && [top_clock_is_register [$iterm getInst]]} {
       lappend registers $iterm
-    } else {
-      incr others
     }
   }
   lassign [$inst getLocation] x y
-  if {$others > 0 || ![string match BUF* [[$inst getMaster] getName]]} {
-    set net [top_clock_buffer clktrim_[incr ::top_clock_trims] BUFx12_ASAP7_75t_L [$output getNet] $x $y]
-    foreach iterm $registers {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    return 1
+  set net [top_clock_buffer $::top_clock_prefix[incr ::top_clock_trims] BUFx12_ASAP7_75t_L [$output getNet] $x $y]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $net
   }
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  for {set step 0} {$step < $count} {incr step} {
-    set net [top_clock_buffer clktrim_[incr ::top_clock_trims] BUFx2_ASAP7_75t_L $net $x $y]
-  }
-  $input disconnect
-  $input connect $net
-  return $count
 }
 
-# Hop registers' leaves at one arrival
-# Below the spine's clock gates the leaves of the hop registers spread over
-# about 65 ps, against the 40 ps of hop skew allowed for the spine and bank
-# sides together. Each leaf whose hop registers arrive early gets BUFx2
-# cells ahead of its input, about 17 ps each at SS, until its mean comes
-# within about half a step of the latest leaf's mean less 5 ps. The first
-# pass takes 18 ps a step, so that it falls short rather than beyond, and the
-# later ones the step that the first measured.
-proc top_clock_leaf_means {} {
-  set hop [top_clock_hop_registers]
-  set leaves [dict create]
-  set ::top_clock_drivers [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    if {![dict exists $hop [sta::get_full_name [$pin instance]]]} {
-      continue
+# One pass, from a node down. A node whose registers all arrive early gets
+# BUFx2 cells ahead of its input, as many as keep its latest register within
+# TOLERANCE of TARGET, and its children count that delay as ADDED. A node
+# that drives registers alone takes their mean to the target instead. A
+# clock gate or a node that also drives the tree further down hands its own
+# registers to a new BUFx12, which the next pass delays alone. Returns the
+# buffers added.
+proc top_clock_raise {inst arrivals target step tolerance added} {
+  set values [top_clock_below $inst $arrivals]
+  if {$values eq ""} {
+    return 0
+  }
+  lassign [top_clock_node_loads $inst] nodes registers
+  set buffered [string match BUF* [[$inst getMaster] getName]]
+  if {$nodes eq "" && $buffered} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $added}]
+    set count [expr {round(($target - $mean) / $step)}]
+  } else {
+    set latest [expr {[tcl::mathfunc::max {*}$values] + $added}]
+    set count [expr {int(floor(($target + $tolerance - $latest) / $step))}]
+  }
+  set buffers 0
+  if {$count >= 1} {
+    top_clock_chain_ahead $inst $count
+    set buffers $count
+    set added [expr {$added + $count * $step}]
+  }
+  # Registers that a clock gate or a branching node drives directly, while
+  # early by a step or more
+  set own {}
+  foreach pin $registers {
+    if {[dict exists $arrivals $pin]} {
+      lappend own [dict get $arrivals $pin]
     }
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-    set leaf [$driver instance]
-    dict set ::top_clock_drivers [get_full_name $leaf] $leaf
-    dict lappend leaves [get_full_name $leaf] [sta::time_sta_ui [dict get $corners slow]]
   }
-  set means [dict create]
-  dict for {leaf values} $leaves {
-    dict set means $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {$own ne "" && ($nodes ne "" || !$buffered)} {
+    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own] + $added}]
+    if {round(($target - $mean) / $step) >= 1} {
+      top_clock_take_registers $inst
+      incr buffers
+    }
   }
-  return $means
+  foreach node $nodes {
+    incr buffers [top_clock_raise $node $arrivals $target $step $tolerance $added]
+  }
+  return $buffers
 }
 
-proc top_clock_trim_leaves {} {
+# Spine registers at one arrival
+# The tree builder leaves the spine's registers over about 130 ps at SS: the
+# gated data registers of the staged and done queues near the root 100 ps
+# before the hop registers beside the bank pins (clean-1.1b: 491 and 502 ps
+# against 598 ps). Paths between them then lose that skew, and so do the
+# port registers against their mean. Every spine register is delayed to the
+# latest leaf's mean less 5 ps: each pass runs top_clock_raise from the
+# root, the first at 30 ps a step so that it falls short rather than beyond
+# (a BUFx2 in a chain took 26 ps at SS on the M3 estimate), and the later
+# ones at the step that the chains of the pass before took. PREFIX names the
+# new cells.
+proc top_clock_balance_spine {root prefix} {
+  set ::top_clock_prefix $prefix
   set ::top_clock_trims 0
-  estimate_parasitics -placement
-  set means [top_clock_leaf_means]
-  set sorted [lsort -real [dict values $means]]
-  set target [expr {[lindex $sorted end] - 5.0}]
-  set step 18.0
-  set added [dict create]
+  top_clock_estimate
+  set arrivals [top_clock_register_arrivals]
+  set nodes [top_clock_spine_nodes $root]
+  set means [dict values [top_clock_leaf_means $nodes $arrivals]]
+  set target [expr {[tcl::mathfunc::max {*}$means] - 5.0}]
+  set step 30.0
   for {set pass 0} {$pass < 4} {incr pass} {
-    utl::info FLW 954 [format "Hop leaves %d: mean arrival %.1f to %.1f ps, target %.1f ps." \
-      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
-    set count 0
-    set before $means
-    dict for {leaf mean} $means {
-      set buffers [expr {round(($target - $mean) / $step)}]
-      if {$buffers < 1} {
-        continue
-      }
-      set buffers [top_clock_delay_ahead [sta::sta_to_db_inst [dict get $::top_clock_drivers $leaf]] $buffers]
-      dict incr added $leaf $buffers
-      incr count $buffers
+    set values {}
+    foreach node $nodes {
+      lappend values {*}[top_clock_below $node $arrivals]
     }
-    utl::info FLW 955 [format "Pass %d: %d trim buffers for early hop leaves at %.1f ps a step." $pass $count $step]
+    set values [lsort -real $values]
+    utl::info FLW 954 [format "Spine registers %d: clock arrival %.1f to %.1f ps, mean %.1f ps, target %.1f ps." \
+      [llength $values] [lindex $values 0] [lindex $values end] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $target]
+    set ::top_clock_chains {}
+    set count 0
+    foreach node $nodes {
+      incr count [top_clock_raise $node $arrivals $target $step 5.0 0.0]
+    }
+    utl::info FLW 955 [format "Pass %d: %d buffers at %.1f ps a step." $pass $count $step]
     if {$count == 0} {
       break
     }
-    estimate_parasitics -placement
-    set means [top_clock_leaf_means]
-    set sorted [lsort -real [dict values $means]]
-    # The step, from the leaves that kept their driver. A leaf whose first
-    # trim buffer took over its registers is a new leaf now.
-    if {$pass == 0} {
-      set moved 0.0
-      set moved_buffers 0
-      dict for {leaf buffers} $added {
-        if {[dict exists $means $leaf]} {
-          set moved [expr {$moved + [dict get $means $leaf] - [dict get $before $leaf]}]
-          incr moved_buffers $buffers
-        }
-      }
-      if {$moved_buffers > 0} {
-        set step [expr {max(5.0, $moved / $moved_buffers)}]
-      }
+    top_clock_estimate
+    set arrivals [top_clock_register_arrivals]
+    # The step from the chains' own delay
+    set delay 0.0
+    set buffers 0
+    foreach chain $::top_clock_chains {
+      lassign $chain first last length
+      set delay [expr {$delay + [get_property [get_pins $last/Y] arrival_max_rise] - [get_property [get_pins $first/A] arrival_max_rise]}]
+      incr buffers $length
+    }
+    if {$buffers > 0} {
+      set step [expr {max(5.0, $delay / $buffers)}]
     }
   }
-  utl::info FLW 954 [format "Hop leaves %d: mean arrival %.1f to %.1f ps, target %.1f ps." \
-    [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $target]
 }
 
 # Clock pins of the spine registers that capture bank outputs

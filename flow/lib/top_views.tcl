@@ -17,15 +17,12 @@ read_spef $::env(VIEWS_SPEF)
 # The port budgets are measured against the built tree, so the flag goes
 # ahead of the SDC. views_read_sdc leaves out the SDC's driving cells and its
 # 10 fF on every output, which would otherwise put the chip's load on top of
-# it (40 ps late at SS on lnk_done_valid).
+# it (40 ps late at SS on lnk_done_valid). ::top_views leaves out the flow's
+# extra hold margins at the capture registers and bank clock pins, which are
+# for repair, not for the chip.
 set ::clock_tree_built 1
-set ::env(WSB_ROOT) $root
+set ::top_views 1
 views_read_sdc $root/flow/wsb_top/func.sdc
-
-# The flow's extra hold margins at the capture registers and bank clock pins
-# are for repair, not for the chip, so the model takes the clock's 8 ps there.
-set_clock_uncertainty -hold 8 [top_clock_capture_pins]
-set_clock_uncertainty -hold 8 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

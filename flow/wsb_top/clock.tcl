@@ -2,10 +2,8 @@
 # Sourced before and after the tree. Before it the four bank clock gates are
 # placed at the root beside the sensor and taken off the clock net, so that
 # the tree builder does not hang them on its leaves. After it each gate joins
-# the root net, a buffer drives each bank's clock pin, the early leaves of
-# the spine's hop registers are delayed, and the spine's tree gets a delay
-# chain at its root until the registers on both sides of the hop meet within
-# the hop skew that the specification allows.
+# the root net, a buffer drives each bank's clock pin, the spine's registers
+# are delayed to its latest leaf, and each bank's branch to the spine.
 
 source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
 
@@ -93,20 +91,30 @@ if {![info exists ::top_bank_gates]} {
 
   # Balance the spine against the banks
   # The hop skew is judged between the spine's registers on the hop and the
-  # banks' port registers, so only those count: the spine's hop registers
-  # take their mean clock arrival, and a bank's port registers its clock
-  # pin's arrival plus the mean insertion that the bank's view reports for
-  # them. The early leaves of the spine's hop registers are delayed to the
-  # late ones, and each bank's branch is then delayed to the spine. Should
-  # the spine still be early, a chain of buffers at the root of the spine's
-  # tree delays it until the two are within 10 ps.
+  # banks' port registers, and the port skew between the registers on port
+  # paths, which are in every part of the spine. Registers far from their
+  # leaf move to a nearer one first. Every spine register is then delayed to
+  # the latest leaf, and each bank's branch to the spine's hop registers,
+  # which take a bank's port registers as its clock pin's arrival plus the
+  # mean insertion that the bank's view reports for them. Should the spine
+  # still be early, a chain of buffers at the root of the spine's tree
+  # delays it until the two are within 10 ps.
+  # Clock wires are estimated at M3's resistance from here on. The routed
+  # tree of clean-1.1b lies on M2 to M4, and against its extraction the M5
+  # estimate that the tree builder uses read the registers 29.5 ps early on
+  # average (standard deviation 13.9 ps), the hop registers 36.6 ps and the
+  # staged queue's 8.6 ps; M3 read them 5.4 ps late (11.2 ps), 2.0 ps and
+  # 17.5 ps late. The global route stage balances again on its own
+  # parasitics, which were within 5.7 ps of each other there.
+  set_wire_rc -clock -layer M3
   set ::clock_tree_built 1
   source $::env(WSB_ROOT)/flow/wsb_top/func.sdc
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set bank_insertion [top_clock_bank_insertion $::env(TOP_BANK_VIEWS)/wsb_bank_slow.txt]
   top_clock_hop_registers
-  top_clock_trim_leaves
+  top_clock_near_leaves
+  top_clock_balance_spine $root clktrim_
   top_clock_banks_to_spine $bank_insertion
   top_clock_balance $root $bank_insertion 10.0
 
@@ -125,7 +133,13 @@ if {![info exists ::top_bank_gates]} {
   # Padded here, ahead of routing, they cost the timing ECO no reroute: on
   # the trial top5-b the ECO put in 1,606 such buffers, and with its other
   # changes had 32,118 nets to route again.
-  repair_timing_helper
+  # With every spine register at one arrival, short paths between them lose
+  # the skew that held them before, and hold needs about twice the buffers:
+  # on the tree of 3_place.odb of clean-1.1b, 2,838 endpoints were below the
+  # 10 ps margin at FF (by 43.2 ns in total), 1,608 of them scan inputs and
+  # 687 registers that capture bank outputs, and the repair stopped at its
+  # default ceiling of 20% of the instances (RSZ-0060, 6,275 buffers).
+  repair_timing_helper -max_buffer_percent 40
   lassign [top_clock_pad_captures hold_data] data_buffers data_pins
   utl::info FLW 968 "$data_buffers BUFx2 ahead of the data inputs of $data_pins registers that capture bank outputs."
   detailed_placement

@@ -115,8 +115,10 @@ export ADDITIONAL_GDS = $(WSB_ROOT)/build/wsb_bank/results/asap7/wsb_bank/base/6
 export GDS_ALLOW_EMPTY = fakeram.*|tsdm
 
 # Routing and reports
-# route.tcl reports both corners after global routing, and after the final
+# grt_clock.tcl balances the tree again on global route parasitics ahead of
+# the stock global route and its repair. route.tcl reports both corners after global routing, and after the final
 # report again with the extracted parasitics read for each corner.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_clock.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route.tcl
 export PRE_FINAL_REPORT_TCL = $(WSB_ROOT)/flow/lib/top_layer_rc.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_DIR)/route.tcl

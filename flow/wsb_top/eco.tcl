@@ -51,57 +51,9 @@ global_route -start_incremental
 # bank to its chain output port and hold -144.6 ps from a chain input port
 # into a bank. The tree stage balances them.
 
-# Clock sinks far from their leaf buffer
-# The tree builder left a few registers on leaf buffers 80 um away, and their
-# clock pins saw 92 ps of slew at TT against 60 ps. Each moves to the nearest
-# leaf buffer of the same tree whose output sees the clock within 10 ps of
-# its own leaf's, so that the tree stage's trim of the hop registers' leaves
-# holds, and both nets are routed again.
-proc eco_leaf_arrival {leaf} {
-  return [get_property [get_pins [$leaf getName]/Y] arrival_max_rise]
-}
-set leaves [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
-    dict lappend leaves $tree $inst
-  }
-}
-set far [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
-set clock_nets {}
-dict for {tree buffers} $leaves {
-  foreach leaf $buffers {
-    set net [[$leaf findITerm Y] getNet]
-    lassign [$leaf getLocation] leaf_x leaf_y
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $far} {
-        continue
-      }
-      set nearest $leaf
-      set nearest_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      set arrival [eco_leaf_arrival $leaf]
-      foreach other $buffers {
-        lassign [$other getLocation] other_x other_y
-        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$distance < $nearest_distance && abs([eco_leaf_arrival $other] - $arrival) <= 10.0} {
-          set nearest $other
-          set nearest_distance $distance
-        }
-      }
-      if {$nearest eq $leaf} {
-        continue
-      }
-      set target [[$nearest findITerm Y] getNet]
-      $iterm disconnect
-      $iterm connect $target
-      lappend clock_nets $net $target
-      utl::info FLW 964 "Clock pin of [[$iterm getInst] getName] moved from [$leaf getName] to [$nearest getName]."
-    }
-  }
-}
+# Clock sinks far from their leaf buffer, as at the tree stage; both nets of
+# each moved pin are routed again
+set clock_nets [top_clock_near_leaves]
 
 # Bank resets not ahead of the bank's mean edge at FF
 # Each bank's last reset stage is clocked at the bank's clock pin, ahead of
@@ -135,16 +87,18 @@ foreach index {0 1 2 3} {
 # 19 ps later at FF than their timing model has them (-13.1 ps flat against
 # +5.7 ps at u_bank3/ing_data[104]). Its bank clock pins had 200 ps of slew,
 # and the margin stays until flat timing shows that the sharp edge that they
-# now get has closed the gap. The slew and load margins of the flow's
-# repairs cover the difference between estimate and extraction, so they are
-# left out here: with them the repair took 86 extracted nets for violations
-# and split them with buffers whose new nets had no parasitics.
+# now get has closed the gap. The slew and load repair keeps the flow's
+# margins. The nets that it splits have no extracted parasitics, and the
+# estimate sizes their buffers: without the margins, clean-1.1b-eco4 drove
+# 135 um of the spine from a BUFx2 (wire27113), and sign-off read 387 ps of
+# slew at its load against 320 ps. The margins also take about 90 extracted
+# nets that are within them for repair.
 # The 11 ps of hold margin are 5 ps of our own and the 6 ps by which
 # sign-off's extraction read port paths worse than the flow's at FF: with 5 ps
 # the second pass left lnk_done_ready to u_done_queue.taken_valid at +5.7 ps
 # here and -0.25 ps in sign-off.
 set_clock_uncertainty -hold 30 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 # Setup is repaired by sizing and threshold swaps alone, which keep every
 # net as extracted. Rebuffering stopped one run on a net whose global route
 # reached two of its five pins (RSZ-0074 at _15468_/Y).

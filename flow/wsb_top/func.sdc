@@ -31,8 +31,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # asks for, because the uncertainty holds at every check of the register,
 # its scan input's too: with 48 ps the tree stage's repair put in 6,242 hold
 # buffers and stopped at the resizer's limit (RSZ-0060, run top5-c). Sign-off
-# times the real bank.
-if {![info exists ::env(SIGNOFF_MODE)] && [llength [info commands ord::get_db_block]]
+# times the real bank, and the hand-off views, which set ::top_views, take
+# the clock's own 8 ps.
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::top_views]
+    && [llength [info commands ord::get_db_block]]
     && [ord::get_db_block] ne "NULL" && [get_cells -quiet u_bank0] ne ""} {
   source $::env(WSB_ROOT)/flow/lib/top_clock.tcl
   set_clock_uncertainty -hold 38 [top_clock_capture_pins]

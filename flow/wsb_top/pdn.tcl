@@ -90,7 +90,13 @@ add_pdn_connect -grid banks -layers {M7 M8}
 # Its own grid adds two VDD_TS straps on M8 and on M9 over its body, where
 # pdngen cuts the core's M8 and M9 away. The M9 pair takes the two VDD_TS
 # feed points.
-define_pdn_grid -macro -name sensor -cells tsdm -voltage_domains CORE -halo {4 4 4 4} -grid_over_boundary
+# The core grid stops 3.5 um from the sensor, half a micron inside the
+# 4 um placement keep-out. With 4 um the core's M5 straps ended 22 nm short
+# of the outermost rail of the rows south of the sensor, which then had no
+# via to them across the sensor's width. The spine's clock gates and root
+# buffers sit on that rail, and sign-off read 2.12% of VSS drop there
+# (clkbuf_0_clk_regs, clean-1.1b), against 0.89% on VDD.
+define_pdn_grid -macro -name sensor -cells tsdm -voltage_domains CORE -halo {3.5 3.5 3.5 3.5} -grid_over_boundary
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -pitch 9.0 -offset 4.5 -nets {VDD_TS}
 add_pdn_stripe -grid sensor -layer M9 -width 1.6 -pitch 12.0 -offset 6.0 -nets {VDD_TS}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
