@@ -87,23 +87,82 @@ foreach index {0 1 2 3} {
 # 19 ps later at FF than their timing model has them (-13.1 ps flat against
 # +5.7 ps at u_bank3/ing_data[104]). Its bank clock pins had 200 ps of slew,
 # and the margin stays until flat timing shows that the sharp edge that they
-# now get has closed the gap. The slew and load repair keeps the flow's
-# margins. The nets that it splits have no extracted parasitics, and the
-# estimate sizes their buffers: without the margins, clean-1.1b-eco4 drove
-# 135 um of the spine from a BUFx2 (wire27113), and sign-off read 387 ps of
-# slew at its load against 320 ps. The margins also take about 90 extracted
-# nets that are within them for repair.
+# now get has closed the gap. The slew and load repair runs without the
+# flow's margins, which cover the difference between estimate and extraction
+# and would take extracted nets that are within them for repair: on run
+# top-1.1c they split 173 nets with 157 buffers, whose long new nets on M7
+# beside the supply straps left 646 violations that the detailed router
+# could not clear. The nets that the repair splits have no extracted
+# parasitics, and the estimate read them light, so each buffer that it adds
+# is a BUFx6f at least: clean-1.1b-eco4 drove 135 um of the spine from a
+# BUFx2 (wire27113) that the estimate had sized, and sign-off read 387 ps of
+# slew at its load against 320 ps.
 # The 11 ps of hold margin are 5 ps of our own and the 6 ps by which
 # sign-off's extraction read port paths worse than the flow's at FF: with 5 ps
 # the second pass left lnk_done_ready to u_done_queue.taken_valid at +5.7 ps
 # here and -0.25 ps in sign-off.
 set_clock_uncertainty -hold 30 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_design
+set upsized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before [$inst getName]] && [regexp {^BUFx(2|3|4f?|5)_ASAP7_75t_([RLS])$} $master -> size flavor]} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavor]
+    incr upsized
+  }
+}
+utl::info FLW 973 "$upsized buffers of the slew repair made BUFx6f."
+
+# Nets near the slew limit as extracted
+# The repair takes only nets over the limit, and sign-off's extraction reads
+# slews a few per cent off the flow's: on run top-1.1c's third ECO it read
+# four pins 12 to 28 ps over the 320 ps limit at SS, on the nets of two
+# BUFx5 (place12732, place15130) that the flow's extraction had just under
+# it. The driver of each pin over 90% of its limit becomes a buffer two
+# sizes up the ladder, and its nets are routed again with the ECO's others.
+# The design-wide limit is a query only, and 1,000 ps afterwards leaves the
+# Liberty's limits alone again.
+set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set_max_transition 288 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set text [sta::redirect_string_end]
+set_max_transition 1000 [current_design]
+set resized 0
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([RLS])$} [[$inst getMaster] getName] -> size flavor]} {
+      continue
+    }
+    set step [lsearch $ladder $size]
+    if {$step < 0 || $step >= [llength $ladder] - 1} {
+      continue
+    }
+    set bigger [lindex $ladder [expr {min($step + 2, [llength $ladder] - 1)}]]
+    $inst swapMaster [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$flavor]
+    incr resized
+  }
+}
+utl::info FLW 977 "$resized drivers of pins over 288 ps of slew at SS taken two sizes up."
 # Setup is repaired by sizing and threshold swaps alone, which keep every
 # net as extracted. Rebuffering stopped one run on a net whose global route
 # reached two of its five pins (RSZ-0074 at _15468_/Y).
 repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 11
+# Hold repair keeps 20 ps of setup, as the tree and global route stages do,
+# so that a hold buffer goes on the short branch of a path and not ahead of
+# a fanout that a long path shares. Without it, sign-off on run top-1.1c's
+# first ECO read -78.0 ps at SS from u_ingest_steer.beat_data[8] to
+# u_ingest_steer.u_skid.out_data_south[8], through three of this repair's
+# BUFx2 ahead of the inverter that feeds both that path and the skid.
+repair_timing -hold -hold_margin 11 -setup_margin 20
 
 # Legalisation of the new and resized cells alone
 # Every other cell is locked, so that only new and resized cells move. The

@@ -11,7 +11,7 @@ TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 # so another folder can be given from the environment.
 export TOP_BANK_VIEWS ?= $(ROOT)/build/wsb_bank/views
 
-.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-route top-eco top-early top-check top-report top-clean
+.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco-route top-eco-vt top-eco top-early top-check top-report top-clean
 
 help::
 	@echo "Top level:"
@@ -22,7 +22,7 @@ help::
 	@echo "  top-grt         global route with repair"
 	@echo "  top-route       detailed route and fill cells"
 	@echo "  top-final       final database, netlist, parasitics and GDS"
-	@echo "  top-eco         timing ECO on the routed top, then its final database and GDS"
+	@echo "  top-eco         timing ECO on the routed top, threshold swaps once extracted, then its final database and GDS"
 	@echo "  top-bumps       bump feed points of the grid into signoff/wsb_top.toml"
 	@echo "  top-early       signoff --early on the synthesized netlist"
 	@echo "  top-check       floorplan checks on the placed database"
@@ -74,8 +74,16 @@ top-eco-route: top-final
 	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),eco,final,final,$(TOP_TREE_INPUTS) $(ROOT)/flow/wsb_top/eco.tcl,\
 	  run RUN_SCRIPT=$(ROOT)/flow/wsb_top/eco.tcl RUN_LOG_NAME_STEM=eco,$(TOP_ECO)/6_1_fill.odb,TOP_TREE=1 ECO_DIR=$(TOP_ECO))
 
-top-eco: top-eco-route
-	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),eco_final,eco,final,$(TOP_TREE_INPUTS),\
+# Threshold swaps on paths that the routed ECO left short of setup, once
+# extracted. It writes the ECO's 6_1_fill.odb back, so it runs once for each
+# run of the ECO; on a database that it has swapped already it finds nothing
+# to do.
+top-eco-vt: top-eco-route
+	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),eco_vt,eco,final,$(TOP_TREE_INPUTS) $(ROOT)/flow/wsb_top/eco_vt.tcl,\
+	  run RUN_SCRIPT=$(ROOT)/flow/wsb_top/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt,$(TOP_ECO)/6_1_fill.odb,TOP_TREE=1 FLOW_VARIANT=eco)
+
+top-eco: top-eco-vt
+	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),eco_final,eco_vt,final,$(TOP_TREE_INPUTS),\
 	  do-6_report do-gds,$(TOP_ECO)/6_final.gds,TOP_TREE=1 FLOW_VARIANT=eco)
 
 # Bump feed points of the floorplan's grid, written into the top's sign-off
