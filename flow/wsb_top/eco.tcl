@@ -113,45 +113,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 973 "$upsized buffers of the slew repair made BUFx6f."
 
-# Nets near the slew limit as extracted
-# The repair takes only nets over the limit, and sign-off's extraction reads
-# slews a few per cent off the flow's: on run top-1.1c's third ECO it read
-# four pins 12 to 28 ps over the 320 ps limit at SS, on the nets of two
-# BUFx5 (place12732, place15130) that the flow's extraction had just under
-# it. The driver of each pin over 90% of its limit becomes a buffer two
-# sizes up the ladder, and its nets are routed again with the ECO's others.
-# The design-wide limit is a query only, and 1,000 ps afterwards leaves the
-# Liberty's limits alone again.
-set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-set_max_transition 288 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -scenes slow
-set text [sta::redirect_string_end]
-set_max_transition 1000 [current_design]
-set resized 0
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {$pin eq ""} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_([RLS])$} [[$inst getMaster] getName] -> size flavor]} {
-      continue
-    }
-    set step [lsearch $ladder $size]
-    if {$step < 0 || $step >= [llength $ladder] - 1} {
-      continue
-    }
-    set bigger [lindex $ladder [expr {min($step + 2, [llength $ladder] - 1)}]]
-    $inst swapMaster [[ord::get_db] findMaster ${bigger}_ASAP7_75t_$flavor]
-    incr resized
-  }
-}
-utl::info FLW 977 "$resized drivers of pins over 288 ps of slew at SS taken two sizes up."
 # Setup is repaired by sizing and threshold swaps alone, which keep every
 # net as extracted. Rebuffering stopped one run on a net whose global route
 # reached two of its five pins (RSZ-0074 at _15468_/Y).

@@ -16,15 +16,24 @@
 # on this database started over on every net (670,787 violations at 30% of
 # its first pass on a trial of two resized drivers).
 
+# Extraction drops the router's patch wires from the database, and sign-off
+# then found four M2 patches of the database missing from the GDS (LVS,
+# gds/wires). So a session of its own extracts, and this one reads its SPEF
+# into a database that was never extracted.
+set spef $::env(RESULTS_DIR)/6_1_fill_vt.spef
+set extract $::env(RESULTS_DIR)/6_1_fill_vt_extract.tcl
+set channel [open $extract w]
+puts $channel "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $channel "write_spef $spef"
+close $channel
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) $extract >@ stdout 2>@ stderr
+file delete $extract $::env(DESIGN_NAME).totCap
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_dont_use $::env(DONT_USE_CELLS)
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_1_fill_vt.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
 foreach scene [sta::scenes] {
   read_spef -corner $scene $spef
 }
