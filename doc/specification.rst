@@ -24,13 +24,13 @@ Clocks and modes
 
 The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The register port reset is the exception, since its synchronizer (``wsb_reset_sync``) is cleared asynchronously by ``reg_rst_n`` and released on ``reg_clk`` (Register port). The modes are ``func`` and ``shift``. In shift the tester holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is open. The top's shift constraints leave ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 by case analysis, which would leave the banks and every register behind a spine clock gate unclocked. With ``scan_en`` free, every path is timed at the 10 ns shift period. ``scan_en`` is timed against ``reg_clk`` as well for chain 19, and each copy is cut from the other clock's flops. Flat timing reads the same constraints unchanged. The bank's shift constraints hold ``scan_en`` at 1, which is right for the bank, since it has no clock gate.
 
-The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree balances the registers at the two ends of every spine-to-bank hop, so that they are within 40 ps of each other at SS. Only those registers count: the spine's registers that start a path to a bank input or end one from a bank output (979 on the fourth pass, before the pair registers of Spine), and the bank's 947 port registers, whose mean insertion the bank's views summary gives apart from that of all its registers (182.6 against 186.8 ps at SS on the fourth pass's bank). The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
+The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree brings all of the spine's registers to one arrival, and each bank's branch to the spine's registers on the hop, so that the two ends of every spine-to-bank hop are within 40 ps of each other at SS. On the hop, the spine's side is every register that starts a path to a bank input or ends one from a bank output (1,930 since the pair registers of Spine), and the bank's side is its 947 port registers, whose mean insertion the bank's views summary gives apart from that of all its registers (182.9 ps at SS on the bank of ``clean-1.1b``). The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
 
 The spine enables a bank's gate from its own view of the traffic to that bank, one cycle ahead of the first edge that the bank needs, and keeps it on for 8 cycles after the last event reaches the bank, which covers the bank's deepest pipeline (coded beat 1 leaves 4 cycles after drain beat 0) and the edge that clears each output pulse. Test enable of every gate is ``scan_en``.
 
 Five more gates stop the spine's wide data registers between transfers: the ingest skid and both copies of the steering register (917 registers), the drain skid and both copies of the issue register (799), the entry and data of the pair return registers and the response output stage (894), and the staged notice and done queue stores (420 and 405). A gated clock gives an edge at the end of every cycle in which its enable is high and none at the end of a cycle in which it is low. The ingest and drain enables are the input register's valid or the skid valid, and a queue store's is its push (``notice_valid`` or ``done_valid`` of the return mux), so these gates run at exactly the edges where the old load enables were set. The response enable is high in every cycle in which a bank's ``rsp_valid`` is high or was high in one of the two cycles before, so that both stages load the zero fields after the last coded beat, and in every cycle that follows a cycle of spine reset. It is registered a cycle ahead from a valid bit that runs beside the drain issue's entry delay line (a beat in the drain issue register in cycle n comes back as ``rsp_valid`` in cycle n + 4), because the banks' outputs reach the spine centre too late for a gate that sees the clock well before the registers behind it. The other enables are a register output or an OR of two. The valid, last, error and reset registers stay on the free-running clock, and so do the ingest and drain input registers, which load whenever the port is ready and therefore in every cycle of an idle link that is online. Test enable is ``scan_en``, as for the bank gates.
 
-The flow places the five gates beside the sensor before the clock tree is built and leaves them on the clock net. The tree builder takes them as macro sinks, builds a tree below each gated clock and moves each gate near its registers, so on the third pass's routed top they take the clock 378 to 436 ps after the pin at SS. Below each gate the tree stops when the gate is closed, and only the few buffers above it run. On the third pass the gated groups' mean arrivals came out 466 to 495 ps at SS against 494 ps for the free spine registers, and the hop registers' leaves spread over 67 ps, so flat timing read 58.6 ps of hop skew. Since the fourth pass the flow evens the leaves out once the tree is built (``flow/lib/top_clock.tcl``), and since the fifth the timing ECO does it again on the extracted tree, because the pair registers of Spine put hop leaves along the whole spine. A leaf buffer whose hop registers arrive early gets BUFx2 cells ahead of its input, about 17 ps each at SS, until their mean is within about half a step of the latest leaf's less 5 ps. Each bank's branch then gets BUFx4 cells ahead of its middle buffer, and that buffer the size that brings the bank's port registers nearest the spine's hop registers. On a trial at the tree stage this took the leaves' means from 450 to 517 ps to 504 to 521 ps with 488 BUFx2, and put every bank within 3 ps of the spine.
+The flow places the five gates beside the sensor before the clock tree is built and leaves them on the clock net. The tree builder takes them as macro sinks, builds a tree below each gated clock and moves each gate near its registers. Below each gate the tree stops when the gate is closed, and only the few buffers above it run. The tree builder balances the gated trees against the free one only coarsely: on run ``clean-1.1b`` the staged and done queues' gated registers arrived at 502 and 491 ps at SS against 598 ps for the hop registers beside the bank pins, so paths from the hop registers into the queues lost that skew and the port registers spread 72.5 ps around their mean. The flow therefore brings every spine register to one arrival once the tree is built (``flow/lib/top_clock.tcl``). Registers more than 40 um from their leaf buffer first move to the nearest leaf of the same tree that sees the clock within 10 ps of their own. Then, from the root down, a node of the tree whose registers all arrive early gets BUFx2 cells ahead of its input, as many as keep its latest register within 5 ps of the target, and a leaf whose registers' mean is early gets its own cells; the target is the latest leaf's mean less 5 ps, and four passes each take the step that the cells of the pass before took. Each bank's branch then gets BUFx4 cells ahead of its middle buffer, and that buffer the size that brings the bank's port registers nearest the spine's hop registers. The tree stage measures on placement estimates with clock wires at M3's resistance. The global route stage routes the tree, balances it again in the same way on the global route's parasitics and only then repairs timing, because on ``clean-1.1b``'s routed tree the placement estimate read the registers with a scatter of 11 to 14 ps (up to 84 ps at one leaf) and the global route's with 5.7 ps.
 
 The scan enable reaches its loads through a balanced tree at each level (``flow/lib/scan_enable.tcl``). The loads are split by location into groups of at most 32 under a BUFx4, and the buffers are grouped again by eight under BUFx12 up to one root, so every scan flop is the same number of stages from the pin. In a bank, 147 buffers drive 2,640 scan flops, and ``scan_en`` reaches them 257 to 308 ps after the bank's pin at SS (a spread of 51 ps, from the bank's timing view summary). At the top, another 147 buffers drove the spine's 3,925 scan flops on the fourth pass (4,876 since the pair registers of Spine), the nine clock gates' test enables and the four bank pins, and flat timing of the third pass traced ``scan_en`` to a spine scan flop 625 ps after the port at SS. The shift mode gives ``scan_en`` half of its 10 ns period, so the tree needs a tenth of its budget. Left to the flow's repair, ``scan_en`` had become a chain of buffers that reached its last loads 6.3 ns after the port.
 
@@ -627,7 +627,7 @@ The clock budget is the bank's insertion. The bank's timing model gives 176.2 ps
      - 36.4
      - 27.1
 
-The spine's mean is 4.8 to 14.9 ps ahead of the banks' at SS. Flat, a bank's tree is about 4 ps faster than its model. Since the fourth pass the balance counts only the registers of the hop. The flow's extracted report after the top's ECO on that pass gives the spine's 979 hop registers 461.3 to 510.1 ps from the ``clk`` pin at SS (mean 487.5), and the banks' port registers 487.7 to 496.6 ps (each bank pin's arrival plus the 182.6 ps that the bank's views summary gives), and flat timing read 37.2 ps of hop skew over 5,200 register pairs at SS (``signoff``), at ``u_bank1/completion.tag_valid`` to ``u_return_mux.done_entry[7]``. Bank 1 is the latest, 9.1 ps after the spine's hop mean, which the tree stage had put within 1.2 ps before routing.
+The tree stage and the global route stage bring every spine register to one arrival and each bank's branch to the spine's hop registers (Clocks and modes). The flow's extracted report after the timing ECO of run ``top-1.1c`` gives the spine's 1,930 hop registers 611.1 to 673.6 ps from the ``clk`` pin at SS (mean 647.6), and the banks' port registers 638.8 to 660.6 ps (each bank pin's arrival plus the 182.9 ps that the bank's views summary gives), where the repaired global route had every bank within 2.7 ps of the spine's hop mean. Flat timing of that run read 43.3 ps of hop skew over 4,044 register pairs at SS, against 40 (README). On the fourth pass, whose balance counted only the hop registers, flat timing read 37.2 ps over 5,200 pairs (``signoff``).
 
 Drop
 ~~~~

@@ -77,3 +77,9 @@ clean-1.1b-eco,2026-12-22,top,eco,-162.7,-34967.4,-144.6,0,0,,ECO with the extra
 clean-1.1b-eco2,2026-12-22,top,eco,,,,,,,ECO without the clock balance: swaps took setup to -21.3 ps by estimate; 2699 hold buffers; 10940 nets; stopped with DRT-1231 at u_ingest_steer.u_skid.skid_data[189] SI in the third iteration
 clean-1.1b-eco3,2026-12-22,top,eco,,,,,,,the same with a retry on DRT-1231; stopped with FLW-0969 (the pin's escaped name was stripped)
 clean-1.1b-eco4,2026-12-22,top,eco,-82.1,-1234.2,-15.6,0,0,104761,retry destroyed the wires of 99 nets around the pin and routed clean; wsb_top SIGNOFF FAIL: setup -82.1 ps func SS (skid_valid to u_bank_gate2.hold_count); shift met (setup +151.2 SS; hold +2.9 FF); clock slew 249 ps on 12 pins; port skew 72.5 ps; IR VSS 2.12%
+top-1.1c-cts,2026-12-23,top,cts,19.4,0,8.5,,,,every spine register balanced at the tree stage (groups 608.6 to 611.5 ps at SS by M3 estimate); 7597 hold buffers with the repair's ceiling at 40%
+top-1.1c-grt,2026-12-23,top,grt,12.8,0,-26.1,0,,,balanced again on global route parasitics (616 BUFx2) ahead of the stock repair; hold margin -100 at this stage
+top-1.1c-final,2026-12-23,top,final,-54.6,-431.9,-23.2,0,0,,routed and extracted (flow); detailed route 26 minutes
+top-1.1c-eco,2026-12-23,top,eco,-78.0,,,0,646,,ECO slew repair with the flow's margins: 646 route violations left (V6 beside M7 straps); sign-off timing only (wsb_top-eco-margin): setup -78.0 ps at SS through ECO hold buffers; port skew clock slew data slew and drop met
+top-1.1c-eco3,2026-12-23,top,eco,-23.2,-34.8,5.7,0,0,104761,no slew margins and hold repair keeping 20 ps of setup (950 hold buffers); wsb_top SIGNOFF FAIL 26 passed: setup -23.2 ps on 2 endpoints and data slew on 4 pins; port skew and clock slew and drop met (their stale open rows failed); DRC and LVS and function checks met
+top-1.1c-eco4,2026-12-23,top,eco,,,,0,441,,drivers near the slew limit two sizes up; DRT-1231 at u_return_mux.mc_rsp_data[171] SI and 441 violations left after the retry

@@ -4,40 +4,46 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 
 ![Routed top of release 1.0: four banks beside the spine, the sensor at the centre](runs/top_routed.png)
 
+![Routed top of run top-1.1c on main, its routing as the flow draws it](runs/top_routed_1_1c.png)
+
 **Release 1.0 (`a823a1b`) is the signed-off release.** Its release runs gave SIGNOFF PASS at `wsb_bank` (29 passed) and `wsb_top` (31 passed) on layouts that `make signoff` built from a clean checkout, and every own check passed (`runs/fourth_pass.rst`). It is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone. Two faults found since then are in it: a `reg_rst_n` pulse about one `reg_clk` period long can let the aborted access's `reg_ack` out after the pulse, where a master reset with the port takes it as the end of its next access and that access is lost; and its shift constraints hold `scan_en` at 1, which stops every clock gate's edge in OpenSTA, so its top-level sign-off in shift mode timed neither the banks nor about 3,400 gated spine registers (only flat timing did).
 
 **`main` is not signed off at the top.** It holds release 1.1's hop changes (hop registers per bank pair beside their pins, the coded beat's pair registers on the plain OR of their banks' data, design review P1 to P16) and the repair of both faults: the register port is reset as soon as `reg_rst_n` falls, through a reset synchronizer that is asserted asynchronously and released on `reg_clk` (design review P17 to P21, specification, RTL freeze), and the top's shift constraints leave `scan_en` free. Every port behaves as in 1.0 except the register port's answer just after a register port reset, which is all that the lockstep check against 1.0 excuses (`tests/lockstep/README.md`). The bench's register port reset run now cuts a write at each edge from the take to the answer.
 
-The clean run of `main` (`clean-1.1b`, `runs/clean_1_1b.rst`: `make signoff` from an empty build at `8665497`, its ECO and later steps run again on the final commit) gave SIGNOFF PASS at `wsb_bank` (28 passed) and SIGNOFF FAIL at `wsb_top` (26 passed). The top meets every slack item in shift mode, and every function, logic, DRC and LVS check, but misses functional setup at SS by 82.1 ps, port skew (72.5 ps against 44.4), clock slew on 12 pins, data slew on 5 pins and the VSS drop (2.12% against 1.5%). The setup miss comes from the hop registers' clocks: beside the bank pins their leaves arrive at 582 to 688 ps at SS, while the free spine is clocked at 548 ps and the staged queue's gated store at 514 ps, so paths out of the hop registers into the spine lose up to 125 ps. The ECO's clock balance on the extracted tree made this worse (banks 86 to 96 ps late) and was taken out. `make release` was not run on `main`. The table gives `main`'s clean run; the Release 1.0 column repeats the signed-off figures. Each miss stands in `signoff/pending`.
+The clean run of `main` (`clean-1.1b`, `runs/clean_1_1b.rst`: `make signoff` from an empty build at `8665497`) gave SIGNOFF PASS at `wsb_bank` (28 passed) and SIGNOFF FAIL at `wsb_top`: the tree builder had left the staged and done queues' gated registers about 100 ps ahead of the hop registers beside the bank pins, so functional setup missed by 82.1 ps and port skew by 28 ps, and clock slew, data slew and the VSS drop missed too. Run `top-1.1c` (`runs/top_1_1c.rst`) laid the top out again in the same build with every spine register balanced to one arrival at the tree stage and again on the global route's parasitics, registers moved off far leaves, the sensor's grid halo narrowed so that the rows beside it reach the straps, hold repair in the ECO kept 20 ps of setup, and threshold swaps after the ECO on its extracted database. The bank's layout was kept (its inputs are unchanged) and its sign-off run again: SIGNOFF PASS, 28 passed. At the top, sign-off (`wsb_top`) gave SIGNOFF OPEN, 29 passed, with data slew its only open item. Port skew, clock slew, the drop, setup and hold in both modes, DRC, LVS and every function check pass; data slew misses on 4 pins (347.8 ps against 320 at SS). Flat timing fails only the hop skew (43.3 ps against 40), and the hop split fails on four split slacks. The hand-off views were not made on this layout. `make release` was not run. The table gives `main`'s run `top-1.1c`; the Release 1.0 column repeats the signed-off figures. Each miss stands in `signoff/pending`.
 
-| Target | Limit | Release 1.0 | `main`, `clean-1.1b` | Run on `main` |
+| Target | Limit | Release 1.0 | `main`, `top-1.1c` | Run on `main` |
 |---|---|---|---|---|
 | Core clock, bank | 888.8 ps (1.125 GHz) at SS, hold at FF | setup +35.0 ps, hold +9.0 ps | setup +17.9 ps at SS, hold +4.9 ps at FF | `wsb_bank` |
-| Core clock, top, functional mode | 888.8 ps at SS, hold at FF | setup +4.6 ps, hold +8.2 ps | **setup -82.1 ps at SS** (51 of 12,175 endpoints), hold +2.9 ps at FF | `wsb_top` |
-| Core clock, top, shift mode (every register clocked on `main`) | 10 ns at SS, hold at FF | gated registers untimed | setup +151.2 ps at SS, hold +2.9 ps at FF | `wsb_top` |
-| Flat timing, functional mode | setup and hold met at SS and FF | setup +4.4 ps, hold +8.4 ps | **setup -82.1 ps at SS**, hold met | `build/flat/signoff` |
-| Flat timing, shift mode | setup and hold met at SS and FF | setup +222.3 ps, hold +8.4 ps | setup met at both corners, hold +2.9 ps at FF | `build/flat/signoff` |
-| Sensor pin checks, flat | met at SS and FF | met | `sample_req` setup +263.4 ps and hold +249.0 ps at SS; outputs met | `build/flat/signoff` |
-| Spine-to-bank hop skew (R10) | at most 40 ps at SS | 37.2 ps | **116.7 ps** over 4,044 pairs | `build/flat/signoff` |
-| Hop split at the bank pins | outside and inside slack at least 0 | outside setup -141.4 ps on ingest | **outside setup -21.7 ps** on drain in, outside hold -3.6 ps; flat slack positive in every group | `build/flat/signoff-budgets` |
+| Core clock, top, functional mode | 888.8 ps at SS, hold at FF | setup +4.6 ps, hold +8.2 ps | setup +7.6 ps at SS, hold +5.7 ps at FF | `wsb_top` |
+| Core clock, top, shift mode (every register clocked on `main`) | 10 ns at SS, hold at FF | gated registers untimed | setup +135.8 ps at SS, hold +5.7 ps at FF | `wsb_top` |
+| Flat timing, functional mode | setup and hold met at SS and FF | setup +4.4 ps, hold +8.4 ps | setup +10.8 ps at SS, hold +5.7 ps at FF | `build/flat/signoff` |
+| Flat timing, shift mode | setup and hold met at SS and FF | setup +222.3 ps, hold +8.4 ps | setup +135.8 ps at SS, hold +5.7 ps at FF | `build/flat/signoff` |
+| Sensor pin checks, flat | met at SS and FF | met | `sample_req` setup +356.4 ps and hold +143.5 ps at SS; outputs met | `build/flat/signoff` |
+| Spine-to-bank hop skew (R10) | at most 40 ps at SS | 37.2 ps | **43.3 ps** over 4,044 pairs | `build/flat/signoff` |
+| Hop split at the bank pins | outside and inside slack at least 0 | outside setup -141.4 ps on ingest | **inside setup -23.9 ps on a chain input and outside -14.0 ps on a chain output at SS, inside hold -8.5 ps on ingest and -3.2 ps on a chain input at FF**; flat slack positive in every group | `build/flat/signoff-budgets` |
 | Ingest and drain throughput | at least 36.0 GB/s each | 36.004 GB/s | 36.004 GB/s | bench `+test=workload` |
 | Drain latency, uncontended | at most 10 cycles | 9 cycles | 9 cycles (8 without a phase wait) | bench `+test=latency` |
 | Bank utilization | 54% | 53.9% | 54.0% routed | `make bank-check` |
 | Outline | bank at most 17,600 um2, top at most 105,800 um2 | bank 17,453 um2, top 104,760 um2 | bank 79.218 x 220.32 um (17,453 um2), top 222.48 x 470.88 um (104,761 um2) | `wsb_bank`, `wsb_top` |
 | Channels between partitions | at most 12 um | 8.74 um | 8.74 um north to south | `make top-check` |
-| Cells | about 23,000 a bank and 14,000 in the spine | 88,962 routed in all | bank 14,023 synthesized and 16,183 placed; spine 17,122 synthesized and 36,840 placed; 101,572 in all | `wsb_bank`, `wsb_top`, `scripts/slvt_share.py` |
-| SLVT share | at most 28% | 0.0% | 0.0% of 101,572 cells | `scripts/slvt_share.py` |
+| Cells | about 23,000 a bank and 14,000 in the spine | 88,962 routed in all | bank 14,023 synthesized and 16,183 placed; spine 17,122 synthesized and 37,464 placed; 102,196 in all | `wsb_bank`, `wsb_top`, `scripts/slvt_share.py` |
+| SLVT share | at most 28% | 0.0% | 0.0% of 102,196 cells | `scripts/slvt_share.py` |
 | Static IR drop, bank | at most 0.5% per rail | VDD 0.28%, VSS 0.27% | VDD 0.28%, VSS 0.32% | `wsb_bank` |
-| Static IR drop, top | at most 1.5% per rail, `VDD_TS` included | VDD 0.87%, VSS 0.87%, `VDD_TS` 0.21% | VDD 0.89%, **VSS 2.12%**, `VDD_TS` 0.21% | `wsb_top` |
-| Idle standard-cell power | at most 15% of full load at SS | 7.0% | 6.9% (4.21 of 60.60 mW) | `scripts/idle_power/idle_power.py` |
-| Clock slew and port skew, top | 60 ps at TT; port registers within 44.4 ps | met | **249 ps on 12 pins; port skew 72.5 ps at SS** | `wsb_top` |
+| Static IR drop, top | at most 1.5% per rail, `VDD_TS` included | VDD 0.87%, VSS 0.87%, `VDD_TS` 0.21% | VDD 0.88%, VSS 0.91%, `VDD_TS` 0.21% | `wsb_top` |
+| Idle standard-cell power | at most 15% of full load at SS | 7.0% | 7.7% (4.73 of 61.27 mW) | `scripts/idle_power/idle_power.py` |
+| Clock slew and port skew, top | 60 ps at TT; port registers within 44.4 ps | met | 50.8 ps at TT; port skew 28.9 ps at SS | `wsb_top` |
+| Data slew, top | Liberty's 320 ps at every corner | met | **4 pins over 320 ps, worst `place12731/A` 347.8 ps at SS** | `wsb_top` |
 | DRC and LVS | clean | clean | clean at both levels (stock markers only, as a stock block has) | `wsb_bank`, `wsb_top` |
 | Mutants and coverage | 85% general and 70% control mutants, 90% lines and branches | met | top 90% (27 of 30) and 100% (20 of 20), 100% of 836 lines and 329 branches; bank 87% (26 of 30) and 100% (20 of 20), 100% of 151 lines and 48 branches | `wsb_top`, `wsb_bank` |
 
 Run names are output folders under `build/signoff` and `build/flat` of the checkout that ran them, on this machine. Known weaknesses:
 
-- `main`'s top misses functional setup, port skew, clock and data slew and the VSS drop (above). The hop registers' late leaves are the cause of the first two. A fix at the tree stage, where the gated spine branches and the hop leaves can still be balanced against each other, was not tried. The clock slew, data slew and VSS drop were not diagnosed.
-- The ECO's detailed route stopped twice on `DRT-1231` at a scan input beside new cells. It now destroys the wires of every net within 2 um of such a pin and routes again. Before `8076c98` the ECO also balanced the root, trimmed the hop leaves and padded the capture registers on the extracted tree; that version of `flow/wsb_top/eco.tcl` runs at `c8d2065`.
+- `main`'s top misses data slew on 4 pins (above): two nets of BUFx5 drivers that read 316 and 345 ps before the ECO, whose slew repair takes only nets over the limit. Resizing such drivers in the ECO (`top-1.1c-eco4`) left 441 route violations, because the ECO's retry after `DRT-1231` destroys only the wires around the pin and the router then keeps the first attempt's violating wires; that retry is a fault of its own, not yet mended.
+- Flat timing reads 43.3 ps of hop skew against 40: in the flow's extraction bank 3's port registers come 13.0 ps after the mean of the spine's hop registers and bank 2's 8.8 ps before it, where the repaired global route had every bank within 2.7 ps. The hop split misses on a chain input (inside setup -23.9 ps at SS), a chain output (outside -14.0 ps), ingest (inside hold -8.5 ps at FF) and, in shift mode, `scan_en`, whose 5 ns outside share the split judges against 500 ps; the last was not diagnosed.
+- Balancing every spine register costs hold buffers and clock power: the tree stage adds 7,597 hold buffers (1,936 on `clean-1.1b`), and idle power rose from 6.9% to 7.7% of full load.
+- Since `hop_place.tcl` and the tree stage's move of far registers both log as `FLW-0964`, a log search for one finds the other.
+- The ECO's detailed route stops on `DRT-1231` at a scan input beside new cells on most runs (on `top-1.1c` at `u_return_mux.mc_rsp_data[171]` each time). It then destroys the wires of every net within 2 um of such a pin and routes again, which costs another 25 minutes. Before `8076c98` the ECO also balanced the root, trimmed the hop leaves and padded the capture registers on the extracted tree; that version of `flow/wsb_top/eco.tcl` runs at `c8d2065`. The ECO whose slew repair kept the flow's margins, whose route did not clear (`runs/top_1_1c.rst`), runs at `13e01cb`.
 - A master that holds `reg_req` through a register port reset can have its write performed twice, once as the cut access and once after the reset (interface specification, Resets). The bench checks that such a write is acknowledged once; a second write of the same value leaves no trace, so "performed once" is not observable there.
 - Ten register port flops (the reset synchronizer, the stretch, the core end hold, `request` and `reg_ack`) have asynchronous resets and no scan twin, so they are off chain 19, which holds 52 flops.
 - The top's timing model is pessimistic on setup through a bank (the scan inputs) by up to 25.6 ps at SS, because the bank's views take every input's setup at the 150 ps of slew that they allow; the model check allows that (`scripts/check_top_model.py`).
@@ -58,7 +64,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make release` | The release runs of both levels (`signoff run --release`) on the layouts that `make signoff` built, once its record is committed: a release compares each figure with that record, so it cannot write it |
 | `make handoff` | The hand-off views for chip integration in `build/handoff`, with a manifest and a check of the top's timing model against flat timing at its ports (`doc/integration.rst`) |
 | `make bank-final`, `make bank-views` | The routed bank, its GDS and its views (abstract LEF, Liberty at SS, TT and FF, each written in a session of its own) |
-| `make top-final`, `make top-eco` | The routed top and its GDS, then the timing ECO on it with its own final database, netlist, SPEF and GDS |
+| `make top-final`, `make top-eco` | The routed top and its GDS, then the timing ECO on it (`flow/wsb_top/eco.tcl`), threshold swaps on the ECO's extracted database (`flow/wsb_top/eco_vt.tcl`), and the ECO's own final database, netlist, SPEF and GDS |
 | `make top-hops` | Each port group's worst spine-to-bank hop on the top's own database, split at the bank pin, with where every cell of the path sits and a picture of the hop registers (`HOP_STAGE=place`, `cts`, `grt`, `final` or `eco`, in `build/wsb_top/reports/hops_STAGE`) |
 | `make top-bumps` | The bump feed points of the top's grid, written into `signoff/wsb_top.toml` |
 | `make model` | The Murphi models of the entry protocol, outside CI |
