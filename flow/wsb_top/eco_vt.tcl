@@ -41,7 +41,6 @@ set ::clock_tree_built 1
 source $::env(WSB_ROOT)/flow/wsb_top/func.sdc
 set_propagated_clock [all_clocks]
 
-set block [ord::get_db_block]
 set setup_margin 10.0
 set hold_guard 20.0
 set swapped 0
