@@ -55,6 +55,172 @@ global_route -start_incremental
 # each moved pin are routed again
 set clock_nets [top_clock_near_leaves]
 
+# Spine hop registers away from their banks' mean edge
+# Flat timing of run top-1.1c read 43.3 ps of hop skew at SS against 40:
+# the spine's registers on the hop to banks 2 and 3 spread from 611.1 to
+# 673.6 ps, while each bank's own port registers spread over 30 ps about its
+# mean. Each spine register on the hop whose clock arrival, as extracted,
+# lies more than 8 ps from the mean edge of the banks that it serves (the
+# bank's clock pin plus its views' insertion) moves to the leaf buffer of
+# the same tree, within 25 um, whose registers see the clock nearest that
+# edge, if that is at least 4 ps nearer. A leaf takes at most four such
+# registers. Returns the nets that lost or gained a pin.
+proc eco_hop_leaves {bank_insertion} {
+  set block [ord::get_db_block]
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  # Banks that each spine register on the hop serves
+  set banks_of [dict create]
+  set kept [top_clock_hop_registers]
+  foreach index {0 1 2 3} {
+    set ::top_clock_hop [dict create]
+    set ::top_clock_seen [dict create]
+    foreach iterm [[$block findInst u_bank$index] getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk rst_n} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      top_clock_walk $iterm [$iterm isOutputSignal] 0
+    }
+    foreach name [dict keys $::top_clock_hop] {
+      dict lappend banks_of $name $index
+    }
+  }
+  unset ::top_clock_seen
+  set ::top_clock_hop $kept
+  lassign [top_clock_arrivals $bank_insertion] - - - - bank_means
+  # Clock arrival of every register at SS, and the mean over each leaf's
+  set arrival [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrival [sta::get_full_name [$pin instance]] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set leaves [dict create]
+  set leaf_mean [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+      continue
+    }
+    dict lappend leaves $tree $inst
+    set values {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set name [string map {\\ {}} [[$iterm getInst] getName]]
+      if {[$iterm isInputSignal] && [dict exists $arrival $name]} {
+        lappend values [dict get $arrival $name]
+      }
+    }
+    if {[llength $values]} {
+      dict set leaf_mean [$inst getName] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+  }
+  set reach [expr {round(25.0 * [$block getDbUnitsPerMicron])}]
+  set taken [dict create]
+  set nets {}
+  set moved 0
+  set outside 0
+  dict for {name banks} $banks_of {
+    if {![dict exists $arrival $name] || ![dict exists $insts $name]} {
+      continue
+    }
+    set target [expr {[tcl::mathop::+ {*}[lmap index $banks {lindex $bank_means $index}]] / [llength $banks]}]
+    set off [expr {abs([dict get $arrival $name] - $target)}]
+    if {$off <= 8.0} {
+      continue
+    }
+    incr outside
+    set inst [dict get $insts $name]
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    set leaf NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {$leaf eq "NULL" || ![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_off $off
+    foreach other [dict get $leaves $tree] {
+      set other_name [$other getName]
+      if {$other eq $leaf || ![dict exists $leaf_mean $other_name] ||
+          ([dict exists $taken $other_name] && [dict get $taken $other_name] >= 4)} {
+        continue
+      }
+      lassign [$other getLocation] other_x other_y
+      if {abs($x - $other_x) + abs($y - $other_y) > $reach} {
+        continue
+      }
+      set other_off [expr {abs([dict get $leaf_mean $other_name] - $target)}]
+      if {$other_off < $best_off} {
+        set best $other
+        set best_off $other_off
+      }
+    }
+    if {$best eq "NULL" || $best_off > $off - 4.0} {
+      continue
+    }
+    set target_net [[$best findITerm Y] getNet]
+    $clock disconnect
+    $clock connect $target_net
+    lappend nets $net $target_net
+    dict incr taken [$best getName]
+    incr moved
+    utl::info FLW 987 [format "Clock pin of %s moved from %s to %s: %.1f ps from its banks' mean edge, %.1f ps by the new leaf's registers." \
+      $name [$leaf getName] [$best getName] $off $best_off]
+  }
+  utl::info FLW 988 "$outside spine registers on the hop more than 8 ps from their banks' mean edge, $moved moved to another leaf."
+  return $nets
+}
+lappend clock_nets {*}[eco_hop_leaves $bank_insertion]
+
+# Bank branches against the spine's hop registers
+# With the hop registers moved, flat timing of run top-1.1d still read
+# 43.3 ps of hop skew at SS, from u_done_queue.dne_index_north[7] to bank 3:
+# by the flow's extraction bank 3's port registers came 12.0 ps after the
+# spine's hop mean and bank 2's 10.8 ps before it. The tree stage sized each
+# bank's branch on its estimate, and the last buffer ahead of the pin's
+# BUFx12, clkmid_bankN, came out a BUFx8 at banks 1 and 3 and a BUFx4 at
+# banks 0 and 2. Here each of them is timed at every size from BUFx4 to
+# BUFx12 on the extracted tree, and keeps the one that brings its bank's
+# mean edge (the pin's arrival plus the views' insertion) nearest the mean
+# of the spine's hop registers.
+proc eco_bank_edge {index bank_insertion} {
+  sta::worst_slack_cmd max
+  set pin [sta::get_port_pin_error pin u_bank$index/clk]
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+  return [expr {[sta::time_sta_ui $arrival] + $bank_insertion}]
+}
+proc eco_bank_mids {bank_insertion} {
+  set block [ord::get_db_block]
+  lassign [top_clock_arrivals $bank_insertion] spine_mean
+  foreach index {0 1 2 3} {
+    set inst [$block findInst clkmid_bank$index]
+    if {$inst eq "NULL"} {
+      utl::error FLW 989 "No clkmid_bank$index ahead of bank $index's clock pin."
+    }
+    set first [[$inst getMaster] getName]
+    set first_edge [eco_bank_edge $index $bank_insertion]
+    set best $first
+    set best_off [expr {abs($first_edge - $spine_mean)}]
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {
+      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      set off [expr {abs([eco_bank_edge $index $bank_insertion] - $spine_mean)}]
+      if {$off < $best_off - 0.5} {
+        set best ${size}_ASAP7_75t_L
+        set best_off $off
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    utl::info FLW 990 [format "Bank %d: clkmid_bank%d %s, its mean edge %.1f ps from the spine's hop mean %.1f ps (%s: %.1f ps)." \
+      $index $index $best [expr {[eco_bank_edge $index $bank_insertion] - $spine_mean}] $spine_mean $first \
+      [expr {$first_edge - $spine_mean}]]
+  }
+}
+eco_bank_mids $bank_insertion
+
 # Bank resets not ahead of the bank's mean edge at FF
 # Each bank's last reset stage is clocked at the bank's clock pin, ahead of
 # the bank's tree, and its output reached the pin 13.6 ps before the bank's
@@ -78,6 +244,87 @@ foreach index {0 1 2 3} {
   utl::info FLW 965 [format "Bank %d reset: %d BUFx2 ahead of the pin, which changes %.1f ps after the bank's mean edge at FF." \
     $index $step [expr {$early - $mean}]]
 }
+
+# Long wires near the slew limit
+# The placement's slew repair reads a long spine wire by the flow's
+# estimate, and the router then laid some of them 125 to 135 um on M3: on
+# run top-1.1c, net15124 from a BUFx5 read 345 ps at its three loads at SS,
+# over the 320 ps limit, and net12726 read 316 ps before the ECO and 348 ps
+# once the ECO had routed it again. The ECO's slew repair cannot mend such a
+# net, since its new nets have no parasitics and it reads them as free: it
+# left net15124 as it was, and the buffer that it put on the others stood
+# beside the driver, ahead of the whole wire. Here every net with a load over
+# 280 ps at SS, as extracted, gets a BUFx6f halfway between its driver and
+# its far loads, which it then drives; each half of the wire has about a
+# quarter of the whole wire's delay.
+proc eco_split_long_wire {net index} {
+  set block [ord::get_db_block]
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  lassign [$driver getAvgXY] -> dx dy
+  set far 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] -> x y
+    set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set moved {}
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] -> x y
+    if {abs($x - $dx) + abs($y - $dy) > 0.5 * $far} {
+      lappend moved $iterm
+      incr sx $x
+      incr sy $y
+    }
+  }
+  set cx [expr {$sx / [llength $moved]}]
+  set cy [expr {$sy / [llength $moved]}]
+  set dbu [$block getDbUnitsPerMicron]
+  if {abs($cx - $dx) + abs($cy - $dy) < 40 * $dbu} {
+    utl::warn FLW 977 "Net [$net getName]: its far loads lie within 40 um of the driver, left as it is."
+    return 0
+  }
+  set name eco_split_$index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set row [expr {round(0.27 * $dbu)}]
+  $buffer setLocation [expr {($dx + $cx) / 2}] [expr {(($dy + $cy) / 2 / $row) * $row}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 978 [format "Net %s: %s halfway to %d of its %d loads, %.0f um from the driver." \
+    [$net getName] $name [llength $moved] [llength $loads] [expr {double($far) / $dbu}]]
+  return 1
+}
+set long_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > 280.0} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$net getSigType] ne "CLOCK"} {
+      dict set long_nets [$net getName] $net
+    }
+  }
+}
+set split 0
+dict for {name net} $long_nets {
+  incr split [eco_split_long_wire $net $split]
+}
+utl::info FLW 979 "[dict size $long_nets] nets with a load over 280 ps at SS, $split of them split."
 
 # Repair
 # Extraction took 38 ps of setup slack from the global route's estimate on
@@ -234,7 +481,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 961 "Rerouting [dict size $touched] nets of changed or moved cells and their neighbours."
+utl::info FLW 980 "Rerouting [dict size $touched] nets of changed or moved cells and their neighbours."
 global_route -end_incremental
 
 # Nets left for the detailed router
@@ -247,60 +494,46 @@ foreach net [$block getNets] {
   }
 }
 if {[llength $unguided] > 0} {
-  utl::error FLW 965 "[llength $unguided] nets have no wire and no route guides: [lrange $unguided 0 9]"
+  utl::error FLW 981 "[llength $unguided] nets have no wire and no route guides: [lrange $unguided 0 9]"
 }
 
 # Detailed route of the open nets, then the filler cells again
-# A pin can still lose every access point to the new cells' wires, in a row
-# above or below as well, and the router stops with DRT-1231 (run
-# clean-1.1b-eco2, at a scan input 18 minutes in). The wires of every net
-# within 2 um of that pin's cell are then destroyed too, and the route runs
-# again, at most three times. The pin is read from this run's log, since the
-# error itself carries only its number.
-proc eco_free_pin {pin} {
-  set block [ord::get_db_block]
-  set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $name]]
+# Each attempt runs eco_route.tcl in a session of its own on the database
+# written here. When one stops with DRT-1231, the next frees the pins that
+# the earlier ones named, at most three. The pin is read from the attempt's
+# log, since the error itself carries only its number.
+file mkdir $::env(ECO_DIR)
+set routed_db $::env(RESULTS_DIR)/6_eco_groute.odb
+write_db $routed_db
+set ::env(ECO_ROUTE_DB) $routed_db
+set ::env(ECO_ROUTE_DRC) $::env(REPORTS_DIR)/6_eco_drc.rpt
+set ::env(ECO_ROUTE_OUT) $::env(ECO_DIR)/6_1_fill.odb
+set ::env(ECO_ROUTE_PINS) {}
+file delete $::env(ECO_ROUTE_OUT)
+for {set attempt 0} {1} {incr attempt} {
+  set log $::env(LOG_DIR)/6_eco_route_$attempt.log
+  utl::info FLW 984 "Detailed route, attempt $attempt, log $log, pins freed: [llength $::env(ECO_ROUTE_PINS)]."
+  if {![catch {exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+                 $::env(WSB_ROOT)/flow/wsb_top/eco_route.tcl > $log 2>@1} message]} {
+    break
   }
-  if {$inst eq "NULL"} {
-    utl::error FLW 969 "DRT-1231 named $pin, which is not an instance pin."
-  }
-  set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-  set box [$inst getBBox]
-  set count 0
-  foreach other [$block getInsts] {
-    set near [$other getBBox]
-    if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
-        [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  utl::info FLW 968 "DRT-1231 at $pin: wires of $count nets around it destroyed, routing again."
-}
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 0} {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {incr attempt} {
   set channel [open $log]
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-    error $message
+  if {$attempt >= 3 || [llength $pins] == 0} {
+    utl::error FLW 985 "Detailed route attempt $attempt failed ($log): $message"
   }
-  eco_free_pin [lindex $pins end]
+  lappend ::env(ECO_ROUTE_PINS) [lindex $pins end]
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+file delete $routed_db
+set channel [open $::env(ECO_ROUTE_DRC)]
+set violations [regexp -all {violation type:} [read $channel]]
+close $channel
+if {$violations > 0} {
+  utl::warn FLW 986 "The ECO's route left $violations violations ($::env(ECO_ROUTE_DRC))."
+} else {
+  utl::info FLW 986 "The ECO's route left no violations."
+}
 
-file mkdir $::env(ECO_DIR)
-write_db $::env(ECO_DIR)/6_1_fill.odb
 # The flow's constraints, without this session's hold margin at the banks
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(ECO_DIR)/6_1_fill.sdc

@@ -71,7 +71,7 @@ top-final: top-route
 TOP_ECO = $(TOP_WORK)/results/asap7/wsb_top/eco
 
 top-eco-route: top-final
-	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),eco,final,final,$(TOP_TREE_INPUTS) $(ROOT)/flow/wsb_top/eco.tcl,\
+	$(call orfs_stage,$(TOP_CONFIG),$(TOP_WORK),eco,final,final,$(TOP_TREE_INPUTS) $(ROOT)/flow/wsb_top/eco.tcl $(ROOT)/flow/wsb_top/eco_route.tcl,\
 	  run RUN_SCRIPT=$(ROOT)/flow/wsb_top/eco.tcl RUN_LOG_NAME_STEM=eco,$(TOP_ECO)/6_1_fill.odb,TOP_TREE=1 ECO_DIR=$(TOP_ECO))
 
 # Threshold swaps on paths that the routed ECO left short of setup, once
