@@ -176,51 +176,6 @@ proc eco_hop_leaves {bank_insertion} {
 }
 lappend clock_nets {*}[eco_hop_leaves $bank_insertion]
 
-# Bank branches against the spine's hop registers
-# With the hop registers moved, flat timing of run top-1.1d still read
-# 43.3 ps of hop skew at SS, from u_done_queue.dne_index_north[7] to bank 3:
-# by the flow's extraction bank 3's port registers came 12.0 ps after the
-# spine's hop mean and bank 2's 10.8 ps before it. The tree stage sized each
-# bank's branch on its estimate, and the last buffer ahead of the pin's
-# BUFx12, clkmid_bankN, came out a BUFx8 at banks 1 and 3 and a BUFx4 at
-# banks 0 and 2. Here each of them is timed at every size from BUFx4 to
-# BUFx12 on the extracted tree, and keeps the one that brings its bank's
-# mean edge (the pin's arrival plus the views' insertion) nearest the mean
-# of the spine's hop registers.
-proc eco_bank_edge {index bank_insertion} {
-  sta::worst_slack_cmd max
-  set pin [sta::get_port_pin_error pin u_bank$index/clk]
-  set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-  return [expr {[sta::time_sta_ui $arrival] + $bank_insertion}]
-}
-proc eco_bank_mids {bank_insertion} {
-  set block [ord::get_db_block]
-  lassign [top_clock_arrivals $bank_insertion] spine_mean
-  foreach index {0 1 2 3} {
-    set inst [$block findInst clkmid_bank$index]
-    if {$inst eq "NULL"} {
-      utl::error FLW 989 "No clkmid_bank$index ahead of bank $index's clock pin."
-    }
-    set first [[$inst getMaster] getName]
-    set first_edge [eco_bank_edge $index $bank_insertion]
-    set best $first
-    set best_off [expr {abs($first_edge - $spine_mean)}]
-    foreach size {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12} {
-      $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-      set off [expr {abs([eco_bank_edge $index $bank_insertion] - $spine_mean)}]
-      if {$off < $best_off - 0.5} {
-        set best ${size}_ASAP7_75t_L
-        set best_off $off
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    utl::info FLW 990 [format "Bank %d: clkmid_bank%d %s, its mean edge %.1f ps from the spine's hop mean %.1f ps (%s: %.1f ps)." \
-      $index $index $best [expr {[eco_bank_edge $index $bank_insertion] - $spine_mean}] $spine_mean $first \
-      [expr {$first_edge - $spine_mean}]]
-  }
-}
-eco_bank_mids $bank_insertion
-
 # Bank resets not ahead of the bank's mean edge at FF
 # Each bank's last reset stage is clocked at the bank's clock pin, ahead of
 # the bank's tree, and its output reached the pin 13.6 ps before the bank's
