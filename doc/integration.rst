@@ -163,7 +163,7 @@ The chip must meet the outside share of each port budget. Budgets count from the
      - 751.4, 826.7
      -
 
-On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. The handed-off shift constraints (``wsb_top_shift.sdc``) leave ``scan_en`` free, so every register is clocked when they are read. With them, the top's sign-off of run ``top-1.1c`` (``wsb_top``) meets shift mode with every register clocked: setup +135.8 ps at SS and hold +5.7 ps at FF, and flat timing meets shift mode at both corners (``build/flat/signoff``). That run's top meets functional setup and hold too (setup +7.6 ps at SS, hold +5.7 ps at FF) but is not signed off, since data slew misses on 4 pins (README).
+On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. The handed-off shift constraints (``wsb_top_shift.sdc``) leave ``scan_en`` free, so every register is clocked when they are read. With them, the top's sign-off of run ``top-1.1d-B`` (``wsb_top``, SIGNOFF PASS) meets shift mode with every register clocked: setup +135.2 ps at SS and hold +3.8 ps at FF, and flat timing meets shift mode at both corners (``build/flat/signoff``). The same run meets functional setup and hold (setup +7.0 ps at SS, hold +3.8 ps at FF).
 
 Resets
 ------
@@ -237,7 +237,7 @@ There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100
 
 The chain lengths of the spine are those of the clean run ``clean-1.1b`` of the present RTL. The register port's ten flops with an asynchronous reset (its reset synchronizer, stretch, core end hold, ``request`` and ``reg_ack``) have no scan twin and are on no chain.
 
-A shift through all 20 chains passed on the fourth pass's routed top and on those of ``clean-1.1b`` and ``top-1.1c`` (``scripts/scan_shift.py``, ``wsb_top_final``). ``scan_en`` (north edge, M5) reaches the spine's scan flops, the clock gates' test enables and the banks' pins through a balanced tree of 147 buffers, and in each bank through a tree of 147 more that reaches its flops 257 to 308 ps after the bank's pin at SS. Flat timing meets shift mode at both corners (``signoff-b``).
+A shift through all 20 chains passed on the fourth pass's routed top and on those of ``clean-1.1b``, ``top-1.1c`` and ``top-1.1d-B`` (``scripts/scan_shift.py``, ``wsb_top_final``). ``scan_en`` (north edge, M5) reaches the spine's scan flops, the clock gates' test enables and the banks' pins through a balanced tree of 147 buffers, and in each bank through a tree of 147 more that reaches its flops 257 to 308 ps after the bank's pin at SS. Flat timing meets shift mode at both corners (``signoff-b``).
 
 Hand-off views
 --------------

@@ -411,7 +411,7 @@ Spine-to-bank hop
 
 Every bank input goes straight to a register at the bank edge and every output leaves from one, so a hop is one register-to-register path in one cycle, between a spine register and a bank's edge register. The bank's constraints give every signal port the same split each way: 500 ps outside with 0 ps least, and the rest of the cycle inside, 888.8 - 500 - 27 = 361.8 ps. The outside share also holds the edge at a bank input to at most 150 ps of slew at SS. The bank's flow and its timing views time setup at that slew and hold at the sharp edge of a BUFx2, and sign-off, whose port check asks for a driving cell on both edges, reads the bank with a BUFx2 at every input. The views give every input but ``clk`` that ``max_transition``, so the top's repair repeats each wire that would miss it. The model's setup at a pin is a single figure taken at that slew, and a slower edge would cost the bank's input buffer time that the top cannot see. On the third pass, without the limit, 909 bank inputs saw more than 320 ps and up to 866 ps, and flat timing missed setup at SS by 119.5 ps on 55 of them while the top's own sign-off passed. The outside share was planned as about 150 ps for 250 um of repeated wire at SS, about 130 ps for the spine register's clock to output with its port buffer, and the 40 ps of hop skew (Clocks and modes), which leaves 180 ps. The inside share holds the bank's input buffer and the edge register's setup, or the edge register's clock to output and its output buffer. For hold, the outside promises that a pin does not change before the bank's mean clock edge, and the bank covers the 8 ps, its registers' hold times and the spread of its own clock.
 
-The top's flow holds the spine to its share in four places. The hop registers sit beside their pair's pins (Spine), placed there after global placement by ``flow/lib/hop_place.tcl``. The registers that capture bank outputs get 30 ps more hold uncertainty in the flow's constraints, because the bank promises only that an output does not change before its mean edge, and the timing model has it change about 73 ps later at FF. The timing ECO then pads the data input of each such register until its hold slack with that uncertainty is 30 ps, which by the 1.0 top's comparison of the model with flat timing leaves about 8 ps outside. It also delays each bank's ``rst_n``, whose last stage is clocked at the bank's clock pin (Scan and reset), until the model has it change 30 ps after the bank's mean edge at FF.
+The top's flow holds the spine to its share in four places. The hop registers sit beside their pair's pins (Spine), placed there after global placement by ``flow/lib/hop_place.tcl``. The registers that capture bank outputs get 30 ps more hold uncertainty in the flow's constraints, because the bank promises only that an output does not change before its mean edge, and the timing model has it change about 73 ps later at FF. The tree stage then pads the data input of each such register until its hold slack with that uncertainty is 30 ps, which by the 1.0 top's comparison of the model with flat timing leaves about 8 ps outside. The timing ECO delays each bank's ``rst_n``, whose last stage is clocked at the bank's clock pin (Scan and reset), until the model has it change 30 ps after the bank's mean edge at FF.
 
 The table takes the worst hop at SS each way apart. Into a bank it is an ingest mask bit from the ingest skid to bank 0, and out of a bank the response valid of bank 3 to the return mux. A clock that arrives later than the bank's mean costs a launching register and helps a capturing one.
 
@@ -627,7 +627,7 @@ The clock budget is the bank's insertion. The bank's timing model gives 176.2 ps
      - 36.4
      - 27.1
 
-The tree stage and the global route stage bring every spine register to one arrival and each bank's branch to the spine's hop registers (Clocks and modes). The flow's extracted report after the timing ECO of run ``top-1.1c`` gives the spine's 1,930 hop registers 611.1 to 673.6 ps from the ``clk`` pin at SS (mean 647.6), and the banks' port registers 638.8 to 660.6 ps (each bank pin's arrival plus the 182.9 ps that the bank's views summary gives), where the repaired global route had every bank within 2.7 ps of the spine's hop mean. Flat timing of that run read 43.3 ps of hop skew over 4,044 register pairs at SS, against 40 (README). On the fourth pass, whose balance counted only the hop registers, flat timing read 37.2 ps over 5,200 pairs (``signoff``).
+The tree stage and the global route stage bring every spine register to one arrival and each bank's branch to the spine's hop registers (Clocks and modes), and the timing ECO moves each hop register that is more than 8 ps from its banks' mean edge to a nearer leaf of its tree where one lies within 25 um. The flow's extracted report after the timing ECO of run ``top-1.1d-B`` gives the spine's 1,930 hop registers 620.2 to 671.3 ps from the ``clk`` pin at SS (mean 649.7), and the banks' port registers 638.9 to 661.7 ps (each bank pin's arrival plus the 182.9 ps that the bank's views summary gives). Flat timing of that run read 43.3 ps of hop skew over 4,044 register pairs at SS, against 40 (README). On the fourth pass, whose balance counted only the hop registers, flat timing read 37.2 ps over 5,200 pairs (``signoff``).
 
 Drop
 ~~~~

@@ -83,3 +83,6 @@ top-1.1c-final,2026-12-23,top,final,-54.6,-431.9,-23.2,0,0,,routed and extracted
 top-1.1c-eco,2026-12-23,top,eco,-78.0,,,0,646,,ECO slew repair with the flow's margins: 646 route violations left (V6 beside M7 straps); sign-off timing only (wsb_top-eco-margin): setup -78.0 ps at SS through ECO hold buffers; port skew clock slew data slew and drop met
 top-1.1c-eco3,2026-12-23,top,eco,-23.2,-34.8,5.7,0,0,104761,no slew margins and hold repair keeping 20 ps of setup (950 hold buffers); wsb_top SIGNOFF FAIL 26 passed: setup -23.2 ps on 2 endpoints and data slew on 4 pins; port skew and clock slew and drop met (their stale open rows failed); DRC and LVS and function checks met
 top-1.1c-eco4,2026-12-23,top,eco,,,,0,441,,drivers near the slew limit two sizes up; DRT-1231 at u_return_mux.mc_rsp_data[171] SI and 441 violations left after the retry
+top-1.1d-A,2026-12-23,top,eco,7.7,0,4.9,0,0,104761,long wires near the slew limit split halfway (30 nets) and detailed route in its own session (clean in one attempt); sign-off wsb_top_ecoA on a copy: every check met but the stale data slew row; worst data slew 308.6 ps at SS; hop skew 45.7 ps
+top-1.1d-B,2026-12-23,top,eco,7.0,0,3.8,0,0,104761,the same and 189 hop registers moved to leaves nearer their banks' edge; wsb_top SIGNOFF PASS 30 passed; shift setup +135.2 hold +3.8; port skew 30.8 ps; clock slew 53.3 ps; hop skew 43.3 ps; top model check FAIL on six chain inputs' hold
+top-1.1d-C,2026-12-23,top,eco,-7.2,-7.2,3.6,0,0,104761,the same and clkmid_bankN resized (BUFx2 BUFx10 BUFx2 BUFx6f); hop skew 38.0 ps met; wsb_top SIGNOFF FAIL 29 passed: setup -7.2 ps at SS scan_in[0] to u_bank0/scan_in[0]; resize taken out (486578a)

@@ -29,16 +29,16 @@ wsb_top,bench_ingest_gbyte_per_s,36.004
 wsb_top,bench_load_end_ns,6062.9
 wsb_top,bench_load_start_ns,2422.4
 wsb_top,bench_stalled_ingest_gbyte_per_s,36.004
-wsb_top,cell_area_um2,4561.54
+wsb_top,cell_area_um2,4566.28
 wsb_top,core_area_um2,103268
 wsb_top,die_area_um2,104761
 wsb_top,excepted_endpoints,20180
 wsb_top,exceptions,17
-wsb_top,hold_slack_ns,0.005749
+wsb_top,hold_slack_ns,0.003772
 wsb_top,max_delays_ns,10.8888
 wsb_top,period_ns,0.8888
-wsb_top,power_mw,213.099
-wsb_top,setup_slack_ns,0.007581
+wsb_top,power_mw,213.127
+wsb_top,setup_slack_ns,0.006967
 wsb_top,synth_cells,17122
 wsb_top,timed_endpoints,30077
-wsb_top,wire_length_um,616042
+wsb_top,wire_length_um,615998
