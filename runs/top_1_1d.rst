@@ -131,9 +131,14 @@ of the same ``make signoff``: SIGNOFF PASS, 28 passed.
    * - hand-off views and the top model check
      - FAIL: the model's hold at ``scan_in[4]`` to ``[6]`` and ``[12]`` to ``[14]`` is up to 29.3 ps larger than flat timing's at SS and 18.3 ps at FF, against 15 and 9 ps allowed. These chains enter banks 1 and 3, and the top drives those six bank inputs with 66 to 126 ps edges at SS (flow's extraction), where the chains that pass see 16 to 58 ps, and the bank's views take their checks at one slew. The model asks for more hold than the layout needs, which is safe but more than the check allows; it was not mended
 
-Not run
--------
+Release runs and what was not run
+---------------------------------
 
-``make release`` ran on ``top-1.1d-B`` after this record was committed (see
-the README). No layout run was repeated from an empty build: the routed top
-up to ``top-final`` is that of ``top-1.1c``, whose stages make kept.
+``make release`` ran on the built layouts of ``top-1.1d-B`` once this record
+was committed (``077231b``): SIGNOFF PASS at ``wsb_top`` (31 passed, run
+``wsb_top-release``, 24 minutes at 8 threads) and at ``wsb_bank`` (29
+passed, ``wsb_bank-release``). No layout run was repeated from an empty
+build: the routed top up to ``top-final`` is that of ``top-1.1c``, whose
+stages make kept, and the ECO's stages are those of ``top-1.1d-B``, restored
+with their stamps. Nothing was simulated on the top's netlist beyond
+sign-off's gate-level runs.

@@ -6,11 +6,11 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 
 ![Routed top of run top-1.1d-B on main, its routing as the flow draws it](runs/top_routed_1_1d.png)
 
-**Release 1.0 (`a823a1b`) is the signed-off release.** Its release runs gave SIGNOFF PASS at `wsb_bank` (29 passed) and `wsb_top` (31 passed) on layouts that `make signoff` built from a clean checkout, and every own check passed (`runs/fourth_pass.rst`). It is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone. Two faults found since then are in it: a `reg_rst_n` pulse about one `reg_clk` period long can let the aborted access's `reg_ack` out after the pulse, where a master reset with the port takes it as the end of its next access and that access is lost; and its shift constraints hold `scan_en` at 1, which stops every clock gate's edge in OpenSTA, so its top-level sign-off in shift mode timed neither the banks nor about 3,400 gated spine registers (only flat timing did).
+**Release 1.0 (`a823a1b`) was signed off before the two faults below were found.** Its release runs gave SIGNOFF PASS at `wsb_bank` (29 passed) and `wsb_top` (31 passed) on layouts that `make signoff` built from a clean checkout, and every own check passed (`runs/fourth_pass.rst`). It is rebuilt with `git checkout a823a1b && make signoff` in a fresh clone. Two faults found since then are in it: a `reg_rst_n` pulse about one `reg_clk` period long can let the aborted access's `reg_ack` out after the pulse, where a master reset with the port takes it as the end of its next access and that access is lost; and its shift constraints hold `scan_en` at 1, which stops every clock gate's edge in OpenSTA, so its top-level sign-off in shift mode timed neither the banks nor about 3,400 gated spine registers (only flat timing did).
 
-**`main` is signed off at both levels; its release runs are below.** It holds release 1.1's hop changes (hop registers per bank pair beside their pins, the coded beat's pair registers on the plain OR of their banks' data, design review P1 to P16) and the repair of both faults: the register port is reset as soon as `reg_rst_n` falls, through a reset synchronizer that is asserted asynchronously and released on `reg_clk` (design review P17 to P21, specification, RTL freeze), and the top's shift constraints leave `scan_en` free. Every port behaves as in 1.0 except the register port's answer just after a register port reset, which is all that the lockstep check against 1.0 excuses (`tests/lockstep/README.md`). The bench's register port reset run now cuts a write at each edge from the take to the answer.
+**`main` is signed off at both levels, and its release runs pass.** It holds release 1.1's hop changes (hop registers per bank pair beside their pins, the coded beat's pair registers on the plain OR of their banks' data, design review P1 to P16) and the repair of both faults: the register port is reset as soon as `reg_rst_n` falls, through a reset synchronizer that is asserted asynchronously and released on `reg_clk` (design review P17 to P21, specification, RTL freeze), and the top's shift constraints leave `scan_en` free. Every port behaves as in 1.0 except the register port's answer just after a register port reset, which is all that the lockstep check against 1.0 excuses (`tests/lockstep/README.md`). The bench's register port reset run now cuts a write at each edge from the take to the answer.
 
-The clean run of `main` (`clean-1.1b`, `runs/clean_1_1b.rst`: `make signoff` from an empty build at `8665497`) gave SIGNOFF PASS at `wsb_bank` and SIGNOFF FAIL at `wsb_top`. Run `top-1.1c` (`runs/top_1_1c.rst`) laid the top out again in the same build with every spine register balanced to one arrival at the tree stage and on the global route's parasitics; it missed only data slew, on 4 pins. Run `top-1.1d-B` (`runs/top_1_1d.rst`) ran the timing ECO again on that routed top: long wires near the slew limit split halfway, spine hop registers moved to leaves nearer their banks' edge, and the detailed route in sessions of its own. Its `make signoff` gave **SIGNOFF PASS at `wsb_top` (30 passed) and at `wsb_bank` (28 passed)**. The project's own checks fail in three places: flat timing on the hop skew (43.3 ps against 40, three attempts made), the hop split on four split slacks in each mode, and the top model check of the hand-off views, which reads hold on six chain inputs up to 29.3 ps more pessimistic than flat timing. `make release` has not yet run on this record. The table gives `main`'s run `top-1.1d-B`; the Release 1.0 column repeats the signed-off figures. Each miss stands in `signoff/pending`.
+The clean run of `main` (`clean-1.1b`, `runs/clean_1_1b.rst`: `make signoff` from an empty build at `8665497`) gave SIGNOFF PASS at `wsb_bank` and SIGNOFF FAIL at `wsb_top`. Run `top-1.1c` (`runs/top_1_1c.rst`) laid the top out again in the same build with every spine register balanced to one arrival at the tree stage and on the global route's parasitics; it missed only data slew, on 4 pins. Run `top-1.1d-B` (`runs/top_1_1d.rst`) ran the timing ECO again on that routed top: long wires near the slew limit split halfway, spine hop registers moved to leaves nearer their banks' edge, and the detailed route in sessions of its own. Its `make signoff` gave **SIGNOFF PASS at `wsb_top` (30 passed) and at `wsb_bank` (28 passed)**. The project's own checks fail in three places: flat timing on the hop skew (43.3 ps against 40, three attempts made), the hop split on four split slacks in each mode, and the top model check of the hand-off views, which reads hold on six chain inputs up to 29.3 ps more pessimistic than flat timing. `make release` on that record (`077231b`) gave SIGNOFF PASS at `wsb_top` (31 passed, run `wsb_top-release`) and at `wsb_bank` (29 passed, `wsb_bank-release`). The table gives `main`'s run `top-1.1d-B`; the Release 1.0 column repeats the signed-off figures. Each miss stands in `signoff/pending`.
 
 | Target | Limit | Release 1.0 | `main`, `top-1.1d-B` | Run on `main` |
 |---|---|---|---|---|
@@ -64,7 +64,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make release` | The release runs of both levels (`signoff run --release`) on the layouts that `make signoff` built, once its record is committed: a release compares each figure with that record, so it cannot write it |
 | `make handoff` | The hand-off views for chip integration in `build/handoff`, with a manifest and a check of the top's timing model against flat timing at its ports (`doc/integration.rst`) |
 | `make bank-final`, `make bank-views` | The routed bank, its GDS and its views (abstract LEF, Liberty at SS, TT and FF, each written in a session of its own) |
-| `make top-final`, `make top-eco` | The routed top and its GDS, then the timing ECO on it (`flow/wsb_top/eco.tcl`), threshold swaps on the ECO's extracted database (`flow/wsb_top/eco_vt.tcl`), and the ECO's own final database, netlist, SPEF and GDS |
+| `make top-final`, `make top-eco` | The routed top and its GDS, then the timing ECO on it (`flow/wsb_top/eco.tcl`, which runs each detailed route attempt in `flow/wsb_top/eco_route.tcl`), threshold swaps on the ECO's extracted database (`flow/wsb_top/eco_vt.tcl`), and the ECO's own final database, netlist, SPEF and GDS |
 | `make top-hops` | Each port group's worst spine-to-bank hop on the top's own database, split at the bank pin, with where every cell of the path sits and a picture of the hop registers (`HOP_STAGE=place`, `cts`, `grt`, `final` or `eco`, in `build/wsb_top/reports/hops_STAGE`) |
 | `make top-bumps` | The bump feed points of the top's grid, written into `signoff/wsb_top.toml` |
 | `make model` | The Murphi models of the entry protocol, outside CI |
