@@ -115,6 +115,13 @@ if {![info exists ::bank_sram_clocks]} {
   }
   set_clock_uncertainty -hold 28 $chain_heads
   utl::info FLW 925 "[llength $chain_heads] chain heads keep 20 ps more hold."
+
+  # Every input keeps 20 ps more hold from here on. In flat timing the
+  # capture register's clock path starts at the top's root, and 5% of its
+  # variation is more than the bank sees alone: inside the bank, hold at
+  # ing_mask[24] and scan_in[2] came out 8.5 and 3.2 ps short at FF (run
+  # top-1.1d-B), where the bank's own sign-off met both.
+  set_input_delay {*}$outside -min [expr {$hop_min - 20}] [all_inputs -no_clocks]
   estimate_parasitics -placement
   foreach line [bank_timing_report $::env(REPORTS_DIR)/4_cts_tree.rpt "Tree built, before repair"] {
     utl::info FLW 922 $line

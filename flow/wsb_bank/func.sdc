@@ -57,17 +57,17 @@ set_input_delay {*}$outside -max $hop_max [get_ports {rst_n scan_en}]
 set_input_delay {*}$outside -min $hop_min [get_ports {rst_n scan_en}]
 
 # Scan chains
-# The chains run straight to the top's test ports, which take half the
-# cycle (444.4 ps) in this mode too, so the hop's 500 ps cannot hold. The
-# fourth pass measured the spine's side at 661.7 ps into a bank and 566.8 ps
-# out of it, against 120.1 and 244.0 ps used inside. We give 700 ps in and
-# 600 ps out, which leaves the bank 161.8 and 261.8 ps.
-set chain_in_max 700
-set chain_out_max 600
-set_input_delay {*}$outside -max $chain_in_max [get_ports {scan_in[*]}]
+# In functional mode scan_en is low, so every scan flop loads its D input
+# and no register samples a chain input (scripts/check_scan_paths.py proves
+# it on the routed netlist), and the tester reads the chain outputs only in
+# shift mode. Their setup is therefore timed in shift mode alone. Hold stays,
+# as at every clocked port.
+set_input_delay {*}$outside -max $hop_max [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min $hop_min [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $chain_out_max [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $hop_max [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min $hop_min [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Ingest beats
 set_input_delay {*}$outside -max $hop_max [get_ports {ing_*}]

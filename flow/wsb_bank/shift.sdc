@@ -7,9 +7,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode: scan_en held high
-set_case_analysis 1 [get_ports scan_en]
-
 # Variation: 5% on cells and nets
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -38,15 +35,22 @@ set_load 10 [all_outputs]
 # The spine-to-bank hop is the same wire as in functional mode, so the
 # functional ports keep 500 ps. The chains run straight to top ports, which
 # the top drives at half the shift period; 5.0 ns there and up to 0.5 ns of
-# wire from the north edge make 5.5 ns at the bank each way.
+# wire from the north edge make 5.5 ns at the bank each way. scan_en is left
+# free, as at the top, so that its own paths are timed at the shift period.
+# The top gives its port 5.0 ns too, and its buffer tree to every spine
+# register and bank takes up to 0.72 ns at SS (run top-1.1d-B), so it gets
+# 6.0 ns at the bank.
 set hop_max 500
 set hop_min 0
 set chain_max 5500
+set scan_enable_max 6000
 set outside [at_mean_arrival clk]
 
 # Reset and test inputs
-set_input_delay {*}$outside -max $hop_max [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -min $hop_min [get_ports {rst_n scan_en}]
+set_input_delay {*}$outside -max $hop_max [get_ports rst_n]
+set_input_delay {*}$outside -min $hop_min [get_ports rst_n]
+set_input_delay {*}$outside -max $scan_enable_max [get_ports scan_en]
+set_input_delay {*}$outside -min $hop_min [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$outside -max $chain_max [get_ports {scan_in[*]}]
