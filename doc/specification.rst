@@ -22,7 +22,7 @@ Clocks and modes
      - 10 ns in both modes
      - the register port side of the register handshake
 
-The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The register port reset is the exception, since its synchronizer (``wsb_reset_sync``) is cleared asynchronously by ``reg_rst_n`` and released on ``reg_clk`` (Register port). The modes are ``func`` and ``shift``. In shift the tester holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is open. The top's shift constraints leave ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 by case analysis, which would leave the banks and every register behind a spine clock gate unclocked. With ``scan_en`` free, every path is timed at the 10 ns shift period. ``scan_en`` is timed against ``reg_clk`` as well for chain 19, and each copy is cut from the other clock's flops. Flat timing reads the same constraints unchanged. The bank's shift constraints hold ``scan_en`` at 1, which is right for the bank, since it has no clock gate.
+The two clocks are asynchronous. Every signal that crosses goes through a two-stage synchronizer (``wsb_sync``), and the register handshake carries its address and data as held values that are qualified by a synchronized request level. The register port reset is the exception, since its synchronizer (``wsb_reset_sync``) is cleared asynchronously by ``reg_rst_n`` and released on ``reg_clk`` (Register port). The modes are ``func`` and ``shift``. In shift the tester holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is open. The top's shift constraints leave ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 by case analysis, which would leave the banks and every register behind a spine clock gate unclocked. With ``scan_en`` free, every path is timed at the 10 ns shift period. ``scan_en`` is timed against ``reg_clk`` as well for chain 19, and each copy is cut from the other clock's flops. Flat timing reads the same constraints unchanged. The bank's shift constraints leave ``scan_en`` free as well, with the budget that the top's timing of it leaves at the bank's pin (Scan and reset).
 
 The clock pin is on the north edge, and a trunk takes ``clk`` to its root at the spine centre. Each bank clock comes from its own clock gate (``wsb_clock_gate``) at the root, so every bank sees the same short path from the root. Three BUFx12 take it the 120 um to the bank's clock pin: one beside the gate, one halfway and one beside the pin, which also clocks the bank's last reset stage. With one buffer at the gate the pins saw 190 to 230 ps of slew, and the bank's tree came later than its timing model gives it. The top's tree brings all of the spine's registers to one arrival, and each bank's branch to the spine's registers on the hop, so that the two ends of every spine-to-bank hop are within 40 ps of each other at SS. On the hop, the spine's side is every register that starts a path to a bank input or ends one from a bank output (1,930 since the pair registers of Spine), and the bank's side is its 947 port registers, whose mean insertion the bank's views summary gives apart from that of all its registers (182.9 ps at SS on the bank of ``clean-1.1b``). The sensor's clock pin is on the ungated clock. Its 90 ps internal insertion is part of its timing view.
 

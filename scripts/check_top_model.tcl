@@ -42,6 +42,8 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group reg_clk
 set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

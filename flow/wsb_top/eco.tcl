@@ -281,6 +281,49 @@ dict for {name net} $long_nets {
 }
 utl::info FLW 979 "[dict size $long_nets] nets with a load over 280 ps at SS, $split of them split."
 
+# Chain inputs of the banks
+# The bank's views take every hold check with a sharp edge at the pin, and
+# the top model check allows for edges of up to 50 ps at SS. Placement's
+# repair drove the chain inputs of banks 1 and 3 with 66 to 126 ps edges,
+# and the top model's hold there came out up to 29.3 ps larger than flat
+# timing's (run top-1.1d-B). Each chain input with an edge over 40 ps at SS,
+# as extracted, gets a BUFx6f of its own beside the pin.
+proc eco_chain_input_buffer {pin index} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set bank [$iterm getInst]
+  lassign [$iterm getAvgXY] -> px py
+  set box [$bank getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  if {$px > ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {$px + 2 * $dbu}]
+  } else {
+    set x [expr {$px - 2 * $dbu - [$master getWidth]}]
+  }
+  set row [expr {round(0.27 * $dbu)}]
+  set name eco_chain_$index
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x [expr {($py / $row) * $row}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 991 [format "%s: %s beside the pin, whose edge was %.1f ps at SS." \
+    [get_full_name $pin] $name [get_property $pin slew_max]]
+}
+set chained 0
+foreach pin [get_pins {u_bank*/scan_in[*]}] {
+  if {[get_property $pin slew_max] > 40.0} {
+    eco_chain_input_buffer $pin $chained
+    incr chained
+  }
+}
+utl::info FLW 992 "$chained chain inputs of the banks given a buffer beside the pin."
+
 # Repair
 # Extraction took 38 ps of setup slack from the global route's estimate on
 # the return mux paths, so the repair keeps 20 ps of margin at SS against the

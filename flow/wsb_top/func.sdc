@@ -83,6 +83,14 @@ set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 5000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
+# Scan chains in functional mode
+# scan_en is low, so every scan flop loads its D input and no register
+# samples a chain input (scripts/check_scan_paths.py proves it on the routed
+# netlists), and the tester reads the chain outputs only in shift mode. Their
+# setup is therefore timed in shift mode alone. Hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # Asynchronous resets
 # rst_n reaches only the first stage of its reset synchronizer, and reg_rst_n
 # only the asynchronous clears of its own, so each gets a one-cycle bound
