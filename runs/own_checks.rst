@@ -28,6 +28,20 @@ them after the two sign-off runs (``scripts/sign_off.py``).
        slow: ingest in out_setup -142.7 ps at u_bank1/ing_mask[0]`` and
        ``budget miss: fast: reset in out_hold -13.5 ps at u_bank3/rst_n``,
        then ``flat_budgets: FAIL, 12 split slacks below 0``, and exited 1.
+   * - Chain inputs reach only scan inputs of flops whose scan enable is
+       ``scan_en`` through buffers (the proof behind the chains' functional
+       setup exception)
+     - ``scripts/check_scan_paths.py``
+     - The bank's netlist after its tree stage (written from ``4_cts.odb``
+       of this run's build), edited twice at the first flop of chain 0,
+       ``drain.rsp_data[18]$_DFF_P_``. With its ``SE`` on its own ``D`` net
+       the script printed ``problem: drain.rsp_data[18]$_DFF_P_: SE comes
+       from ~drain.merge_data[18]$_DFF_P_ (SDFHx1_ASAP7_75t_R), not from
+       scan_en through buffers``; with ``D`` and ``SI`` swapped it printed
+       ``problem: scan_in[0] reaches drain.rsp_data[18]$_DFF_P_ D
+       (SDFHx1_ASAP7_75t_R), which is not a scan input``. Both ended in
+       ``check_scan_paths: FAIL`` and exited 1; the netlist as written
+       passed.
    * - Idle standard-cell power against full load
      - ``scripts/idle_power/idle_power.py``
      - ``tests/faults/idle_power_gates_open.patch`` makes every clock gate

@@ -3,28 +3,101 @@
 # shares and slacks, the worst path of each port group, and the top's port
 # paths. scripts/flat_budgets.py runs it.
 
-source [file join [file dirname [file normalize [info script]]] flat_timing.tcl]
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir flat_timing.tcl]
 set period [expr {$mode eq "func" ? 888.8 : 10000.0}]
 set setup_unc 27.0
 set hold_unc 8.0
 
-# Port groups: direction, ports and the outside share of the cycle
-set groups {
-  ingest      in  {ing_*}                                   500
-  drain       in  {drn_valid drn_last drn_index[*] drn_old[*]} 500
-  drain       out {rsp_* drn_bad}                           500
-  completion  in  {cmp_valid cmp_index[*]}                  500
-  completion  out {tag_* cmp_drop}                          500
-  staged      out {stg_*}                                   500
-  done        in  {dne_*}                                   500
-  acknowledge in  {ack_valid ack_index[*]}                  500
-  acknowledge out {ack_ok ack_err}                          500
-  reset       in  {rst_n}                                   500
-  scan_enable in  {scan_en}                                 500
-  scan_chain  in  {scan_in[*]}                              CHAIN_IN
-  scan_chain  out {scan_out[*]}                             CHAIN_OUT
+# Port groups: the hop's, then reset, test and chain ports
+source [file join $script_dir bank_port_groups.tcl]
+set groups [concat $hop_port_groups {
+  reset       in  {rst_n}
+  scan_enable in  {scan_en}
+  scan_chain  in  {scan_in[*]}
+  scan_chain  out {scan_out[*]}
+}]
+
+# Budgets of the bank's ports in this mode, from the bank's own constraints
+# The bank's SDC for the mode is read in an interpreter of its own, in which
+# the commands that set a port's budget, hold it constant or take its setup
+# away are recorded and the rest do nothing. A command that the reader does
+# not know stops the check.
+proc bank_budgets {sdc} {
+  set reader [interp create]
+  $reader eval {
+    rename source read_file
+    proc source {file} {}
+    foreach name {create_clock set_clock_uncertainty set_timing_derate set_driving_cell set_load set_input_transition} {
+      proc $name {args} {}
+    }
+    foreach name {get_lib_cells get_clocks all_inputs all_outputs} {
+      proc $name {args} { return {} }
+    }
+    proc get_ports {patterns} { return [list ports $patterns] }
+    proc at_mean_arrival {clock} { return [list -clock $clock] }
+    set ::records {}
+    proc set_input_delay {args} { lappend ::records [list input {*}$args] }
+    proc set_output_delay {args} { lappend ::records [list output {*}$args] }
+    proc set_case_analysis {value objects} { lappend ::records [list case $value $objects] }
+    proc set_false_path {args} { lappend ::records [list false {*}$args] }
+    set ::env(SIGNOFF_MODE) 1
+  }
+  $reader eval [list read_file $sdc]
+  set records [$reader eval {set ::records}]
+  interp delete $reader
+  return $records
 }
-set chain_budgets [expr {$mode eq "func" ? {CHAIN_IN 700 CHAIN_OUT 600} : {CHAIN_IN 5500 CHAIN_OUT 5500}}]
+proc port_matches {objects port} {
+  if {[lindex $objects 0] ne "ports"} { return 0 }
+  foreach pattern [lindex $objects 1] {
+    if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} { return 1 }
+  }
+  return 0
+}
+# The budget of one port: {max min setup_timed held}, from the last command
+# that names it for each figure, as an SDC reads
+proc port_budget {records direction port} {
+  set max ""; set min ""; set setup_timed 1; set held ""
+  set kind [expr {$direction eq "in" ? "input" : "output"}]
+  foreach record $records {
+    set args [lassign $record what]
+    if {$what eq "case"} {
+      if {[port_matches [lindex $args 1] $port]} { set held [lindex $args 0] }
+      continue
+    }
+    if {$what eq "false"} {
+      set side [expr {$direction eq "in" ? "-from" : "-to"}]
+      set index [lsearch -exact $args $side]
+      if {$index >= 0 && [port_matches [lindex $args $index+1] $port]
+          && "-hold" ni $args} { set setup_timed 0 }
+      continue
+    }
+    if {$what ne $kind || ![port_matches [lindex $args end] $port]} continue
+    set value ""
+    for {set index 0} {$index < [llength $args] - 1} {incr index} {
+      set word [lindex $args $index]
+      if {$word in {-clock -reference_pin}} { incr index; continue }
+      if {[string is double -strict $word]} { set value $word }
+    }
+    if {$value eq ""} { error "no delay in '$record'" }
+    if {"-min" ni $args} { set max $value }
+    if {"-max" ni $args} { set min $value }
+  }
+  if {$held eq "" && ($max eq "" || $min eq "")} {
+    error "the bank's constraints give $port no budget in mode $::mode"
+  }
+  return [list $max $min $setup_timed $held]
+}
+set bank_sdc $::env(FLAT_BANK_SDC)
+set bank_records [bank_budgets $bank_sdc]
+puts "budget: bank constraints $bank_sdc, [llength $bank_records] port commands"
+
+# A bank is clocked by clk alone, so the arrivals at its pins count from
+# launches on clk. In shift mode scan_en also carries an input delay on
+# reg_clk for the register port's chain, and that tree's earlier edge would
+# otherwise stand as scan_en's earliest arrival at every bank.
+unset_input_delay -clock reg_clk [get_ports scan_en]
 
 proc num {value} {
   if {$value eq "" || $value eq "INF" || $value eq "-INF" || abs($value) > 1e20} { return "" }
@@ -76,15 +149,16 @@ close $clocks
 
 # Each pin: outside and inside shares and the flat slack, setup and hold
 set rows [open $out/budget_pins.txt w]
-puts $rows "bank group dir pin budget flat_setup out_setup in_setup flat_hold out_hold in_hold outside_max inside_max outside_min inside_min"
-foreach {group direction patterns budget} $groups {
-  if {[dict exists $chain_budgets $budget]} { set budget [dict get $chain_budgets $budget] }
+puts $rows "bank group dir pin budget_max budget_min flat_setup out_setup in_setup flat_hold out_hold in_hold outside_max inside_max outside_min inside_min"
+set mismatches 0
+foreach {group direction patterns} $groups {
   foreach index {0 1 2 3} {
     set bank u_bank$index
     set mean [dict get $bank_means $bank]
     foreach pattern $patterns {
       foreach pin [get_pins -quiet $bank/$pattern] {
         set name [get_full_name $pin]
+        lassign [port_budget $bank_records $direction [get_name $pin]] budget budget_min setup_timed held
         set inner [get_nets -quiet $name]
         set outer [get_nets -quiet -of_objects $pin]
         if {$inner eq "" || $outer eq ""} { puts $rows "$index $group $direction $name missing_net"; continue }
@@ -120,20 +194,32 @@ foreach {group direction patterns budget} $groups {
         set early [worst_of $early min]
         set setup [worst_of $setup min]
         set hold [worst_of $hold min]
+        # A port that the bank's constraints hold constant has no split, and
+        # it must not switch in flat timing either.
+        if {$held ne ""} {
+          if {$late ne "" || $early ne ""} {
+            puts $rows "$index $group $direction $name held_at_bank_but_switching"
+            incr mismatches
+          }
+          continue
+        }
+        if {!$setup_timed} {
+          set late ""; set setup ""
+        }
         set outside_max ""; set inside_max ""; set outside_min ""; set inside_min ""
         set out_setup ""; set in_setup ""; set out_hold ""; set in_hold ""
         if {$direction eq "in"} {
           if {$late ne ""} { set outside_max [expr {$late - $mean}]; set out_setup [expr {$budget - $outside_max}] }
-          if {$early ne ""} { set outside_min [expr {$early - $mean}]; set out_hold $outside_min }
+          if {$early ne ""} { set outside_min [expr {$early - $mean}]; set out_hold [expr {$outside_min - $budget_min}] }
           if {$setup ne "" && $out_setup ne ""} { set in_setup [expr {$setup - $out_setup}] }
           if {$hold ne "" && $out_hold ne ""} { set in_hold [expr {$hold - $out_hold}] }
         } else {
           if {$late ne ""} { set inside_max [expr {$late - $mean}]; set in_setup [expr {$period - $setup_unc - $budget - $inside_max}] }
-          if {$early ne ""} { set inside_min [expr {$early - $mean}]; set in_hold [expr {$inside_min - $hold_unc}] }
+          if {$early ne ""} { set inside_min [expr {$early - $mean}]; set in_hold [expr {$inside_min + $budget_min - $hold_unc}] }
           if {$setup ne "" && $in_setup ne ""} { set out_setup [expr {$setup - $in_setup}] }
           if {$hold ne "" && $in_hold ne ""} { set out_hold [expr {$hold - $in_hold}] }
         }
-        set fields [list $index $group $direction $name $budget]
+        set fields [list $index $group $direction $name [expr {$setup_timed ? $budget : "NA"}] $budget_min]
         foreach value [list $setup $out_setup $in_setup $hold $out_hold $in_hold $outside_max $inside_max $outside_min $inside_min] {
           lappend fields [expr {$value eq "" ? "NA" : [format %.1f $value]}]
         }
@@ -144,8 +230,10 @@ foreach {group direction patterns budget} $groups {
 }
 close $rows
 
+puts "budget: ports held at the bank but switching in flat timing $mismatches"
+
 # Worst full path of each group and direction
-foreach {group direction patterns budget} $groups {
+foreach {group direction patterns} $groups {
   set pins {}
   foreach pattern $patterns { lappend pins {*}[get_pins -quiet u_bank*/$pattern] }
   foreach {side check} {max setup min hold} {

@@ -126,9 +126,11 @@ figure spef_unannotated_drivers $unannotated
 figure spef_partial_drivers [expr {$partial < 0 ? "NA" : $partial}]
 
 stage "annotation checked"
-# Constraints: the top's mode, on a built tree. The SRAMs have only a
-# typical view, so they take 10% as at the bank's own sign-off.
+# Constraints: the top's mode as sign-off reads it, on a built tree. The
+# SRAMs have only a typical view, so they take 10% as at the bank's own
+# sign-off.
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
 set failed 0
 if {[present $root/flow/wsb_top/$mode.sdc]} {
   set failed [catch {source $root/flow/wsb_top/$mode.sdc} message]

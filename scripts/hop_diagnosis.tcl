@@ -40,17 +40,8 @@ set budget 500.0
 set insertion(slow) [top_clock_bank_insertion $::env(TOP_BANK_VIEWS)/wsb_bank_slow.txt]
 set insertion(fast) [top_clock_bank_insertion $::env(TOP_BANK_VIEWS)/wsb_bank_fast.txt]
 
-set groups {
-  ingest      in  {ing_*}
-  drain       in  {drn_valid drn_last drn_index[*] drn_old[*]}
-  drain       out {rsp_* drn_bad}
-  completion  in  {cmp_valid cmp_index[*]}
-  completion  out {tag_* cmp_drop}
-  staged      out {stg_*}
-  done        in  {dne_*}
-  acknowledge in  {ack_valid ack_index[*]}
-  acknowledge out {ack_ok ack_err}
-}
+source $::env(WSB_ROOT)/scripts/bank_port_groups.tcl
+set groups $hop_port_groups
 
 proc value {pin property} {
   set number [get_property $pin $property]
