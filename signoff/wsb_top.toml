@@ -547,6 +547,14 @@ scheme = "qualified"
 from = ["u_regs.u_core.answer_rdata", "u_regs.u_core.answer_error"]
 reason = "held on clk from before the answer rises until the request falls, and loaded on reg_clk only after the synchronized answer"
 
+# The chain inputs into the banks in functional mode
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+reason = "in functional mode scan_en is 0, so no register samples a chain input (scripts/check_scan_paths.py proves it on the routed netlists) and the constraints time only its hold; it changes only in shift mode, where it is timed on clk"
+
 # The project's own checks, each seen to fail on a planted fault
 [[fault]]
 name = "sensor_pin_off_track"
