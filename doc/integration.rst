@@ -1,12 +1,12 @@
 Bikaner-WSB integration notes
 =============================
 
-Bikaner-WSB goes into the chip as one hard macro, ``wsb_top``. It holds the spine logic, four placed copies of the hardened bank ``wsb_bank`` with ten SRAMs each, and the thermal sensor macro ``tsdm`` at its centre. Ports and behaviour are in the interface specification, and the reasons behind the figures here are in the specification. Release 1.0 and the sign-off verdicts of both levels are in the README. The outline, pins, power, scan and open items on this page come from the fourth pass's routed top after its timing ECO, built by ``make signoff`` from a clean checkout. The clock and port budget tables still give the second pass's flat timing (``top2-eco-budgets``), each with its run, until they are measured again.
+Bikaner-WSB goes into the chip as one hard macro, ``wsb_top``. It holds the spine logic, four placed copies of the hardened bank ``wsb_bank`` with ten SRAMs each, and the thermal sensor macro ``tsdm`` at its centre. Ports and behaviour are in the interface specification, and the reasons behind the figures here are in the specification. The sign-off verdicts of both levels are in the README. The hand-off views come from the layouts of run ``clean-1.1c`` (``make signoff`` from an empty build, ``runs/clean_1_1c.rst``), and every figure on this page is that run's unless it names another.
 
 Outline
 -------
 
-The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, from the spine width, the channel between the north and south banks and the end margins, so a new bank outline changes the top's too. The outlines below are those of the specification, Floorplan, and the placements come from the floorplan of the routed top (fourth pass, unchanged since the third). Coordinates are in um from the top's lower left corner.
+The top's outline is derived from the bank's in ``flow/wsb_top/floorplan.tcl``, from the spine width, the channel between the north and south banks and the end margins, so a new bank outline changes the top's too. The outlines below are those of the specification, Floorplan, and the placements come from the floorplan of the routed top. Coordinates are in um from the top's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -78,15 +78,15 @@ VDD and VSS bumps alternate on a 40 um pitch counted from the die centre, and ea
    * - Net
      - Bumps
      - Feed points on M9
-     - Drop at SS (``wsb_top-release``), limit 1.5%
+     - Drop at SS (``wsb_top``), limit 1.5%
    * - ``VDD``
      - 26
      - 200
-     - 0.87%
+     - 0.88%
    * - ``VSS``
      - 28
      - 233
-     - 0.87%
+     - 0.89%
    * - ``VDD_TS``
      - 1, at 110.16, 235.44
      - 2, at 104.16, 235.44 and 116.16, 235.44
@@ -109,12 +109,12 @@ Clocks
      - north, M5, x = 110.22
      - 888.8 ps in ``func``, 10 ns in ``shift``
      - spine, the four banks through their gates, the sensor
-     - 441.4 ps to the spine's registers, 446.2 to 456.3 ps to the banks' (``top2-eco-budgets``)
+     - 646.3 ps to the spine's registers, 635.2 to 662.8 ps to the banks' (``build/flat/signoff-budgets``)
    * - ``reg_clk``
      - north, M3, x = 82.27
      - 10 ns in both modes
      - the register port side of the register handshake, chain 19
-     - about 73 ps (one path of ``top2-eco-budgets``)
+     - about 73 ps (one path of ``wsb_top``)
 
 The two clocks are asynchronous. Every signal that crosses between them goes through a two-stage synchronizer, and the constraints bound each crossing with one ``clk`` period (888.8 ps) and no hold check. Both clocks carry 27 ps of setup and 8 ps of hold uncertainty. In ``shift`` mode the tester holds ``scan_en`` at 1, so every flop takes its scan input and every clock gate is open. The shift constraints leave ``scan_en`` free all the same, because OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and they time it against both clocks. The insertion of each corner is in the top's Liberty views.
 
@@ -123,7 +123,7 @@ Port budgets
 
 The chip must meet the outside share of each port budget. Budgets count from the mean clock arrival of the block's registers, with a BUFx2 driving each input and 10 fF on each output, as in ``flow/wsb_top/func.sdc`` and ``flow/wsb_top/shift.sdc``. The budgets inside the block, between the spine and the banks, and the scan and reset budgets are derived in the specification, Budgets.
 
-.. list-table:: Port budgets and flat slack, ps (``top2-eco-budgets``, the same sessions as ``top2-eco``)
+.. list-table:: Port budgets and flat slack, ps (``build/flat/signoff-budgets``, functional mode)
    :header-rows: 1
 
    * - Ports
@@ -136,34 +136,34 @@ The chip must meet the outside share of each port budget. Budgets count from the
      - ``clk``
      - 400
      - 5,000
-     - 32.6, 128.0
-     - 4.1, 69.0
+     - 17.8, 116.1
+     - 12.5, 70.4
    * - memory controller (``mc_*``)
      - ``clk``
      - 356
      - 5,000
-     - 51.3, 91.5
-     - 8.7, 52.7
+     - 15.3, 11.9
+     - 7.5, 58.1
    * - register port (``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``reg_err``)
      - ``reg_clk``
      - 5,000
      - 5,000
-     - 4,556.7, 4,758.0
-     - 9.8, 61.7
+     - 4,557.7, 4,740.8
+     - 11.8, 61.7
    * - test (``scan_in``, ``scan_out``)
      - ``clk``, and ``reg_clk`` for chain 19
-     - 444.4, and 5,000 for chain 19
+     - hold only, since no register samples a chain input while ``scan_en`` is 0
      - 5,000
-     - 5.8, 100.5
-     - 13.6, 70.5
+     - none in ``func``
+     - 16.6, 55.5
    * - ``rst_n``, ``reg_rst_n``
      - asynchronous
      - 888.8 to the synchronizer, no hold
      - the same
-     - 751.4, 826.7
+     - 826.2, 883.2
      -
 
-On the fourth pass sign-off's own extraction reads +4.6 ps of setup at SS and +8.2 ps of hold at FF at the top (``wsb_top``), in both modes. Flat timing meets both modes at both corners: setup +4.4 ps at SS and hold +8.4 ps at FF in functional mode, setup +222.3 ps and hold +8.4 ps in shift mode (run ``signoff-b``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. The handed-off shift constraints (``wsb_top_shift.sdc``) leave ``scan_en`` free, so every register is clocked when they are read. With them, the top's sign-off of run ``top-1.1d-B`` (``wsb_top``, SIGNOFF PASS) meets shift mode with every register clocked: setup +135.2 ps at SS and hold +3.8 ps at FF, and flat timing meets shift mode at both corners (``build/flat/signoff``). The same run meets functional setup and hold (setup +7.0 ps at SS, hold +3.8 ps at FF).
+Sign-off's own extraction of the top (``wsb_top``) reads setup -8.5 ps at SS on two endpoints of the bank reset's fanout and hold +3.9 ps at FF in functional mode, and setup +97.1 ps at SS and hold +3.9 ps at FF in shift mode, and flat timing reads the same (``build/flat/signoff``). The port budgets count from the mean clock arrival of the registers that the clock reaches when the constraints are read. The handed-off shift constraints (``wsb_top_shift.sdc``) leave ``scan_en`` free, so every register is clocked when they are read.
 
 Resets
 ------
@@ -235,9 +235,9 @@ There are 20 chains, each from ``scan_in[k]`` to ``scan_out[k]``, shifted at 100
      - 52
      - north
 
-The chain lengths of the spine are those of the clean run ``clean-1.1b`` of the present RTL. The register port's ten flops with an asynchronous reset (its reset synchronizer, stretch, core end hold, ``request`` and ``reg_ack``) have no scan twin and are on no chain.
+ The register port's ten flops with an asynchronous reset (its reset synchronizer, stretch, core end hold, ``request`` and ``reg_ack``) have no scan twin and are on no chain.
 
-A shift through all 20 chains passed on the fourth pass's routed top and on those of ``clean-1.1b``, ``top-1.1c`` and ``top-1.1d-B`` (``scripts/scan_shift.py``, ``wsb_top_final``). ``scan_en`` (north edge, M5) reaches the spine's scan flops, the clock gates' test enables and the banks' pins through a balanced tree of 147 buffers, and in each bank through a tree of 147 more that reaches its flops 257 to 308 ps after the bank's pin at SS. Flat timing meets shift mode at both corners (``signoff-b``).
+A shift through all 20 chains passed on the routed top (``scripts/scan_shift.py``, ``wsb_top_final``). ``scan_en`` (north edge, M5) reaches the spine's scan flops, the clock gates' test enables and the banks' pins through a balanced tree of 147 buffers, and in each bank through a tree of 147 more that reaches its flops 311.4 to 367.6 ps after the bank's clock pin at SS (the bank's timing view summary). Flat timing meets shift mode at both corners (``build/flat/signoff``). In functional mode no register samples a chain input, which ``scripts/check_scan_paths.py`` proves on the routed netlists, so the chain ports there have only their hold checks.
 
 Hand-off views
 --------------
@@ -310,10 +310,10 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
      - Value
      - Rests on
    * - bank hold at FF, alone and flat
-     - 9.0 ps alone (``wsb_bank``, fourth pass), 8.4 ps flat in both modes (``signoff-b``)
+     - 11.1 ps alone (``wsb_bank``), 3.9 ps flat in both modes (``build/flat/signoff``)
      - the SRAM's typical-only view
    * - sensor pin checks, flat
-     - ``sample_req`` setup 332.6 ps and hold 191.3 ps at SS, 517.9 ps and 74.1 ps at FF, outputs met (``signoff-b``)
+     - ``sample_req`` setup 291.8 ps and hold 211.5 ps at SS, 482.8 ps and 88.0 ps at FF, outputs met (``build/flat/signoff``)
      - the sensor's Liberty views
    * - sensor clock insertion and output delay
      - 90 ps and 320 ps
@@ -322,7 +322,7 @@ These figures rest on the SRAMs' typical-only timing view, which the constraints
      - 8 cycles, exact spacing from 11 cycles up
      - the sensor's behavioural model
    * - ``VDD_TS`` drop
-     - 0.21% (``wsb_top-release``)
+     - 0.21% (``wsb_top``)
      - the sensor's 0.5 mW in its black-box view
 
 Open items
@@ -336,14 +336,17 @@ Open items are listed in ``signoff/pending`` and in the README. What a chip team
    * - Item
      - Figure
      - Run
-   * - spine-to-bank budget split
-     - the spine's side takes up to 641.4 ps of its 500 ps at SS, and only flat timing closes the hop
-     - ``signoff-budgets``
+   * - top setup at SS
+     - -8.5 ps on 2 endpoints, from ``u_reset_ctrl.bank_reset`` through a chain of 20 buffers to ``u_staged_queue.popped``
+     - ``wsb_top``
    * - spine-to-bank hop skew
-     - 37.2 ps of 40 at SS, on bank 1, whose branch came out 9.1 ps after the spine's hop registers once extracted
-     - ``signoff-b``
-   * - top timing model, setup through a bank
-     - pessimistic by up to 40.3 ps at SS and 27.0 ps at FF on the ``scan_in`` ports, since the bank's views take setup at 150 ps of input slew
+     - 46.8 ps of 40 at SS, from ``u_bank2/drain.rsp_data[115]`` to ``u_return_mux.return_rsp_data_north[115]``
+     - ``build/flat/signoff``
+   * - spine-to-bank budget split, functional mode
+     - the spine's side takes 630.1 ps of its 500 ps at SS on ``u_bank3/drn_valid``, and two bank outputs reach spine registers clocked after the bank's mean edge at FF (-11.3 ps at ``u_bank2/rsp_data[193]``, -2.4 ps at ``u_bank2/ack_err``); the bank's inside share covers each, and flat slack is positive in every group
+     - ``build/flat/signoff-budgets``
+   * - top timing model
+     - the top model check was not run on the layouts of ``clean-1.1c``
      - ``make handoff``
 
 Each input of the bank's timing model carries a ``max_transition`` of 150 ps, since the bank is timed for setup at that slew and its model gives each input a single setup figure taken there. A chip that drives the bank directly must keep the slew at its pins within that limit, or time the bank flat.

@@ -162,7 +162,7 @@ Every output is driven from a register. Every valid/ready transfer happens at a 
    * - ``scan_in``, ``scan_out``
      - in, out
      - 20, 20
-     - scan chains; chains 0 to 15 run through the banks (bank b holds chains 4b to 4b+3), chains 16 to 18 through the spine on ``clk`` and chain 19 through the spine on ``reg_clk``
+     - scan chains; chains 0 to 15 run through the banks (bank b holds chains 4b to 4b+3), chains 16 to 18 through the spine on ``clk`` and chain 19 through the spine on ``reg_clk``. ``scan_in`` is sampled and ``scan_out`` is valid only while ``scan_en`` is 1, so in functional mode neither has a setup requirement
 
 Entries
 -------

@@ -549,14 +549,14 @@ Each column of the next table is the least over the group's pins in all four ban
      - 26.7
      - 44.3
 
-Every hop meets flat on the fourth pass, by at least 15.6 ps of setup at SS (``u_bank2/rsp_valid``) and 15.9 ps of hold at FF (``u_bank0/rsp_data[264]``). The worst flat setup at SS of any bank pin in functional mode is a chain input, 4.4 ps at ``u_bank1/scan_in[0]`` (Scan and reset). The split itself does not hold. The spine takes up to 641.4 ps of the cycle where it was given 500, on ingest (612.5 ps on the second pass), and the bank gives that back: its inside slack is at least 101.5 ps in every group. Flat timing is the check that closes a hop, and a change to either level must be timed flat again. The bank's own sign-off proves its side against a spine that meets 500 ps, which this spine does not. At FF the outside hold slack of the bank outputs is slightly negative (-9.6 ps at worst), because the spine's capturing registers see the clock later than the bank's mean, and the bank's 20 ps or more of inside margin covers it. The second pass's worst-hop table above gives the terms of the outside share; the terms of the fourth pass were not split again.
+Every hop meets flat in run ``clean-1.1c``, by at least 4.7 ps of setup at SS (``u_bank3/drn_valid``) and 27.8 ps of hold at FF (a coded beat output). The split itself does not hold everywhere. The spine takes up to 630.1 ps of the cycle where it was given 500, on ``drn_valid`` into bank 3, and the bank gives that back: its inside setup slack is at least 71.4 ps in every group. At FF the outside hold slack of two bank outputs is slightly negative (-11.3 ps at ``u_bank2/rsp_data[193]``, -2.4 ps at ``u_bank2/ack_err``), because the spine's capturing registers see the clock later than the bank's mean, and the bank's inside hold slack, at least 15.4 ps in every group, covers it. Flat timing is the check that closes a hop, and a change to either level must be timed flat again. The second pass's worst-hop table above gives the terms of the outside share.
 
 Scan and reset
 ~~~~~~~~~~~~~~
 
-The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. A chain port runs straight from a top port to a bank, so its outside share cannot be the hop's 500 ps in functional mode. On the fourth pass the spine's side took 661.7 ps into a bank and 566.8 ps out of it, and the bank used 120.1 and 244.0 ps inside. Since the fifth pass the bank gives its chain inputs 700 ps outside and its chain outputs 600 ps in functional mode, which leaves it 161.8 and 261.8 ps. In that window the first flop of a chain whose clock comes late needs a hold cell, so the bank's flow times chain inputs from a BUFx2, as sign-off does, rather than at the 150 ps slew of data inputs, and gives each chain's first flop 20 ps more hold at its tree stage (trial ``bank-d``, ``runs/release_1_1.rst``: hold +4.9 ps at FF and setup +17.9 ps at SS on the chain inputs). In shift mode they take 5,500 ps each way, the top's 5,000 ps and up to 500 ps of wire from the edge. ``rst_n`` reaches only the first stage of its synchronizer, and ``reg_rst_n`` only the asynchronous clears of the two stages of its own, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
+The test ports at the top take half the period of their chain's clock, 444.4 ps in functional mode and 5,000 ps in shift mode. A chain input is sampled, and a chain output read, only while ``scan_en`` is 1. In functional mode ``scan_en`` is 0, so every scan flop loads its ``D`` input and no register samples a chain input, which ``scripts/check_scan_paths.py`` proves on each level's routed netlist. Both levels' functional constraints therefore take setup away from the chain ports and keep their hold, as at every clocked port. In shift mode the chain ports take 5,500 ps each way at the bank, the top's 5,000 ps and up to 500 ps of wire from the edge. ``scan_en`` is free in shift mode at both levels. The top gives its port 5,000 ps, and its balanced tree reaches the banks up to 0.72 ns after that at SS, so the bank gives ``scan_en`` 6,000 ps in shift mode. In functional mode both levels hold it at 0. The bank's flow gives every input 20 ps more hold from its tree stage on, and each chain's first flop 20 ps more again. Flat timing starts a capture register's clock path at the top's root, and 5% of that path's variation is more than the bank sees alone, so the bank's inside share of a hop in flat timing is smaller than the bank's own sign-off reads it. ``rst_n`` reaches only the first stage of its synchronizer, and ``reg_rst_n`` only the asynchronous clears of the two stages of its own, so each has a one-cycle bound (888.8 ps) and no hold check. A bank's ``rst_n`` is a hop like the others. Its last reset stage sits beside the bank's clock pin on the bank's branch, ahead of the bank's tree, so it launches about 172 ps before the bank's mean edge.
 
-.. list-table:: Scan and reset budgets at the bank, ps (flat, ``signoff-budgets`` and its shift-mode twin ``signoff-budgets-shift``, fourth pass)
+.. list-table:: Scan and reset budgets at the bank, ps (flat, ``build/flat/signoff-budgets`` and ``build/flat/signoff-budgets-shift``, run ``clean-1.1c``)
    :header-rows: 1
 
    * - Path
@@ -566,36 +566,36 @@ The test ports at the top take half the period of their chain's clock, 444.4 ps 
      - Hold at FF
    * - bank ``scan_in``, outside, inside, flat
      - ``func``
-     - 500 in
-     - -161.7, 141.7, 4.4
-     - 17.3, 21.3, 38.6
+     - hold only, 0 ps least
+     - none
+     - 39.6, 48.2, 90.6
    * - bank ``scan_out``, outside, inside, flat
      - ``func``
-     - 500 out
-     - -66.8, 117.8, 82.6
-     - 76.3, 23.1, 99.5
+     - hold only, 0 ps least
+     - none
+     - 87.0, 17.9, 112.0
    * - bank ``scan_in``, outside, inside, flat
      - ``shift``
      - 5,500 in
-     - 282.7, 4,252.9, 4,560.0
-     - 17.3, 21.3, 38.6
+     - 335.5, 4,246.6, 4,586.7
+     - 39.6, 48.2, 90.6
    * - bank ``scan_out``, outside, inside, flat
      - ``shift``
      - 5,500 out
-     - 377.6, 4,229.0, 4,638.2
-     - 76.3, 23.1, 99.5
+     - 425.6, 4,359.8, 4,789.1
+     - 87.0, 17.9, 112.0
+   * - bank ``scan_en``, outside, inside, flat
+     - ``shift``
+     - 6,000 in
+     - 519.9, 3,730.1, 4,250.0
+     - 315.3, 82.7, 398.3
    * - bank ``rst_n``, outside, inside, flat
      - ``func``
      - 500 in
-     - 223.0, 194.5, 445.3
-     - -13.6, 49.2, 35.6
-   * - bank ``scan_en``, flat
-     - ``shift``
-     - case analysis in the bank
-     - 3,839.1
-     - 371.1
+     - 160.4, 181.2, 364.5
+     - 14.8, 71.9, 87.9
 
-The least setup slack of the whole functional mode at SS is the 4.4 ps of a chain input into bank 1 (``u_bank1/scan_in[0]``), which only switches in shift mode but is timed as a port at 500 ps. ``scan_en`` has only a hold budget in functional mode, where sign-off holds it at 0 and the flow times only its hold. In shift mode the bank's sign-off holds ``scan_en`` at 1, so the bank gives it no budget there. The top's constraints leave it free (Clocks and modes), so the top's sign-off and flat timing time it at the shift period. It reaches the bank pins about 5.7 ns after the bank's mean edge, the 5.0 ns that the top's port is given and its balanced tree, and meets setup by 3,839.1 ps. At FF the bank's ``rst_n`` changes up to 13.6 ps ahead of the bank's mean edge, against the 0 ps least, and the bank's 49.2 ps of inside margin covers it. The top's own test and reset ports are judged by the top's sign-off (``wsb_top-release``) and by flat timing as a whole (both modes met, ``signoff-b``); their split was not run again on the fourth pass. On the second pass (``top2-eco-budgets``) the top's ``rst_n`` and ``reg_rst_n`` met their 888.8 ps bound to the first synchronizer stage by 751.4 and 826.7 ps.
+In functional mode both levels hold ``scan_en`` at 0, so it has no split there. In shift mode its earliest arrival at a bank counts from the ``clk`` copy of its port delay alone, since a bank has no other clock. The top's ``rst_n`` and ``reg_rst_n`` meet their 888.8 ps bound to the first synchronizer stage by 826.2 and 883.2 ps at SS.
 
 Clock
 ~~~~~

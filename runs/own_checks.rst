@@ -28,6 +28,14 @@ them after the two sign-off runs (``scripts/sign_off.py``).
        slow: ingest in out_setup -142.7 ps at u_bank1/ing_mask[0]`` and
        ``budget miss: fast: reset in out_hold -13.5 ps at u_bank3/rst_n``,
        then ``flat_budgets: FAIL, 12 split slacks below 0``, and exited 1.
+       Since each port's budget comes from the bank's constraints for the
+       mode, the shift mode was run once more on the layouts of
+       ``clean-1.1c`` with the bank's earlier shift constraints, which held
+       ``scan_en`` at 1 (``--bank-sdc``, the file as it stood at
+       ``67e4659``). It printed ``budget miss: slow: u_bank0/scan_en is held
+       constant by the bank's constraints but switches in flat timing`` for
+       each bank at each corner, beside the three data hop misses, and
+       exited 1 (``build/flat/budgets-old-shift-sdc``).
    * - Chain inputs reach only scan inputs of flops whose scan enable is
        ``scan_en`` through buffers (the proof behind the chains' functional
        setup exception)

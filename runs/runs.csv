@@ -86,3 +86,7 @@ top-1.1c-eco4,2026-12-23,top,eco,,,,0,441,,drivers near the slew limit two sizes
 top-1.1d-A,2026-12-23,top,eco,7.7,0,4.9,0,0,104761,long wires near the slew limit split halfway (30 nets) and detailed route in its own session (clean in one attempt); sign-off wsb_top_ecoA on a copy: every check met but the stale data slew row; worst data slew 308.6 ps at SS; hop skew 45.7 ps
 top-1.1d-B,2026-12-23,top,eco,7.0,0,3.8,0,0,104761,the same and 189 hop registers moved to leaves nearer their banks' edge; wsb_top SIGNOFF PASS 30 passed; shift setup +135.2 hold +3.8; port skew 30.8 ps; clock slew 53.3 ps; hop skew 43.3 ps; top model check FAIL on six chain inputs' hold
 top-1.1d-C,2026-12-23,top,eco,-7.2,-7.2,3.6,0,0,104761,the same and clkmid_bankN resized (BUFx2 BUFx10 BUFx2 BUFx6f); hop skew 38.0 ps met; wsb_top SIGNOFF FAIL 29 passed: setup -7.2 ps at SS scan_in[0] to u_bank0/scan_in[0]; resize taken out (486578a)
+clean-1.1c,2026-12-23,bank,final,32.5,0,11.1,0,0,17453,make signoff from an empty build at 9ec049a: chain ports without functional setup; scan_en free in shift mode with 6.0 ns; inputs 20 ps more hold in the flow; bank to GDS and views in 35 min; wsb_bank SIGNOFF PASS (28 passed); utilization 54.3%
+clean-1.1c,2026-12-23,top,grt,-41.7,-94.3,-40.3,0,,,tree stage +5.3 ps hold at FF and -12.2 ps setup at SS after repair (7355 hold buffers); worst setup from u_reset_ctrl.bank_reset to u_staged_queue.popped
+clean-1.1c,2026-12-23,top,final,-65.5,-1878.0,-30.6,0,0,,detailed route 65 min with the landing checks beside it; no violation
+clean-1.1c,2026-12-23,top,eco,-8.5,-11.7,3.9,0,,104761,ECO: 36 long wires split; 256 hop registers moved; BUFx6f beside 8 bank chain inputs; 1126 hold buffers; route 52 min no violation; 11 LVT swaps; wsb_top sign-off: setup -8.5 ps at SS on 2 endpoints of the bank reset fanout (a chain of 20 buffers); crossings passed with the chains' static entry; hop skew 46.8 ps; hop split 3 misses on the spine side

@@ -117,7 +117,7 @@ def main():
         print(f"problem: {problem}")
     for miss in misses:
         print(f"budget miss: {miss}")
-    print(f"flat_budgets: {'FAIL' if problems or misses else 'PASS'}, {len(misses)} split slacks below 0")
+    print(f"flat_budgets: {'FAIL' if problems or misses else 'PASS'}, {len(misses)} misses")
     return 1 if problems or misses else 0
 
 

@@ -96,8 +96,27 @@ puts "budget: bank constraints $bank_sdc, [llength $bank_records] port commands"
 # A bank is clocked by clk alone, so the arrivals at its pins count from
 # launches on clk. In shift mode scan_en also carries an input delay on
 # reg_clk for the register port's chain, and that tree's earlier edge would
-# otherwise stand as scan_en's earliest arrival at every bank.
-unset_input_delay -clock reg_clk [get_ports scan_en]
+# otherwise stand as scan_en's earliest arrival at every bank. A pin's
+# arrival property takes every clock, so scan_en's are read path by path.
+proc clk_arrival {pin min_max} {
+  set worst ""
+  foreach vertex [[sta::find_pin [get_full_name $pin]] vertices] {
+    foreach rf {rise fall} {
+      set paths [$vertex path_iterator $rf $min_max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) } [$path tag] -> clock]} {
+          error "no launching clock in the tag '[$path tag]' at [get_full_name $pin]"
+        }
+        if {$clock ne "clk"} continue
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$worst eq "" || ($min_max eq "max" ? $time > $worst : $time < $worst)} { set worst $time }
+      }
+      $paths finish
+    }
+  }
+  return $worst
+}
 
 proc num {value} {
   if {$value eq "" || $value eq "INF" || $value eq "-INF" || abs($value) > 1e20} { return "" }
@@ -174,8 +193,13 @@ foreach {group direction patterns} $groups {
         if {$direction eq "in"} {
           foreach leaf $inner_leaves {
             if {[get_property $leaf direction] ne "input"} continue
-            lappend late [num [get_property $leaf arrival_max_rise]] [num [get_property $leaf arrival_max_fall]]
-            lappend early [num [get_property $leaf arrival_min_rise]] [num [get_property $leaf arrival_min_fall]]
+            if {$group eq "scan_enable"} {
+              lappend late [clk_arrival $leaf max]
+              lappend early [clk_arrival $leaf min]
+            } else {
+              lappend late [num [get_property $leaf arrival_max_rise]] [num [get_property $leaf arrival_max_fall]]
+              lappend early [num [get_property $leaf arrival_min_rise]] [num [get_property $leaf arrival_min_fall]]
+            }
             lappend setup [num [get_property $leaf slack_max]]
             lappend hold [num [get_property $leaf slack_min]]
           }
