@@ -296,6 +296,8 @@ Hand-off views
      - Liberty at SS, TT, FF
      - ``scripts/tsdm_views.py``
 
+The top model check of ``make handoff`` times the flat design at SS and FF and compares each arc of the top's Liberty model. At every port outside the scan chains the two agree to 0.0 ps. At the chain ports the model's hold is up to 9.4 ps larger than flat timing's at SS and 3.3 ps at FF, and its clock to output up to 4.6 ps smaller at SS, within the 15 and 9 ps that the check allows there. The chain inputs have no setup arc in functional mode.
+
 The GDS leaves the cells of the 40 SRAMs and of the sensor empty, since the kit's SRAMs and the analog team's sensor have no layout here. The chip's merge must bring in both. The sensor's views are black boxes written from the sensor's figures, not from its layout.
 
 Estimates
@@ -345,8 +347,5 @@ Open items are listed in ``signoff/pending`` and in the README. What a chip team
    * - spine-to-bank budget split, functional mode
      - the spine's side takes 630.1 ps of its 500 ps at SS on ``u_bank3/drn_valid``, and two bank outputs reach spine registers clocked after the bank's mean edge at FF (-11.3 ps at ``u_bank2/rsp_data[193]``, -2.4 ps at ``u_bank2/ack_err``); the bank's inside share covers each, and flat slack is positive in every group
      - ``build/flat/signoff-budgets``
-   * - top timing model
-     - the top model check was not run on the layouts of ``clean-1.1c``
-     - ``make handoff``
 
 Each input of the bank's timing model carries a ``max_transition`` of 150 ps, since the bank is timed for setup at that slew and its model gives each input a single setup figure taken there. A chip that drives the bank directly must keep the slew at its pins within that limit, or time the bank flat.

@@ -139,6 +139,10 @@ Own checks
      - PASS: 20 chain inputs reach 20 scan flops at the top, 4 at the bank
    * - SLVT share
      - PASS: 0.0% of 104,224 cells
+   * - idle power
+     - PASS: 7.7% of full load (4.772 of 62.197 mW)
+   * - hand-off views and top model check (``make handoff``)
+     - PASS: the model agrees with flat timing to 0.0 ps at every port outside the chains; at the chain ports the model's hold is up to 9.4 ps larger than flat timing's at SS and 3.3 ps at FF, and its clock to output up to 4.6 ps smaller at SS (15 and 9 ps allowed); the chain inputs have no setup arc in either
    * - scan shift, floorplan checks, four-state check
      - PASS at both levels (20 chains at the top, 4 at the bank; channels 8.74 um; bank utilization 54.3%)
 

@@ -30,10 +30,11 @@ Run `clean-1.1c` (`runs/clean_1_1c.rst`) is `make signoff` from an empty build a
 | SLVT share | at most 28% | 0.0% | 0.0% of 104,224 cells | `scripts/slvt_share.py` |
 | Static IR drop, bank | at most 0.5% per rail | VDD 0.28%, VSS 0.27% | 0.29% | `wsb_bank` |
 | Static IR drop, top | at most 1.5% per rail, `VDD_TS` included | VDD 0.87%, VSS 0.87%, `VDD_TS` 0.21% | VDD 0.88%, VSS 0.89%, `VDD_TS` 0.21% | `wsb_top` |
-| Idle standard-cell power | at most 15% of full load at SS | 7.0% | not measured on `clean-1.1c` | `scripts/idle_power/idle_power.py` |
+| Idle standard-cell power | at most 15% of full load at SS | 7.0% | 7.7% (4.77 of 62.20 mW) | `scripts/idle_power/idle_power.py` |
 | Clock slew and port skew | 60 ps at TT; port registers within 44.4 ps | met | bank: clock slew 29.4 ps, port skew 21.0 ps; top: clock slew 50.7 ps at TT, port registers within the limit (check `clocks`, 16 of 16) | `wsb_bank`, `wsb_top` |
 | Data slew, top | Liberty's 320 ps at every corner | met | met (check `electrical`) | `wsb_top` |
 | DRC and LVS | clean | clean | clean at both levels (checks `drc` and `lvs` passed) | `wsb_bank`, `wsb_top` |
+| Top timing model against flat timing | within 1 ps, 15 ps at SS and 9 ps at FF on the chain ports | met | chain ports: hold up to 9.4 ps pessimistic at SS and 3.3 ps at FF; every other port within 0.0 ps | `make handoff` |
 | Chain inputs in functional mode | reach only scan inputs, enabled by `scan_en` | not checked | 20 chain inputs reach 20 scan flops at the top, 4 at the bank | `scripts/check_scan_paths.py` |
 | Mutants and coverage | 85% general and 70% control mutants, 90% lines and branches | met | met at both levels | `wsb_top`, `wsb_bank` |
 
