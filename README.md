@@ -8,7 +8,7 @@ Bikaner-WSB is the write data staging and reclaim buffer of an OMI memory buffer
 
 **`main` is not signed off.** It holds release 1.1's hop changes (hop registers per bank pair beside their pins, the coded beat's pair registers on the plain OR of their banks' data, design review P1 to P16) and the repair of both faults: the register port is reset as soon as `reg_rst_n` falls, through a reset synchronizer that is asserted asynchronously and released on `reg_clk` (design review P17 to P21), and the shift constraints of both levels leave `scan_en` free. Every port behaves as in 1.0 except the register port's answer just after a register port reset, which is all that the lockstep check against 1.0 excuses (`tests/lockstep/README.md`).
 
-Run `clean-1.1c` (`runs/clean_1_1c.rst`) is `make signoff` from an empty build at `1dcfce4`, and its layouts are the ones that `make handoff` hands off. It gave **SIGNOFF PASS at `wsb_bank` (28 passed) and SIGNOFF FAIL at `wsb_top`**: setup -8.5 ps at SS on two endpoints of the bank reset's fanout (`u_reset_ctrl.bank_reset` to `u_staged_queue.popped`), which placement built as a chain of 20 buffers; every other check of the top passed (29 passed). Of the project's own checks, flat timing fails on that path and on the hop skew (46.8 ps against 40), and the hop split fails on three slacks that this layout's spine side gives. The release runs were not made. Each miss stands in `signoff/pending`.
+Run `clean-1.1c` (`runs/clean_1_1c.rst`) is `make signoff` from an empty build, its layouts built at `9ec049a` and the top signed off at `1dcfce4` (which lists the chain inputs as a static crossing); the layouts are the ones that `make handoff` hands off. It gave **SIGNOFF PASS at `wsb_bank` (28 passed) and SIGNOFF FAIL at `wsb_top`**: setup -8.5 ps at SS on two endpoints of the bank reset's fanout (`u_reset_ctrl.bank_reset` to `u_staged_queue.popped`), which placement built as a chain of 20 buffers; every other check of the top passed (29 passed). Of the project's own checks, flat timing fails on that path and on the hop skew (46.8 ps against 40), and the hop split fails on three slacks that this layout's spine side gives. The release runs were not made. Each miss stands in `signoff/pending`.
 
 | Target | Limit | Release 1.0 | `main`, `clean-1.1c` | Run on `main` |
 |---|---|---|---|---|
